@@ -1,0 +1,514 @@
+.. =============================================================================
+.. plan.rst
+.. PCL point clusterer specification
+.. =============================================================================
+
+==================================
+PCL Point Clusterer Specification
+==================================
+
+1. Design
+=========
+
+PCL takes disparity frames from the stereo matcher, reprojects every valid
+pixel to a 3D point, bins the points into an occupancy grid of 128 range rows
+by 64 lateral columns, labels the eight-connected clusters of the grid after
+the frame, and sends one descriptor per cluster to the vision fabric. It is
+hardened as one flat ASAP7 block, top module ``pcl``, with a core clock of
+850 MHz. The four stereo camera pairs of the chip share the block frame by
+frame. Each frame names its camera on ``s_axis_tid``, and the block holds one
+set of camera constants and one ground plane for each camera.
+
+The block works in two phases per frame. In the binning phase, pixels stream
+in at up to one pixel per lane per cycle and the grid fills. When the frame
+ends, the input stalls, the pipelines drain, the write-back buffer is flushed
+and the labeling pass scans the grid, clearing it behind the scan. Input is
+accepted again as soon as the pass ends, while the record store is resolved
+and the descriptors are sent. The next pass starts only once the previous
+frame's trailer has been accepted, because it reuses the record store and the
+equivalence table.
+
+The parameter ``LANES`` sets the number of reprojection lanes. It is 2.
+
+All figures below are exact unless marked as an estimate. Integer division
+``>>`` is an arithmetic shift (floor), and ``>>>`` is not used in this
+document.
+
+2. Data flow
+============
+
+The units below form the pipeline, in data-flow order.
+
+=================== ===========================================================
+Unit                Function
+=================== ===========================================================
+``pcl_axis_in``     skid buffer, frame and line tracking, pixel slots to lanes
+``pcl_reproject``   reciprocal, X, Y, Z and height, filters, grid cell (a lane)
+``pcl_point_fifo``  32-entry point queue with credits (a lane)
+``pcl_wbuf``        16-entry write-back buffer of grid words
+``pcl_grid_port``   bank access for clear, buffer and labeler
+``pcl_grid_bank``   wrapper of one ``fakeram_256x128`` grid bank
+``pcl_labeler``     2 x 2 block scan, label row buffer, equivalence table
+``pcl_record``      record read-merge-write, resolution
+``pcl_record_bank`` wrapper of one ``fakeregfile_64x64`` record bank
+``pcl_desc_out``    descriptor and trailer formatting, AXI4-Stream master
+``pcl_frame_ctrl``  phase sequencing and frame results
+``pcl_regs``        register file with staged and active settings
+``pcl_cfg_port``    request and acknowledge crossing from ``clk_cfg``
+``pcl_clock_gate``  wrapper of one ``ICGx1_ASAP7_75t_R`` clock gate
+``pcl_sync``        two-flop synchronizer
+=================== ===========================================================
+
+3. Input stream
+===============
+
+3.1 Beat format
+---------------
+
+Each beat of ``s_axis_tdata`` carries four pixels. Pixel k (0 to 3) occupies
+bits 16k+15 to 16k. Its low 12 bits are the disparity ``d`` in 1/16 pixel and
+its high 4 bits are the confidence ``c``. Pixel 0 has the lowest image column,
+so the column of pixel k of beat j of a line is ``u = 4j + k``. The line
+number within the frame is ``v``, starting at 0.
+
+3.2 Frames and lines
+--------------------
+
+A frame opens on a beat with ``s_axis_tuser`` high. That beat is the first
+beat of line 0, and ``s_axis_tid`` on that beat selects the camera set for the
+whole frame. ``s_axis_tid`` is ignored on every other beat. The frame's
+settings (section 5.3) are copied from the active registers in the cycle in
+which the opening beat is taken.
+
+``s_axis_tlast`` ends a line. A line should hold exactly ``width / 4`` beats.
+Beats past that number are dropped and counted in the trailer, and a line
+that ends with any other number of beats sets the frame's line error flag.
+The frame ends with the ``s_axis_tlast`` of line ``height - 1``. A height of
+0 is taken as 1.
+
+A beat with ``s_axis_tuser`` high that arrives while a frame is open ends
+that frame as truncated. The beat itself is not taken at that point. It stays
+on the interface and opens the next frame once input is accepted again.
+
+Beats outside a frame are taken and dropped, and the register ``DROPPED``
+counts them. Until the first commit after a core reset (section 5.2) every
+beat, including one with ``s_axis_tuser`` high, is outside a frame.
+
+3.3 Flow control
+----------------
+
+``s_axis_tready`` is low while the core is in reset, for 256 cycles after
+the core reset ends while the grid is cleared, and from the end of a frame
+until the end of its labeling pass. Within a frame it is also low whenever a
+point queue could not take every point already in its reprojection lane, so
+back pressure from binning reaches the input and the reprojection pipeline
+itself never stalls.
+
+4. Reprojection and binning
+===========================
+
+Each lane handles one pixel per cycle. Every width and truncation point below
+is part of the specification, because the reference model and the RTL must
+agree to the bit.
+
+4.1 Pixel filter
+----------------
+
+A pixel is invalid when ``d < max(disp_min, 1)`` and is low confidence when
+``c < conf_min``. Both are dropped.
+
+4.2 Reciprocal
+--------------
+
+The reciprocal of the disparity is formed from a 64-entry seed table and one
+Newton step, in the following steps.
+
+1. ``p`` is the position of the leading one of ``d`` (0 to 11).
+2. ``m = d << (11 - p)``, a 12-bit value with bit 11 set.
+3. ``i = m[10:5]``, the six bits below the leading one.
+4. ``S = SEED[i]``, where ``SEED[i] = floor(2^21 / (2064 + 32 i))``. The
+   entries are 10 bits wide and run from 1016 (``i = 0``) to 514 (``i = 63``).
+5. ``t = m * S``, 22 bits.
+6. ``e = 2^22 - t``, 22 bits.
+7. ``R = (S * e) >> 16``, which is below ``2^15``.
+
+With these scales ``16 / d`` is approximately ``R / 2^(11 + p)``.
+
+4.3 Coordinates
+---------------
+
+The camera set gives ``FB`` (focal length times baseline, in pixel
+millimeters, 24 bits), ``B`` (baseline in millimeters, 16 bits), the
+principal point ``cx`` and ``cy`` (12-bit pixels), the plane normal ``nx``,
+``ny``, ``nz`` (signed 16 bits, 14 fraction bits) and the plane offset ``h0``
+(signed 16-bit millimeters). The coordinates are computed as below, with
+``du = u - cx`` and ``dv = v - cy`` as signed 13-bit values.
+
+===== ========================================================== ===========
+Name  Computation                                                Kept range
+===== ========================================================== ===========
+BR    ``(B * R) >> 8``, 23 bits (truncated)                      any
+Z     ``(FB * R + 2^(10 + p)) >> (11 + p)``                      0 to 65535
+X     ``(du * BR + 2^(2 + p)) >> (3 + p)``                       -32768 to 32767
+Y     ``(dv * BR + 2^(2 + p)) >> (3 + p)``                       -32768 to 32767
+H     ``((nx * X + ny * Y + nz * Z + 2^13) >> 14) + h0``         -32768 to 32767
+===== ========================================================== ===========
+
+X, Y, Z and the height H are in millimeters and round to nearest with ties
+up. They are computed at full width. A point whose X, Y, Z or H lies outside
+the kept range is dropped, so a distant point can never wrap into the grid.
+H is computed from the rounded X, Y and Z.
+
+4.4 Height and grid filters
+---------------------------
+
+A point is dropped as ground when ``H <= ground`` and as overhead when
+``H > overhead``. The grid cell is ``row = Z >> s`` and
+``col = (X >> s) + 32``, where ``s`` is the cell-size shift (0 to 15). A point
+with ``row > 127``, ``col < 0`` or ``col > 63`` is dropped. Every point that
+passes all filters is binned, and the trailer counts them.
+
+The height code stored in the grid is ``hc = min(max(H, 0) >> 3, 1023)``, in
+units of 8 mm.
+
+4.5 Grid
+--------
+
+A cell holds a 6-bit count and a 10-bit maximum height code. Binning a point
+adds 1 to the count, saturating at 63, and replaces the height code with the
+larger of the stored and the new one. A cell is occupied when its count is not
+zero. Because counting and maximum are commutative, the order in which points
+are binned never changes the grid.
+
+The grid is held in four banks. Bank ``b`` holds columns ``16b`` to
+``16b + 15``. Word ``2 * row + (col mod 16) / 8`` of a bank holds the eight
+cells of one row, and cell ``col mod 8`` occupies bits ``16k + 15`` to
+``16k``, with the count in bits 5 to 0 and the height code in bits 15 to 6.
+
+4.6 Write-back buffer
+---------------------
+
+The write-back buffer holds 16 grid words and is fully associative. Every
+entry compares both lanes' words and updates its own cells in place, so
+consecutive points in one word never wait. Two updates of one cell in one
+cycle add 2 and take the larger height. The lanes' tags are also compared
+with each other, so a word that both lanes miss gets one entry. A miss
+allocates the oldest entry with its cells zeroed and the new tag, writes the
+old word back if it is dirty, and reads the word from its bank. The read data
+is merged into the entry by saturating count addition and height maximum, so
+updates that hit while the read is in flight are kept. A read never passes a
+write-back of the same word, and an entry is not evicted before its read has
+merged. At the end of the frame every dirty entry is written back and the
+buffer is emptied.
+
+5. Registers
+============
+
+5.1 Register access
+-------------------
+
+Registers are 32 bits wide at word addresses. Unused bits read 0. An address
+that holds no register reads 0 and ignores writes, and is acknowledged like
+any other. The register file is clocked by ``clk_core``.
+
+5.2 Staged and active settings
+------------------------------
+
+Every frame setting is written to a staged register. A write of any value to
+``COMMIT`` copies every staged register to its active copy in one core cycle.
+A frame copies the active settings when it opens, so neither a write nor a
+commit during a frame changes that frame. When a commit and the opening beat
+of a frame fall in the same core cycle, the frame takes the values from before
+the commit. A core reset clears the staged and active registers to 0 and
+clears ``STATUS.configured``, and frames are not accepted until the next
+commit. Staged registers read back the staged value.
+
+5.3 Register map
+----------------
+
+The register map is shown below. Addresses are 12-bit word addresses in hex.
+Camera set ``n`` (0 to 3) occupies addresses ``0x020 + 8n`` to ``0x024 + 8n``.
+
+========== ============== ====== ============================================
+Address    Name           Access Fields
+========== ============== ====== ============================================
+0x000      ``ID``         RO     31:0 ``0x50434C01``
+0x001      ``STATUS``     RO     0 ``configured``
+0x002      ``COMMIT``     WO     any write copies staged to active, reads 0
+0x003      ``DROPPED``    RW     15:0 beats outside a frame, saturating;
+                                 any write clears
+0x004      ``FRAMES``     RO     15:0 trailers sent since core reset, wrapping
+0x005      ``LAST``       RO     6:0 last trailer's cluster count,
+                                 10:8 its flags (truncated, line error,
+                                 label overflow)
+0x010      ``IMAGE``      RW     11:0 ``width``, 27:16 ``height``
+0x011      ``DISPARITY``  RW     11:0 ``disp_min``, 19:16 ``conf_min``
+0x012      ``HEIGHT``     RW     15:0 ``ground``, 31:16 ``overhead``
+                                 (signed mm)
+0x013      ``CLUSTER``    RW     18:0 ``min_points``
+0x014      ``CELL``       RW     3:0 ``shift``
+0x020+8n   ``FB``         RW     23:0 ``FB`` (pixel mm)
+0x021+8n   ``BASE``       RW     15:0 ``B`` (mm)
+0x022+8n   ``CENTER``     RW     11:0 ``cx``, 27:16 ``cy`` (pixels)
+0x023+8n   ``PLANE_XY``   RW     15:0 ``nx``, 31:16 ``ny`` (Q2.14)
+0x024+8n   ``PLANE_Z``    RW     15:0 ``nz`` (Q2.14), 31:16 ``h0`` (mm)
+========== ============== ====== ============================================
+
+When a write to ``DROPPED`` and a dropped beat fall in the same core cycle,
+the write wins and the beat is not counted.
+
+5.4 Register port protocol
+--------------------------
+
+A request is held on ``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
+until ``cfg_ack``. ``cfg_ack`` is high for one ``clk_cfg`` cycle and carries
+``cfg_rdata`` for a read. ``cfg_req`` may stay high after ``cfg_ack``, which
+presents the next request. Every request gets exactly one acknowledge with its
+own data.
+
+The crossing is a four-phase level handshake. On the ``clk_cfg`` side a
+request flop captures a request only while the synchronized acknowledge is low
+and no core reset is being reported, and is cleared when the acknowledge is
+seen high. The request flop, not the pin, crosses into ``clk_core`` through a
+two-flop synchronizer. The address and data cross as held data qualified by
+the synchronized request. The core performs the access once on the rising
+request, and returns the acknowledge as a level through a second two-flop
+synchronizer. ``cfg_ack`` pulses when the acknowledge is first seen high, and
+the next request is captured only after the acknowledge is seen low again. One
+access takes about six ``clk_cfg`` cycles.
+
+A core reset is reported to the ``clk_cfg`` side by a level that the core
+reset sets and that stays set until the ``clk_cfg`` side has seen it and
+answered. That answer is itself a level, which the core sees and which is
+withdrawn once the report has fallen. The core serves no request until this
+exchange has completed, so a short core reset can never be missed or leave a
+stale acknowledge.
+
+6. Labeling pass
+================
+
+6.1 Scan
+--------
+
+The labeler scans the grid in blocks of 2 x 2 cells, four cells per cycle.
+Block ``(br, bc)`` covers rows ``2br`` and ``2br + 1`` and columns ``2bc`` and
+``2bc + 1``, with ``br`` from 0 to 63 and ``bc`` from 0 to 31. The scan is in
+raster order, ``bc`` fastest, 2,048 groups per pass. Under eight-connectivity
+the occupied cells of one block always touch each other, so a group belongs to
+exactly one component. The pass clears every grid word after reading it, so
+the grid is empty when the pass ends.
+
+6.2 Joins
+---------
+
+A group with no occupied cell gets no label. Otherwise it looks at its west,
+north-west, north and north-east neighbour blocks, and joins a neighbour that
+holds a label where an occupied cell of the group is adjacent to an occupied
+cell of the neighbour. With the group's cells named NW, NE, SW and SE, the
+conditions are these.
+
+============ =================================================================
+Neighbour    Joined when
+============ =================================================================
+west         its NE or SE is occupied, and the group's NW or SW is occupied
+north-west   its SE is occupied, and the group's NW is occupied
+north        its SW or SE is occupied, and the group's NW or NE is occupied
+north-east   its SW is occupied, and the group's NE is occupied
+============ =================================================================
+
+A neighbour outside the grid is never joined.
+
+6.3 Labels and equivalence
+--------------------------
+
+Labels are numbered 0 to 63 and are handed out in order from 0 at the start of
+each pass. A group that joins no neighbour takes the next free label. When all
+64 are in use, the group is left unlabeled, its cells belong to no record, it
+is counted, and the frame's label overflow flag is set. An unlabeled group is
+never joined by a later group.
+
+The equivalence table holds a 6-bit root for each label and is kept flat:
+every entry names its root, and a root is the lowest label of its set. A group
+that joins one or more neighbours takes the lowest of their roots as its label
+and merges the other roots into it. The table is set to identity at the start
+of each pass.
+
+One group's lookup, merge and table rewrite complete within two cycles. In the
+first cycle a group looks up its neighbours' roots and computes the merge. In
+the second it rewrites every entry that names a merged root. The next group
+takes that merge through a bypass, and the group after next reads the
+rewritten table. The result is the same as processing the groups one at a
+time in raster order.
+
+6.4 Records
+-----------
+
+Each labeled group adds its occupied cells to the record of its root, as the
+root stands after the group's own merge. A record holds the fields below,
+summed over its cells with each cell weighted by its count ``n``.
+
+============== ===== ==========================================================
+Field          Bits  Content
+============== ===== ==========================================================
+``points``     19    sum of ``n``
+``cells``      13    number of occupied cells
+``row_min``    7     lowest row
+``row_max``    7     highest row
+``col_min``    6     lowest column
+``col_max``    6     highest column
+``max_height`` 10    largest height code
+``sum_r``      26    sum of ``n * row``
+``sum_c``      25    sum of ``n * col``
+``sum_r2``     33    sum of ``n * row^2``
+``sum_c2``     31    sum of ``n * col^2``
+``sum_rc``     32    sum of ``n * row * col``
+============== ===== ==========================================================
+
+No field can overflow. A record spans the four record banks, 256 bits in all.
+A 64-bit vector marks the records written in the current pass, so a label's
+first update writes its record instead of adding to an old one. The
+read-merge-write pipeline has a bypass for updates of one record in
+consecutive cycles.
+
+6.5 Resolution
+--------------
+
+After the pass, the labels in use are resolved in descending order. A label
+that is not a root adds its record to its root's. A root's record is then
+complete, and it is sent if its ``points`` is at least ``min_points``.
+Descriptors therefore leave in descending order of root label. Merging two
+records adds the counts and sums and takes the outer bounds and the larger
+height.
+
+7. Output stream
+================
+
+7.1 Descriptors
+---------------
+
+Each cluster leaves as four beats of ``m_axis_tdata``, beat 0 first, with
+``m_axis_tlast`` on beat 3 and ``m_axis_tuser`` low. Reserved bits are 0. The
+fields are shown below.
+
+==== ======= ===============================================================
+Beat Bits    Field
+==== ======= ===============================================================
+0    5:0     root label
+0    7:6     camera
+0    15:8    frame number
+0    34:16   ``points``
+0    47:35   ``cells``
+0    57:48   ``max_height``
+1    6:0     ``row_min``
+1    14:8    ``row_max``
+1    21:16   ``col_min``
+1    29:24   ``col_max``
+1    63:32   ``sum_rc``
+2    25:0    ``sum_r``
+2    56:32   ``sum_c``
+3    32:0    ``sum_r2``
+3    63:33   ``sum_c2``
+==== ======= ===============================================================
+
+The frame number counts the frames opened since the core reset, from 0, and
+wraps at 256.
+
+7.2 Trailer
+-----------
+
+Every frame ends with one trailer of four beats, with ``m_axis_tuser`` high
+on all four and ``m_axis_tlast`` on beat 3, so a frame with no cluster is
+still closed. A truncated frame gets a trailer too. The fields are shown below.
+
+==== ======= ===============================================================
+Beat Bits    Field
+==== ======= ===============================================================
+0    7:6     camera
+0    15:8    frame number
+0    22:16   number of descriptors sent for the frame (0 to 64)
+0    24      truncated
+0    25      line error
+0    26      label overflow
+1    11:0    unlabeled groups
+1    27:16   lines ended by ``s_axis_tlast``
+1    55:32   points binned
+2    23:0    pixels taken (four for each beat within the width)
+2    55:32   beats dropped past the width
+3    63:0    reserved
+==== ======= ===============================================================
+
+``m_axis_tvalid`` stays high, with the data held, until ``m_axis_tready``.
+
+8. Resets
+=========
+
+A core reset (``rst_core_n`` low) is registered once at the port and then
+resets every ``clk_core`` flop that needs it. ``s_axis_tready`` and
+``m_axis_tvalid`` fall one cycle after the reset is first sampled low, in the
+same cycle as the rest of the core. The open frame, the grid, the records and
+any descriptor being sent are lost, and a descriptor can be cut between its
+beats. When the reset ends, the block writes zeros to every grid word (256
+cycles, the four banks in parallel) before ``s_axis_tready`` rises, and frames
+are dropped until the next commit. The staged and active registers and the
+status counters are cleared.
+
+A register access that has not been acknowledged when the core reset is
+reported to the ``clk_cfg`` side is abandoned without an acknowledge. The
+master still holds it, so it is taken afresh once the reset exchange has
+completed, and is then performed on the reset registers. A write that was
+acknowledged before the core reset is lost to the reset.
+
+A register port reset (``rst_cfg_n`` low) holds ``cfg_ack`` low and clears
+the request flop, so no request crosses. The core keeps its registers and
+carries on. An access that has not been acknowledged when ``rst_cfg_n`` is
+asserted may or may not have been performed. After the reset the ``clk_cfg``
+side waits until it sees the acknowledge low before it captures a request.
+
+9. Clocks and modes
+===================
+
+The block has two clocks, listed below.
+
+============ ======== ========= ===================================
+Clock        Period   Frequency Uncertainty (setup, hold)
+============ ======== ========= ===================================
+``clk_core`` 1.176 ns 850 MHz   35 ps, 8 ps
+``clk_cfg``  5.0 ns   200 MHz   35 ps, 8 ps
+============ ======== ========= ===================================
+
+``clk_cfg`` is asynchronous to ``clk_core``. The two modes are ``func`` and
+``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is held high.
+In ``func`` ``scan_en`` is held low.
+
+Every flop has a synchronous reset or none. Each reset is registered at its
+port, so the port drives one flop.
+
+10. Power intent
+================
+
+At least 90% of the flops sit behind ``ICGx1_ASAP7_75t_R`` clock gates,
+instantiated through ``pcl_clock_gate``. A pipeline stage is gated by the
+valid bit one stage earlier, a buffer entry or table row by its write enable,
+and a register by its write strobe. Only valid bits, state machines, counters
+and synchronizers run free. Multiplier and adder inputs that could toggle while
+their result is unused are forced to zero with AND gates on the same early
+valid. The test enable of every clock gate is ``scan_en``, so shift reaches
+every flop.
+
+11. Memories
+============
+
+The eight macros are the platform's fake SRAMs, each behind a wrapper.
+
+===================== ===================== =============== ======== ========
+Instance              Macro                 Size (um)       Use      IR power
+===================== ===================== =============== ======== ========
+``u_grid_bank`` 0..3  ``fakeram_256x128``   16.72 x 84.0    grid     4 mW
+``u_record_bank`` 0..3 ``fakeregfile_64x64`` 8.36 x 28.0    records  2 mW
+===================== ===================== =============== ======== ========
+
+All eight are clocked by ``clk_core``. Both macros have one timing view, which
+is typical, so timing derates them by 10%. The project's behavioural models
+start with unknown contents, as the macros do. A read of the record bank in
+the cycle that writes the same address returns unknown data, so the RTL must
+never depend on it.
