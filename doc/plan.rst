@@ -239,8 +239,8 @@ Address    Name           Access Fields
                                  any write clears
 0x004      ``FRAMES``     RO     15:0 trailers sent since core reset, wrapping
 0x005      ``LAST``       RO     6:0 last trailer's cluster count,
-                                 10:8 its flags (truncated, line error,
-                                 label overflow)
+                                 8 truncated, 9 line error, 10 label
+                                 overflow
 0x010      ``IMAGE``      RW     11:0 ``width``, 27:16 ``height``
 0x011      ``DISPARITY``  RW     11:0 ``disp_min``, 19:16 ``conf_min``
 0x012      ``HEIGHT``     RW     15:0 ``ground``, 31:16 ``overhead``

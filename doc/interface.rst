@@ -1,0 +1,284 @@
+.. =============================================================================
+.. interface.rst
+.. Ports, protocols and registers of PCL
+.. =============================================================================
+
+===========================
+PCL Interface Specification
+===========================
+
+1. Ports
+========
+
+PCL has four interfaces and the scan ports. Every port is listed below with
+the clock that times it and the edge of the block on which it is placed.
+
+=================== ===== ===== ========== ====== ==============================
+Port                Dir   Width Clock      Edge   Function
+=================== ===== ===== ========== ====== ==============================
+``clk_core``        in    1                south  core clock, 850 MHz
+``clk_cfg``         in    1                south  register port clock, 200 MHz
+``rst_core_n``      in    1     clk_core   south  core reset, active low
+``rst_cfg_n``       in    1     clk_cfg    south  register port reset, active low
+``s_axis_tdata``    in    64    clk_core   west   four pixels
+``s_axis_tvalid``   in    1     clk_core   west   beat valid
+``s_axis_tready``   out   1     clk_core   west   beat taken
+``s_axis_tuser``    in    1     clk_core   west   start of frame
+``s_axis_tlast``    in    1     clk_core   west   end of line
+``s_axis_tid``      in    2     clk_core   west   camera of the frame
+``m_axis_tdata``    out   64    clk_core   east   descriptor beat
+``m_axis_tvalid``   out   1     clk_core   east   beat valid
+``m_axis_tready``   in    1     clk_core   east   beat taken
+``m_axis_tuser``    out   1     clk_core   east   trailer beat
+``m_axis_tlast``    out   1     clk_core   east   last beat of a descriptor
+``cfg_req``         in    1     clk_cfg    south  access request
+``cfg_we``          in    1     clk_cfg    south  write when high
+``cfg_addr``        in    12    clk_cfg    south  word address
+``cfg_wdata``       in    32    clk_cfg    south  write data
+``cfg_ack``         out   1     clk_cfg    south  access done, one cycle
+``cfg_rdata``       out   32    clk_cfg    south  read data, valid with ``cfg_ack``
+``scan_en``         in    1                south  scan shift enable
+``scan_in``         in    9                south  chain inputs
+``scan_out``        out   9                south  chain outputs
+=================== ===== ===== ========== ====== ==============================
+
+The timing budgets at the ports are given below, in the ``func`` mode. Each
+applies to both directions of its interface and counts from the mean clock
+arrival at the registers. Every minimum delay is 0.
+
+================== =============== ===============
+Ports              Input delay     Output delay
+================== =============== ===============
+``s_axis_*``       470 ps          470 ps
+``m_axis_*``       590 ps          590 ps
+``cfg_*``          2.25 ns         2.25 ns
+resets and scan    50% of clock    50% of clock
+================== =============== ===============
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives
+5 fF. In the ``shift`` mode both clocks run at 10 ns, ``scan_en`` is high and
+the scan ports have 50% of the period.
+
+2. Matcher input
+================
+
+2.1 Beats
+---------
+
+The matcher interface is an AXI4-Stream slave. A beat is taken in a cycle in
+which ``s_axis_tvalid`` and ``s_axis_tready`` are both high. Each beat carries
+four pixels. Pixel k (0 to 3) occupies bits ``16k + 15`` to ``16k``, with the
+disparity ``d`` (12 bits, 1/16 pixel) in the low bits and the confidence
+``c`` (4 bits) in the high bits. Pixel 0 has the lowest column, so pixel k of
+beat j of a line is at column ``u = 4j + k``. Lines are numbered ``v`` from 0
+within the frame.
+
+2.2 Frames and lines
+--------------------
+
+A frame opens on a beat with ``s_axis_tuser`` high. That beat is the first
+beat of line 0. ``s_axis_tid`` on that beat selects the camera set for the
+whole frame, and is ignored on every other beat. The frame copies its settings
+from the active registers in the cycle in which its opening beat is taken.
+
+``s_axis_tlast`` ends a line. A line should hold exactly ``width / 4`` beats.
+Beats past that number are dropped and counted in the trailer. A line that
+ends with any other number of beats sets the frame's line error flag. The
+frame ends with the ``s_axis_tlast`` of line ``height - 1``, and a height of 0
+is taken as 1.
+
+A beat with ``s_axis_tuser`` high that arrives while a frame is open ends
+that frame as truncated. That beat is not taken then. It stays on the
+interface and opens the next frame when input is accepted again.
+
+A beat outside a frame is taken, dropped, and counted in ``DROPPED``. Until
+the first commit after a core reset, every beat is outside a frame, including
+one with ``s_axis_tuser`` high.
+
+2.3 Flow control
+----------------
+
+``s_axis_tready`` is low in each of these cases:
+
+- while the core is in reset, from one cycle after ``rst_core_n`` is first
+  sampled low,
+- for the 256 cycles after the core reset in which the grid is cleared,
+- from the end of a frame until the end of its labeling pass,
+- whenever a point queue could not take every point already in its lane.
+
+With ``s_axis_tvalid`` held high, the block takes at least 0.9 pixels per lane
+per cycle on average over a 64,000-pixel frame.
+
+3. Descriptor output
+====================
+
+3.1 Descriptors
+---------------
+
+The fabric interface is an AXI4-Stream master. ``m_axis_tvalid`` stays high,
+with ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` held, until the
+beat is taken. Each cluster of a frame leaves as four beats, beat 0 first,
+with ``m_axis_tlast`` on beat 3 and ``m_axis_tuser`` low. Clusters leave in
+descending order of root label. The fields are given below, and reserved bits
+are 0.
+
+==== ======= ===============================================================
+Beat Bits    Field
+==== ======= ===============================================================
+0    5:0     root label
+0    7:6     camera
+0    15:8    frame number
+0    34:16   ``points``
+0    47:35   ``cells``
+0    57:48   ``max_height``
+1    6:0     ``row_min``
+1    14:8    ``row_max``
+1    21:16   ``col_min``
+1    29:24   ``col_max``
+1    63:32   ``sum_rc``
+2    25:0    ``sum_r``
+2    56:32   ``sum_c``
+3    32:0    ``sum_r2``
+3    63:33   ``sum_c2``
+==== ======= ===============================================================
+
+The record fields are defined in the PCL Point Clusterer Specification,
+section 6.4. The frame number counts the frames opened since the core reset,
+from 0, and wraps at 256.
+
+3.2 Trailer
+-----------
+
+Every frame, truncated or not, ends with one trailer of four beats, with
+``m_axis_tuser`` high on all four and ``m_axis_tlast`` on beat 3. The fields
+are given below.
+
+==== ======= ===============================================================
+Beat Bits    Field
+==== ======= ===============================================================
+0    7:6     camera
+0    15:8    frame number
+0    22:16   descriptors sent for the frame (0 to 64)
+0    24      truncated
+0    25      line error
+0    26      label overflow
+1    11:0    unlabeled groups
+1    27:16   lines ended by ``s_axis_tlast``
+1    55:32   points binned
+2    23:0    pixels taken (four for each beat within the width)
+2    55:32   beats dropped past the width
+3    63:0    reserved
+==== ======= ===============================================================
+
+With the output unstalled, the trailer's last beat leaves at most 2,600
+``clk_core`` cycles after the frame's last beat is taken.
+
+4. Register port
+================
+
+4.1 Protocol
+------------
+
+An access is held on ``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
+until ``cfg_ack``. ``cfg_ack`` is high for exactly one ``clk_cfg`` cycle and
+carries ``cfg_rdata`` for a read. ``cfg_req`` may stay high after ``cfg_ack``,
+which presents the next access. Every access gets exactly one acknowledge,
+with its own data. One access takes about six ``clk_cfg`` cycles, since the
+request and the acknowledge each cross a two-flop synchronizer as a level and
+the handshake has four phases. A new access is captured only after the
+acknowledge of the previous one has been seen low.
+
+4.2 Registers
+-------------
+
+Registers are 32 bits wide at 12-bit word addresses. Unused bits read 0. An
+address that holds no register reads 0, ignores writes, and is acknowledged
+like any other. Every frame setting is written to a staged register, which
+reads back the value written. A write of any value to ``COMMIT`` copies every
+staged register to its active copy in one core cycle. Camera set ``n`` (0 to
+3) occupies the addresses ``0x020 + 8n`` to ``0x024 + 8n``. The map is given
+below, with addresses in hex.
+
+========== ============== ====== ============================================
+Address    Name           Access Fields
+========== ============== ====== ============================================
+0x000      ``ID``         RO     31:0 ``0x50434C01``
+0x001      ``STATUS``     RO     0 ``configured``
+0x002      ``COMMIT``     WO     any write copies staged to active, reads 0
+0x003      ``DROPPED``    RW     15:0 beats outside a frame, saturating,
+                                 any write clears
+0x004      ``FRAMES``     RO     15:0 trailers sent since core reset, wrapping
+0x005      ``LAST``       RO     6:0 last trailer's descriptor count,
+                                 8 truncated, 9 line error, 10 label overflow
+0x010      ``IMAGE``      RW     11:0 ``width``, 27:16 ``height``
+0x011      ``DISPARITY``  RW     11:0 ``disp_min``, 19:16 ``conf_min``
+0x012      ``HEIGHT``     RW     15:0 ``ground``, 31:16 ``overhead``
+                                 (signed mm)
+0x013      ``CLUSTER``    RW     18:0 ``min_points``
+0x014      ``CELL``       RW     3:0 ``shift``
+0x020+8n   ``FB``         RW     23:0 focal length times baseline (pixel mm)
+0x021+8n   ``BASE``       RW     15:0 baseline (mm)
+0x022+8n   ``CENTER``     RW     11:0 ``cx``, 27:16 ``cy`` (pixels)
+0x023+8n   ``PLANE_XY``   RW     15:0 ``nx``, 31:16 ``ny`` (signed, 14
+                                 fraction bits)
+0x024+8n   ``PLANE_Z``    RW     15:0 ``nz`` (signed, 14 fraction bits),
+                                 31:16 ``h0`` (signed mm)
+========== ============== ====== ============================================
+
+5. Requests that meet
+=====================
+
+Where two requests can meet on one register or resource, the outcome is given
+below.
+
+======================================= ========================================
+Requests                                Outcome
+======================================= ========================================
+commit and a frame's opening beat in    the frame takes the values from before
+one core cycle                          the commit
+write to a staged register or commit    no effect on the open frame, which uses
+during a frame                          the copy taken when it opened
+write to ``DROPPED`` and a dropped      the write wins, and the beat is not
+beat in one core cycle                  counted
+read of ``FRAMES`` or ``LAST`` in the   the read returns the value from before
+cycle a trailer completes               the trailer
+read of ``STATUS`` in the cycle of a    the read returns the value from before
+commit                                  the commit
+two accesses                            never meet, because the port serves one
+                                        access at a time in the order presented
+beat on the input while the pass runs   waits, since ``s_axis_tready`` is low
+next frame's pass and an unsent         the pass waits until the previous
+trailer                                 trailer has been taken
+======================================= ========================================
+
+6. Resets
+=========
+
+6.1 Core reset
+--------------
+
+``rst_core_n`` is registered once at its port and then resets the core.
+``s_axis_tready`` and ``m_axis_tvalid`` fall one cycle after ``rst_core_n``
+is first sampled low, in the same cycle as the rest of the core. The open
+frame, the grid, the records and any descriptor being sent are lost, and a
+descriptor can be cut between its beats. When the reset ends, every grid word
+is written to zero (256 cycles, the four banks in parallel) before
+``s_axis_tready`` rises, and every beat is dropped until the next commit. The
+staged and active registers and the status counters are cleared.
+
+The core reset is reported to the ``clk_cfg`` side by a level that the reset
+sets and that stays set until the ``clk_cfg`` side has answered, so that a
+reset of one ``clk_core`` cycle is never missed. A register access that has
+not been acknowledged when the report arrives is abandoned without an
+acknowledge. The master still holds it, so it is captured afresh once the
+exchange has completed, and it is then performed on the reset registers. A
+write that was acknowledged before the core reset is lost to the reset.
+
+6.2 Register port reset
+-----------------------
+
+While ``rst_cfg_n`` is low, ``cfg_ack`` is low, the request flop is clear, and
+no request crosses. The core keeps its registers and goes on with its frames.
+An access that had not been acknowledged when ``rst_cfg_n`` went low may or
+may not have been performed. After the reset the ``clk_cfg`` side waits until
+it sees the acknowledge low before it captures a request.
