@@ -1,0 +1,69 @@
+# ==============================================================================
+# config.mk
+# Layout flow settings of the point clusterer
+# ==============================================================================
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export DESIGN_NAME     = pcl
+export DESIGN_NICKNAME = pcl
+export PLATFORM        = asap7
+
+# ------------------------------------------------------------------------------
+# Netlist and constraints
+# ------------------------------------------------------------------------------
+
+# The netlist comes from synthesis ahead of the flow (SYNTH_NETLIST_FILES).
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE      = $(PROJECT_DIR)/constraints/pcl_func.sdc
+export SCAN_EN_FREE  = 1
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+export ASAP7_USE_VT = LVT RVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_NAMES = fakeram_256x128 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Core of 226.044 x 112.86 um (418 rows) at 2:1, for 53% utilization by the
+# plan's estimate of 7,000 um2 of cells and 6,550 um2 of macros.
+export CORE_AREA = 2.16 2.16 228.204 115.02
+export DIE_AREA  = 0 0 230.364 117.18
+
+export FOOTPRINT_TCL      = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+export PDN_TCL      = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/reserve_m7.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,98 @@
+# ==============================================================================
+# macros.tcl
+# Grid and record macro placement
+# ==============================================================================
+
+# The flow sources this file inside a procedure.
+global core_lx core_ly site_w row_h halo dbu
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+set site_w  [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set row_h   [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+
+set halo      2.0
+set bank_gap   [expr {2 * $halo}]
+set bank_lane  18.0
+set record_lane 14.0
+set output_strip 10.0
+
+# Macros of one master, ordered by the bank digit in their names
+proc banks {block master_name count} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    if {![regexp {\[(\d+)\]} [$inst getName] -> bank] && ![regexp {(\d+)} [$inst getName] -> bank]} {
+      error "macros: no bank number in [$inst getName]"
+    }
+    lappend found [list $bank $inst]
+  }
+  set found [lsort -integer -index 0 $found]
+  set banks [lmap entry $found { lindex $entry 0 }]
+  set expected {}
+  for {set bank 0} {$bank < $count} {incr bank} { lappend expected $bank }
+  if {$banks ne $expected} { error "macros: $master_name banks are {$banks}, not {$expected}" }
+  return [lmap entry $found { lindex $entry 1 }]
+}
+
+# Snap to the site and row grid of the core
+proc on_grid {value origin step} {
+  expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
+}
+
+proc place {inst x y orient} {
+  global core_lx core_ly site_w row_h halo dbu
+  set x [on_grid $x $core_lx $site_w]
+  set y [on_grid $y $core_ly $row_h]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  set halo_dbu [expr {round($halo * $dbu)}]
+  $inst setHalo $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+}
+
+# ------------------------------------------------------------------------------
+# Grid banks
+# ------------------------------------------------------------------------------
+
+# Four banks flush with the north edge, mirrored in pairs so that banks 0 and 1
+# share one pin channel and banks 2 and 3 the next. The field is centred.
+set grid  [banks $block fakeram_256x128 4]
+set bank_w [expr {[[[lindex $grid 0] getMaster] getWidth] / double($dbu)}]
+set bank_h [expr {[[[lindex $grid 0] getMaster] getHeight] / double($dbu)}]
+set field_w [expr {4 * $bank_w + 2 * $bank_lane + $bank_gap}]
+set field_x [expr {$core_lx + 0.5 * ($core_ux - $core_lx - $field_w)}]
+set bank_y  [expr {$core_uy - $bank_h}]
+
+set x $field_x
+foreach inst $grid orient {MY R0 MY R0} after [list $bank_lane $bank_gap $bank_lane 0] {
+  place $inst $x $bank_y $orient
+  set x [expr {$x + $bank_w + $after}]
+}
+set field_ux $x
+
+# ------------------------------------------------------------------------------
+# Record macros
+# ------------------------------------------------------------------------------
+
+# Two columns face each other across the lane of the record logic, with a
+# strip for the descriptor output between them and the east edge. Banks 0 and
+# 1 stand in the west column, 2 and 3 in the east one.
+set record [banks $block fakeregfile_64x64 4]
+set record_w [expr {[[[lindex $record 0] getMaster] getWidth] / double($dbu)}]
+set record_h [expr {[[[lindex $record 0] getMaster] getHeight] / double($dbu)}]
+set pair_w   [expr {2 * $record_w + $record_lane}]
+set record_x [expr {$core_ux - $output_strip - $pair_w}]
+set middle_y [expr {$core_ly + 0.5 * ($core_uy - $core_ly)}]
+set lower_y  [expr {$middle_y - $record_h - $halo}]
+set upper_y  [expr {$middle_y + $halo}]
+
+place [lindex $record 0] $record_x $upper_y MY
+place [lindex $record 1] $record_x $lower_y MY
+set east_x [expr {$record_x + $record_w + $record_lane}]
+place [lindex $record 2] $east_x $upper_y R0
+place [lindex $record 3] $east_x $lower_y R0

@@ -1,0 +1,67 @@
+# ==============================================================================
+# pdn.tcl
+# Power grid from the M1 rails to the M9 pins
+# ==============================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# M7 straps between reserved tracks
+# ------------------------------------------------------------------------------
+
+# Tracks 0, 3, 6 and so on of M7 belong to the top level (reserve_m7.tcl). The
+# straps are single minimum-width wires on tracks 1 and 2 of every tenth gap,
+# so that no via landing between M6 and M8 touches a reserved track. Wider M7
+# would need the wide-metal spacing of 72 nm and reach one. Offsets place the
+# centre of the first strap.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set m7    [[[ord::get_db] getTech] findLayer M7]
+set grid  [$block findTrackGrid $m7]
+set track_x     [lindex [$grid getGridX] 1]
+set track_pitch [expr {[lindex [$grid getGridX] 2] - $track_x}]
+set core_lx     [[$block getCoreArea] xMin]
+while {$track_x - [$m7 getWidth] / 2 < $core_lx} { incr track_x [expr {3 * $track_pitch}] }
+
+set m7_width  [expr {[$m7 getWidth] / double($dbu)}]
+set m7_offset [expr {($track_x - $core_lx) / double($dbu)}]
+set m7_space  [expr {($track_pitch - [$m7 getWidth]) / double($dbu)}]
+set m7_pitch  [expr {30 * $track_pitch / double($dbu)}]
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+# M6 and M8 straps share their centre lines, so the stacks from M6 to M8 run
+# straight up through their M7 landings.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 2.58  -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_space -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.0   -spacing 1.7   -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 9.2   -pitch 21.6 -offset 5.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# Macro grids
+# ------------------------------------------------------------------------------
+
+# The SRAMs have their supply on M4 stripes across the array; M5 straps over
+# each macro join them to the M6 straps of the core grid.
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeregfile_64x64} \
+  -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 1.008 -pitch 2.256 -offset 0.6
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

@@ -1,0 +1,61 @@
+# ==============================================================================
+# report_placed.tcl
+# Timing and size of the placed design, slow corner
+# ==============================================================================
+
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty $lib }
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# Functional mode as sign-off reads it, with scan enable held low
+unset -nocomplain ::env(SCAN_EN_FREE)
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set report ""
+proc section {title command} {
+  upvar report report
+  append report "\n[string repeat = 78]\n$title\n[string repeat = 78]\n"
+  with_output_to_variable text { uplevel #0 $command }
+  append report $text
+}
+
+# ------------------------------------------------------------------------------
+# Size
+# ------------------------------------------------------------------------------
+
+set block  [ord::get_db_block]
+set cells  0
+set macros 0
+set counts [dict create SDFH 0 DFF 0 ICG 0 BUF 0 INV 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_WELLTAP"} continue
+  if {[$master isBlock]} { incr macros; continue }
+  incr cells
+  foreach kind [dict keys $counts] {
+    if {[string match $kind* [$master getName]]} { dict incr counts $kind }
+  }
+}
+append report [format "%-12s %d\n" "cells" $cells]
+append report [format "%-12s %d\n" "macros" $macros]
+dict for {kind count} $counts { append report [format "%-12s %d\n" $kind $count] }
+
+section "Area" { report_design_area }
+
+# ------------------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------------------
+
+section "Setup" { report_worst_slack -max -digits 1; report_tns -digits 1 }
+section "Hold"  { report_worst_slack -min -digits 1 }
+section "Worst setup paths" { report_checks -path_delay max -group_path_count 5 -format end -digits 1 }
+section "Worst setup path"  { report_checks -path_delay max -fields {slew cap fanout} -digits 1 }
+section "Worst hold path"   { report_checks -path_delay min -digits 1 }
+section "Electrical" { report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 }
+section "Unconstrained" { check_setup -verbose }
+
+set out [open $::env(REPORT_FILE) w]
+puts $out $report
+close $out
+puts $report
