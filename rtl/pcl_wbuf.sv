@@ -1,0 +1,616 @@
+// =============================================================================
+// pcl_wbuf.sv
+// Write-back buffer of grid words
+// =============================================================================
+
+module pcl_wbuf
+  import pcl_pkg::*;
+#(
+  parameter int LANES = 2
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       scan_en,
+
+  // points from the queues
+  input  logic [LANES-1:0]           pt_valid,
+  input  point_t [LANES-1:0]         pt_point,
+  output logic [LANES-1:0]           pt_ready,
+
+  // end of frame
+  input  logic                       flush_req,
+  output logic                       flush_done,
+
+  // grid banks
+  output logic [BANKS-1:0]           gr_valid,
+  output logic [BANKS-1:0]           gr_write,
+  output logic [BANKS-1:0][7:0]      gr_addr,
+  output logic [BANKS-1:0][127:0]    gr_wdata,
+  input  logic [BANKS-1:0]           gr_rvalid,
+  input  logic [BANKS-1:0][127:0]    gr_rdata
+);
+
+  localparam int ENTRIES     = 16;
+  localparam int INDEX_WIDTH = $clog2(ENTRIES);
+  localparam int CELLS       = CELLS_PER_WORD;
+  localparam int COUNT_WIDTH = $clog2(LANES + 1);
+
+  // A tag names one grid word: bank in the top two bits, word address below
+  typedef logic [9:0] tag_t;
+
+  typedef struct packed {
+    logic [9:0] height;
+    logic [5:0] count;
+  } cell_t;
+
+  // ===========================================================================
+  // Lookup stage
+  // ===========================================================================
+
+  logic [LANES-1:0]        look_valid;
+  tag_t [LANES-1:0]        look_tag;
+  logic [LANES-1:0][2:0]   look_cell;
+  logic [LANES-1:0][9:0]   look_height;
+  logic [LANES-1:0]        look_go;
+  logic [LANES-1:0]        pop;
+
+  assign pt_ready = ~look_valid | look_go;
+  assign pop      = pt_valid & pt_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      look_valid <= '0;
+    end else begin
+      look_valid <= (look_valid & ~look_go) | pop;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_look
+    logic       clk_look;
+    tag_t       tag;
+    logic [2:0] position;
+    logic [9:0] height;
+
+    pcl_clock_gate u_cg_look (
+      .clk         (clk),
+      .enable      (pop[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_look)
+    );
+
+    always_ff @(posedge clk_look) begin
+      tag      <= {pt_point[lane].col[5:4], pt_point[lane].row, pt_point[lane].col[3]};
+      position <= pt_point[lane].col[2:0];
+      height   <= pt_point[lane].hcode;
+    end
+
+    assign look_tag[lane]    = tag;
+    assign look_cell[lane]   = position;
+    assign look_height[lane] = height;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Entry tags and tag compare
+  // ---------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0]             entry_valid;
+  tag_t [ENTRIES-1:0]             entry_tag;
+  logic [LANES-1:0][ENTRIES-1:0]  hit;
+  logic [LANES-1:0]               look_hit;
+  logic [LANES-1:0]               missing;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_compare
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+      assign hit[lane][entry] = entry_valid[entry] & (entry_tag[entry] == look_tag[lane]);
+    end
+    assign look_hit[lane] = |hit[lane];
+    assign missing[lane]  = look_valid[lane] & ~look_hit[lane];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lanes against each other
+  // ---------------------------------------------------------------------------
+
+  // Each cell position has one write a cycle. The lowest lane on a position
+  // owns it, lanes on the same cell of its word merge into it (adding their
+  // counts, taking the largest height), and lanes on other words wait a cycle.
+  logic [LANES-1:0]                   lead;
+  logic [LANES-1:0]                   column_conflict;
+  logic [LANES-1:0][COUNT_WIDTH-1:0]  merged_count;
+  logic [LANES-1:0][9:0]              merged_height;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic owner_found;
+      owner_found           = 1'b0;
+      lead[lane]            = 1'b1;
+      column_conflict[lane] = 1'b0;
+      merged_count[lane]    = COUNT_WIDTH'(1);
+      merged_height[lane]   = look_height[lane];
+      for (int other = 0; other < LANES; other++) begin
+        if (other != lane && look_valid[other] && look_cell[other] == look_cell[lane]) begin
+          if (other < lane) begin
+            if (!owner_found) begin
+              column_conflict[lane] = look_tag[other] != look_tag[lane];
+            end
+            owner_found = 1'b1;
+            if (look_tag[other] == look_tag[lane]) begin
+              lead[lane] = 1'b0;
+            end
+          end else if (look_tag[other] == look_tag[lane]) begin
+            merged_count[lane] = merged_count[lane] + COUNT_WIDTH'(1);
+            if (look_height[other] > merged_height[lane]) begin
+              merged_height[lane] = look_height[other];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Allocation
+  // ---------------------------------------------------------------------------
+
+  // Entries are replaced in turn, so the victim is always the oldest entry and
+  // its fill merged at least ENTRIES allocations ago.
+  logic [INDEX_WIDTH-1:0] victim_index;
+  logic [ENTRIES-1:0]     victim;
+  logic                   victim_valid;
+  tag_t                   victim_tag;
+  tag_t                   alloc_tag;
+  logic                   alloc_request;
+  logic                   alloc_go;
+  logic [ENTRIES-1:0]     alloc;
+  logic                   read_pending;
+  logic                   fill_next;
+  logic [ENTRIES-1:0]     fill_next_entry;
+  logic                   walking;
+
+  assign victim       = ENTRIES'(1) << victim_index;
+  assign victim_valid = |(victim & entry_valid);
+
+  always_comb begin
+    victim_tag = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      victim_tag = victim_tag | (entry_tag[entry] & {10{victim[entry]}});
+    end
+  end
+
+  always_comb begin
+    alloc_tag = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (missing[lane]) begin
+        alloc_tag = look_tag[lane];
+      end
+    end
+  end
+
+  // One allocation per cycle, and none in the cycle before a fill merges
+  assign alloc_request = |missing;
+  assign alloc_go      = alloc_request & ~read_pending & ~fill_next & ~walking;
+  assign alloc         = victim & {ENTRIES{alloc_go}};
+
+  // ---------------------------------------------------------------------------
+  // Lane decisions
+  // ---------------------------------------------------------------------------
+
+  logic [LANES-1:0][ENTRIES-1:0] look_entry;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_decide
+    logic hit_go;
+    logic miss_go;
+
+    // A hit waits while its entry is being replaced, and in the cycle before
+    // a fill only hits on the filling entry go on.
+    assign hit_go  = look_hit[lane]
+                   & ~(alloc_go & |(hit[lane] & victim))
+                   & (~fill_next | |(hit[lane] & fill_next_entry));
+    assign miss_go = missing[lane] & alloc_go & (look_tag[lane] == alloc_tag);
+
+    assign look_go[lane]    = look_valid[lane] & (hit_go | miss_go) & ~column_conflict[lane] & ~walking;
+    assign look_entry[lane] = look_hit[lane] ? hit[lane] : victim;
+  end
+
+  // ===========================================================================
+  // Update stage
+  // ===========================================================================
+
+  logic [LANES-1:0]                   update_valid;
+  logic [LANES-1:0][ENTRIES-1:0]      update_entry;
+  logic [LANES-1:0][CELLS-1:0]        update_cell;
+  logic [LANES-1:0][COUNT_WIDTH-1:0]  update_count;
+  logic [LANES-1:0][9:0]              update_height;
+  logic                               update_fill;
+  logic [ENTRIES-1:0]                 update_fill_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_valid <= '0;
+      update_fill  <= 1'b0;
+    end else begin
+      update_valid <= look_go & lead;
+      update_fill  <= fill_next;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_update
+    logic                   clk_update;
+    logic [ENTRIES-1:0]     entry;
+    logic [CELLS-1:0]       position;
+    logic [COUNT_WIDTH-1:0] count;
+    logic [9:0]             height;
+
+    pcl_clock_gate u_cg_update (
+      .clk         (clk),
+      .enable      (look_go[lane] & lead[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_update)
+    );
+
+    always_ff @(posedge clk_update) begin
+      entry    <= look_entry[lane];
+      position <= CELLS'(1) << look_cell[lane];
+      count    <= merged_count[lane];
+      height   <= merged_height[lane];
+    end
+
+    assign update_entry[lane]  = entry;
+    assign update_cell[lane]   = position;
+    assign update_count[lane]  = count;
+    assign update_height[lane] = height;
+  end
+
+  logic clk_fill_entry;
+
+  pcl_clock_gate u_cg_fill_entry (
+    .clk         (clk),
+    .enable      (fill_next),
+    .test_enable (scan_en),
+    .gated_clk   (clk_fill_entry)
+  );
+
+  always_ff @(posedge clk_fill_entry) begin
+    update_fill_entry <= fill_next_entry;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fill data
+  // ---------------------------------------------------------------------------
+
+  // Only reads of this buffer return while it owns the grid, at most one a
+  // cycle, so the banks' data can be ORed under their valids.
+  logic [127:0] fill_data;
+
+  always_comb begin
+    fill_data = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      fill_data = fill_data | (gr_rdata[bank] & {128{gr_rvalid[bank]}});
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Entry storage and column update
+  // ---------------------------------------------------------------------------
+
+  // Every cell position has one write port shared by all entries. A cell
+  // written since its entry was allocated is marked, and an unmarked cell reads
+  // as zero, so allocation never writes the cells themselves.
+  cell_t [ENTRIES-1:0][CELLS-1:0] cells;
+  logic  [ENTRIES-1:0][CELLS-1:0] marked;
+  logic  [ENTRIES-1:0][CELLS-1:0] write;
+  cell_t [CELLS-1:0]              column_new;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_write
+    for (genvar position = 0; position < CELLS; position++) begin : g_cell
+      always_comb begin
+        write[entry][position] = update_fill & update_fill_entry[entry];
+        for (int lane = 0; lane < LANES; lane++) begin
+          write[entry][position] = write[entry][position]
+                             | (update_valid[lane] & update_cell[lane][position] & update_entry[lane][entry]);
+        end
+      end
+    end
+  end
+
+  for (genvar position = 0; position < CELLS; position++) begin : g_column
+    cell_t                  column_old;
+    cell_t                  column_fill;
+    logic [COUNT_WIDTH-1:0] column_count;
+    logic [9:0]             column_height;
+    logic [7:0]             count_sum;
+    logic [9:0]             height_max;
+
+    always_comb begin
+      column_old = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        column_old = column_old | (cells[entry][position] & {16{write[entry][position] & marked[entry][position]}});
+      end
+    end
+
+    always_comb begin
+      column_count  = '0;
+      column_height = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        column_count  = column_count  | (update_count[lane]  & {COUNT_WIDTH{update_valid[lane] & update_cell[lane][position]}});
+        column_height = column_height | (update_height[lane] & {10{update_valid[lane] & update_cell[lane][position]}});
+      end
+    end
+
+    assign column_fill = fill_data[16*position +: 16];
+    assign count_sum   = 8'(column_old.count) + 8'(column_fill.count) + 8'(column_count);
+
+    always_comb begin
+      height_max = column_old.height;
+      if (column_fill.height > height_max) begin
+        height_max = column_fill.height;
+      end
+      if (column_height > height_max) begin
+        height_max = column_height;
+      end
+    end
+
+    assign column_new[position].count  = (count_sum > 8'd63) ? 6'd63 : count_sum[5:0];
+    assign column_new[position].height = height_max;
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry_store
+    logic             clk_mark;
+    logic [CELLS-1:0] mark;
+
+    for (genvar position = 0; position < CELLS; position++) begin : g_cell
+      logic  clk_cell;
+      cell_t value;
+
+      pcl_clock_gate u_cg_cell (
+        .clk         (clk),
+        .enable      (write[entry][position]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_cell)
+      );
+
+      always_ff @(posedge clk_cell) begin
+        value <= column_new[position];
+      end
+
+      assign cells[entry][position] = value;
+    end
+
+    // Allocation clears the marks even when the old word is written this cycle
+    pcl_clock_gate u_cg_mark (
+      .clk         (clk),
+      .enable      (alloc[entry] | (|write[entry])),
+      .test_enable (scan_en),
+      .gated_clk   (clk_mark)
+    );
+
+    always_ff @(posedge clk_mark) begin
+      if (alloc[entry]) begin
+        mark <= '0;
+      end else begin
+        mark <= mark | write[entry];
+      end
+    end
+
+    assign marked[entry] = mark;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Entry tags and state
+  // ---------------------------------------------------------------------------
+
+  logic walk_write;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_tag
+    logic clk_tag;
+    tag_t tag;
+
+    pcl_clock_gate u_cg_tag (
+      .clk         (clk),
+      .enable      (alloc[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_tag)
+    );
+
+    always_ff @(posedge clk_tag) begin
+      tag <= alloc_tag;
+    end
+
+    assign entry_tag[entry] = tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid  <= '0;
+      victim_index <= '0;
+    end else begin
+      entry_valid <= (entry_valid | alloc) & ~(victim & {ENTRIES{walk_write}});
+      if (alloc_go | walking) begin
+        victim_index <= victim_index + INDEX_WIDTH'(1);
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Write-back
+  // ===========================================================================
+
+  // The victim word is taken with this cycle's update of it, if any
+  cell_t [CELLS-1:0] victim_word;
+  logic              write_back;
+  logic [127:0]      write_data;
+  logic              clk_write_data;
+
+  for (genvar position = 0; position < CELLS; position++) begin : g_victim
+    always_comb begin
+      victim_word[position] = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        victim_word[position] = victim_word[position]
+                          | (cells[entry][position] & {16{victim[entry] & marked[entry][position]}});
+      end
+      if (write[victim_index][position]) begin
+        victim_word[position] = column_new[position];
+      end
+    end
+  end
+
+  assign walk_write = walking & victim_valid;
+  assign write_back = (alloc_go & victim_valid) | walk_write;
+
+  pcl_clock_gate u_cg_write_data (
+    .clk         (clk),
+    .enable      (write_back),
+    .test_enable (scan_en),
+    .gated_clk   (clk_write_data)
+  );
+
+  always_ff @(posedge clk_write_data) begin
+    write_data <= victim_word;
+  end
+
+  // ===========================================================================
+  // Bank requests
+  // ===========================================================================
+
+  // A read that falls on the victim's bank follows the write-back a cycle
+  // later, which also keeps every read behind an earlier write of its word.
+  logic                   read_now;
+  logic                   read_defer;
+  logic                   read_issue;
+  tag_t                   read_tag;
+  logic [INDEX_WIDTH-1:0] read_index;
+  tag_t                   pending_tag;
+  logic [INDEX_WIDTH-1:0] pending_index;
+  logic                   clk_pending;
+
+  assign read_defer = alloc_go & victim_valid & (victim_tag[9:8] == alloc_tag[9:8]);
+  assign read_now   = alloc_go & ~read_defer;
+  assign read_issue = read_now | read_pending;
+  assign read_tag   = read_pending ? pending_tag : alloc_tag;
+  assign read_index = read_pending ? pending_index : victim_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+    end else begin
+      read_pending <= read_defer;
+    end
+  end
+
+  pcl_clock_gate u_cg_pending (
+    .clk         (clk),
+    .enable      (read_defer),
+    .test_enable (scan_en),
+    .gated_clk   (clk_pending)
+  );
+
+  always_ff @(posedge clk_pending) begin
+    pending_tag   <= alloc_tag;
+    pending_index <= victim_index;
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_request
+    logic       write_here;
+    logic       read_here;
+    logic       clk_request;
+    logic       request_write;
+    logic [7:0] request_addr;
+
+    assign write_here = write_back & (victim_tag[9:8] == bank);
+    assign read_here  = read_issue & (read_tag[9:8] == bank);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        gr_valid[bank] <= 1'b0;
+      end else begin
+        gr_valid[bank] <= write_here | read_here;
+      end
+    end
+
+    pcl_clock_gate u_cg_request (
+      .clk         (clk),
+      .enable      (write_here | read_here),
+      .test_enable (scan_en),
+      .gated_clk   (clk_request)
+    );
+
+    always_ff @(posedge clk_request) begin
+      request_write <= write_here;
+      request_addr  <= write_here ? victim_tag[7:0] : read_tag[7:0];
+    end
+
+    assign gr_write[bank] = request_write;
+    assign gr_addr[bank]  = request_addr;
+
+    assign gr_wdata[bank] = write_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reads in flight
+  // ---------------------------------------------------------------------------
+
+  // The entry of each read follows it to the cycle before its data returns,
+  // when the lookup stage keeps other entries out of the update stage.
+  localparam int READ_STEPS = GRID_RD_LAT;
+
+  logic [READ_STEPS:1]                  read_valid;
+  logic [READ_STEPS:1][INDEX_WIDTH-1:0] read_entry;
+  logic                                 read_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= '0;
+    end else begin
+      read_valid <= {read_valid[READ_STEPS-1:1], read_issue};
+    end
+  end
+
+  for (genvar step = 1; step <= READ_STEPS; step++) begin : g_read_step
+    logic                   clk_read_entry;
+    logic [INDEX_WIDTH-1:0] index;
+
+    pcl_clock_gate u_cg_read_entry (
+      .clk         (clk),
+      .enable      ((step == 1) ? read_issue : read_valid[step-1]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_read_entry)
+    );
+
+    always_ff @(posedge clk_read_entry) begin
+      index <= (step == 1) ? read_index : read_entry[step-1];
+    end
+
+    assign read_entry[step] = index;
+  end
+
+  assign fill_next       = read_valid[READ_STEPS];
+  assign fill_next_entry = ENTRIES'(1) << read_entry[READ_STEPS];
+  assign read_busy       = read_pending | (|read_valid) | update_fill;
+
+  // ===========================================================================
+  // Flush
+  // ===========================================================================
+
+  // The flush waits for the points still in the two stages and for every fill,
+  // then walks the entries in allocation order and writes each valid one back.
+  logic flush_pending;
+  logic stages_empty;
+
+  assign stages_empty = ~(|look_valid) & ~(|update_valid) & ~read_busy;
+  assign walking      = flush_pending & stages_empty & (|entry_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_pending <= 1'b0;
+      flush_done    <= 1'b0;
+    end else begin
+      flush_done <= flush_pending & stages_empty & ~(|entry_valid);
+      if (flush_req) begin
+        flush_pending <= 1'b1;
+      end else if (flush_pending & stages_empty & ~(|entry_valid)) begin
+        flush_pending <= 1'b0;
+      end
+    end
+  end
+
+endmodule
