@@ -40,11 +40,11 @@ module pcl_labeler
   localparam int BLOCK_COLUMNS = GRID_COLS / 2;
   localparam int GROUPS        = GRID_ROWS * GRID_COLS / 4;
 
-  // Neighbour order in the join and merge vectors
-  localparam int WEST       = 0;
-  localparam int NORTH_WEST = 1;
-  localparam int NORTH      = 2;
-  localparam int NORTH_EAST = 3;
+  // Sources of the join and merge vectors
+  localparam int SOURCES     = 3;
+  localparam int WEST        = 0;
+  localparam int NORTH_LEFT  = 1;
+  localparam int NORTH_RIGHT = 2;
 
   typedef struct packed {
     logic [5:0] label;
@@ -264,37 +264,52 @@ module pcl_labeler
   // Joins
   // ===========================================================================
 
-  logic       first_row;
-  logic       first_column;
-  logic       last_column;
-  logic [3:0] join_found;
-  logic       west_east_occupied;
+  logic               first_row;
+  logic               first_column;
+  logic               last_column;
+  logic               join_north_west;
+  logic               join_north;
+  logic               join_north_east;
+  logic [SOURCES-1:0] join_found;
+  logic [5:0]         label_left;
+  logic [5:0]         label_right;
+  logic               west_east_occupied;
 
   assign first_row    = (block_row == 6'd0);
   assign first_column = (column == 5'd0);
   assign last_column  = (column == 5'(BLOCK_COLUMNS - 1));
 
+  assign join_north_west = !first_row && !first_column && north_west_south_east && occupied_nw;
+  assign join_north      = !first_row && (north.south_west || north.south_east) && (occupied_nw || occupied_ne);
+  assign join_north_east = !first_row && !last_column && north_east.south_west && occupied_ne;
+
+  // When the north block is joined together with a diagonal one, its
+  // occupied south cell touches that block's, or else the other diagonal
+  // block is not joined. Two lookups, each of a diagonal block or else the
+  // north block, therefore find every root of the row above.
+  assign label_left  = join_north_west ? north_west_label : north.label;
+  assign label_right = join_north_east ? north_east.label : north.label;
+
   // The west group's label is only known one stage later, so its own
   // labeled flag is applied in the lookup stage.
-  assign join_found[WEST]       = !first_column && west_east_occupied && (occupied_nw || occupied_sw);
-  assign join_found[NORTH_WEST] = !first_row && !first_column && north_west_south_east && occupied_nw;
-  assign join_found[NORTH]      = !first_row && (north.south_west || north.south_east) && (occupied_nw || occupied_ne);
-  assign join_found[NORTH_EAST] = !first_row && !last_column && north_east.south_west && occupied_ne;
+  assign join_found[WEST]        = !first_column && west_east_occupied && (occupied_nw || occupied_sw);
+  assign join_found[NORTH_LEFT]  = join_north_west || join_north;
+  assign join_found[NORTH_RIGHT] = join_north_east || join_north;
 
   // ===========================================================================
   // Lookup stage
   // ===========================================================================
 
-  logic                              lookup_valid;
-  logic                              lookup_occupied;
-  logic                              lookup_last;
-  logic [3:0]                        lookup_join;
-  logic [NORTH_EAST:NORTH_WEST][5:0] lookup_label;
-  logic                              lookup_north_east;
-  logic                              lookup_south_west;
-  logic                              lookup_south_east;
-  logic [4:0]                        lookup_column;
-  logic                              lookup_clk;
+  logic                               lookup_valid;
+  logic                               lookup_occupied;
+  logic                               lookup_last;
+  logic [SOURCES-1:0]                 lookup_join;
+  logic [NORTH_RIGHT:NORTH_LEFT][5:0] lookup_label;
+  logic                               lookup_north_east;
+  logic                               lookup_south_west;
+  logic                               lookup_south_east;
+  logic [4:0]                         lookup_column;
+  logic                               lookup_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -314,24 +329,23 @@ module pcl_labeler
   );
 
   always_ff @(posedge lookup_clk) begin
-    lookup_occupied          <= occupied;
-    lookup_join              <= join_found;
-    lookup_label[NORTH_WEST] <= north_west_label;
-    lookup_label[NORTH]      <= north.label;
-    lookup_label[NORTH_EAST] <= north_east.label;
-    lookup_north_east        <= occupied_ne;
-    lookup_south_west        <= occupied_sw;
-    lookup_south_east        <= occupied_se;
-    lookup_column            <= column;
+    lookup_occupied           <= occupied;
+    lookup_join               <= join_found;
+    lookup_label[NORTH_LEFT]  <= label_left;
+    lookup_label[NORTH_RIGHT] <= label_right;
+    lookup_north_east         <= occupied_ne;
+    lookup_south_west         <= occupied_sw;
+    lookup_south_east         <= occupied_se;
+    lookup_column             <= column;
   end
 
   assign west_east_occupied = lookup_valid && (lookup_north_east || lookup_south_east);
 
   // Merge stage registers, used here by the bypass
-  logic            merge_labeled;
-  logic [3:0]      merge_join;
-  logic [5:0]      merge_label;
-  logic [3:0][5:0] merge_root;
+  logic                    merge_labeled;
+  logic [SOURCES-1:0]      merge_join;
+  logic [5:0]              merge_label;
+  logic [SOURCES-1:0][5:0] merge_root;
 
   // equivalence table
   logic [5:0] table_root [LABELS];
@@ -339,50 +353,48 @@ module pcl_labeler
   // Roots of the neighbours. The table holds every merge up to the group
   // before last, and the previous group's merge is taken through the bypass.
   // The west neighbour is the previous group, whose label is already a root.
-  logic [3:0]      join_now;
-  logic [3:0][5:0] root;
+  logic [SOURCES-1:0]      join_now;
+  logic [SOURCES-1:0][5:0] root;
 
-  assign join_now[WEST]       = lookup_join[WEST] && merge_labeled;
-  assign join_now[NORTH_WEST] = lookup_join[NORTH_WEST];
-  assign join_now[NORTH]      = lookup_join[NORTH];
-  assign join_now[NORTH_EAST] = lookup_join[NORTH_EAST];
+  assign join_now[WEST]        = lookup_join[WEST] && merge_labeled;
+  assign join_now[NORTH_LEFT]  = lookup_join[NORTH_LEFT];
+  assign join_now[NORTH_RIGHT] = lookup_join[NORTH_RIGHT];
 
   assign root[WEST] = merge_label;
 
-  for (genvar neighbour = NORTH_WEST; neighbour <= NORTH_EAST; neighbour++) begin : g_lookup
-    logic [5:0] stored;
-    logic [3:0] bypass_hit;
+  for (genvar side = NORTH_LEFT; side <= NORTH_RIGHT; side++) begin : g_lookup
+    logic [5:0]         stored;
+    logic [SOURCES-1:0] bypass_hit;
 
-    assign stored = table_root[lookup_label[neighbour]];
+    assign stored = table_root[lookup_label[side]];
 
-    for (genvar source = 0; source < 4; source++) begin : g_bypass
+    for (genvar source = 0; source < SOURCES; source++) begin : g_bypass
       assign bypass_hit[source] = merge_join[source] && (stored == merge_root[source]);
     end
 
-    assign root[neighbour] = (|bypass_hit) ? merge_label : stored;
+    assign root[side] = (|bypass_hit) ? merge_label : stored;
   end
 
   // Lowest joined root. Every pair is compared at once to keep the loop
   // to one comparator and one select.
-  logic [3:0][6:0] key;
-  logic [3:0]      lowest;
-  logic [6:0]      lowest_key;
-  logic            any_join;
-  logic [5:0]      merged_root;
+  logic [SOURCES-1:0][6:0] key;
+  logic [SOURCES-1:0]      lowest;
+  logic [6:0]              lowest_key;
+  logic                    any_join;
+  logic [5:0]              merged_root;
 
-  for (genvar neighbour = 0; neighbour < 4; neighbour++) begin : g_key
-    assign key[neighbour] = join_now[neighbour] ? {1'b0, root[neighbour]} : 7'd64;
+  for (genvar source = 0; source < SOURCES; source++) begin : g_key
+    assign key[source] = join_now[source] ? {1'b0, root[source]} : 7'd64;
   end
 
-  assign lowest[0] = (key[0] <= key[1]) && (key[0] <= key[2]) && (key[0] <= key[3]);
-  assign lowest[1] = (key[1] <  key[0]) && (key[1] <= key[2]) && (key[1] <= key[3]);
-  assign lowest[2] = (key[2] <  key[0]) && (key[2] <  key[1]) && (key[2] <= key[3]);
-  assign lowest[3] = (key[3] <  key[0]) && (key[3] <  key[1]) && (key[3] <  key[2]);
+  assign lowest[0] = (key[0] <= key[1]) && (key[0] <= key[2]);
+  assign lowest[1] = (key[1] <  key[0]) && (key[1] <= key[2]);
+  assign lowest[2] = (key[2] <  key[0]) && (key[2] <  key[1]);
 
   always_comb begin
     lowest_key = '0;
-    for (int neighbour = 0; neighbour < 4; neighbour++) begin
-      lowest_key = lowest_key | ({7{lowest[neighbour]}} & key[neighbour]);
+    for (int source = 0; source < SOURCES; source++) begin
+      lowest_key = lowest_key | ({7{lowest[source]}} & key[source]);
     end
   end
 
@@ -427,16 +439,16 @@ module pcl_labeler
   // The table rewrite and the row buffer take their own copy of the merge
   // registers, so that their fan-out of about a hundred stays off the
   // lookup loop, which reads the merge registers through the bypass.
-  logic            merge_valid;
-  logic            merge_last;
-  logic            merge_south_west;
-  logic            merge_south_east;
-  logic [4:0]      merge_column;
-  logic [3:0]      rewrite_join;
-  logic [5:0]      rewrite_label;
-  logic [3:0][5:0] rewrite_root;
-  logic            merge_clk;
-  logic            merge_label_clk;
+  logic                    merge_valid;
+  logic                    merge_last;
+  logic                    merge_south_west;
+  logic                    merge_south_east;
+  logic [4:0]              merge_column;
+  logic [SOURCES-1:0]      rewrite_join;
+  logic [5:0]              rewrite_label;
+  logic [SOURCES-1:0][5:0] rewrite_root;
+  logic                    merge_clk;
+  logic                    merge_label_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -449,8 +461,8 @@ module pcl_labeler
       merge_valid   <= lookup_valid;
       merge_last    <= lookup_last;
       merge_labeled <= group_labeled;
-      merge_join    <= join_now & {4{lookup_valid}};
-      rewrite_join  <= join_now & {4{lookup_valid}};
+      merge_join    <= join_now & {SOURCES{lookup_valid}};
+      rewrite_join  <= join_now & {SOURCES{lookup_valid}};
     end
   end
 
@@ -484,11 +496,11 @@ module pcl_labeler
   // Table rewrite. Every entry that names one of the merged roots takes
   // the lowest, so the table stays flat. A pass starts from identity.
   for (genvar entry = 0; entry < LABELS; entry++) begin : g_table
-    logic [3:0] match;
-    logic [5:0] stored;
-    logic       table_clk;
+    logic [SOURCES-1:0] match;
+    logic [5:0]         stored;
+    logic               table_clk;
 
-    for (genvar source = 0; source < 4; source++) begin : g_match
+    for (genvar source = 0; source < SOURCES; source++) begin : g_match
       assign match[source] = rewrite_join[source] && (table_root[entry] == rewrite_root[source]);
     end
 
