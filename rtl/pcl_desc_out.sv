@@ -187,17 +187,23 @@ module pcl_desc_out
     end
   end
 
+  // The stream's side flags are reset so that they are never unknown.
   pcl_clock_gate u_cg_data (
     .clk         (clk),
-    .enable      (load),
+    .enable      (load || rst),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
     m_axis_tdata <= beat_data;
-    m_axis_tuser <= start_trailer || (trailer && !start_descriptor);
-    m_axis_tlast <= next_beat && (beat == 2'd3);
+    if (rst) begin
+      m_axis_tuser <= 1'b0;
+      m_axis_tlast <= 1'b0;
+    end else begin
+      m_axis_tuser <= start_trailer || (trailer && !start_descriptor);
+      m_axis_tlast <= next_beat && (beat == 2'd3);
+    end
   end
 
 endmodule
