@@ -158,9 +158,10 @@ module pcl_record
     end
   end
 
-  // The record in the write stage is written after this read samples, and
-  // the one just written was written in the same cycle as this read, which
-  // the macro does not define. Both are taken from registers instead.
+  // A record that the data stage is merging is written only after this read
+  // samples, and the write stage writes its record at the same edge as this
+  // read, which the macro leaves undefined. Both are therefore taken from
+  // registers: the write register, or a copy of it kept for one cycle.
   assign issue_hit_write = data_valid && data_write && (data_label == issue_label);
   assign issue_hit_last  = write_valid && (write_label == issue_label);
 
