@@ -1,0 +1,149 @@
+# ==============================================================================
+# clock_report.tcl
+# Clock insertion delay and skew per clock
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+foreach lef $::env(LEFS) { read_lef $lef }
+foreach lib $::env(LIBS) { read_liberty $lib }
+read_def $::env(DEF)
+read_sdc $::env(SDC)
+
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  set parasitics "extracted ($::env(SPEF))"
+} else {
+  source $::env(RC_TCL)
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+set_propagated_clock [all_clocks]
+
+set corner      $::env(CORNER)
+set max_skew_pct [expr {[info exists ::env(MAX_SKEW_PCT)] ? $::env(MAX_SKEW_PCT) : 10.0}]
+set block       [ord::get_db_block]
+set failures    0
+puts "layout    $::env(DEF), $corner corner, parasitics $parasitics"
+
+# ------------------------------------------------------------------------------
+# Tree walk
+# ------------------------------------------------------------------------------
+
+# Buffers, inverters and clock gates below a net, and the deepest count of
+# buffers and inverters on the way to a sink.
+proc walk_tree {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $name]} {
+      incr ::tree_buffers
+      set next_depth [expr {$depth + 1}]
+    } elseif {[string match ICG* $name]} {
+      incr ::tree_gates
+      set next_depth $depth
+    } else {
+      set ::tree_depth [expr {max($::tree_depth, $depth)}]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        walk_tree [$output getNet] $next_depth
+      }
+    }
+  }
+}
+
+proc summary {values} {
+  set sorted [lsort -real $values]
+  set total 0.0
+  foreach value $sorted { set total [expr {$total + $value}] }
+  list [lindex $sorted 0] [expr {$total / [llength $sorted]}] [lindex $sorted end]
+}
+
+# ------------------------------------------------------------------------------
+# Macro clock pins
+# ------------------------------------------------------------------------------
+
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[llength [get_property $pin clocks]]} { lappend macro_pins $pin }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Per clock
+# ------------------------------------------------------------------------------
+
+foreach clock [all_clocks] {
+  set name   [get_name $clock]
+  set period [get_property $clock period]
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1} {
+    puts "FAIL  [format %-20s clock_tree_$name]       -  clock has [llength $sources] source pins"
+    incr failures
+    continue
+  }
+
+  set ::tree_buffers 0
+  set ::tree_gates   0
+  set ::tree_depth   0
+  set port_net [[$block findBTerm [get_full_name $sources]] getNet]
+  walk_tree $port_net 0
+
+  set registers {}
+  foreach pin [all_registers -clock $name -clock_pins] {
+    if {[lsearch -exact $macro_pins $pin] < 0} { lappend registers $pin }
+  }
+  set macros {}
+  foreach pin $macro_pins {
+    if {[lsearch -exact [get_name [get_property $pin clocks]] $name] >= 0} { lappend macros $pin }
+  }
+  puts "clock     $name, period [format %g $period] ps, [llength $registers] register and [llength $macros] macro clock pins,\
+        $::tree_buffers buffers and inverters, $::tree_gates clock gates, up to $::tree_depth levels"
+
+  if {[llength $registers] == 0} {
+    puts "FAIL  [format %-20s clock_tree_$name]       -  no register on the clock"
+    incr failures
+    continue
+  }
+  if {$::tree_buffers == 0} {
+    puts "FAIL  [format %-20s clock_tree_$name]       -  no buffer or inverter between the port and the sinks: the tree is not built"
+    incr failures
+    continue
+  }
+
+  # insertion delay and skew at the registers, late arrivals
+  set arrivals [lmap pin $registers { get_property $pin arrival_max_rise }]
+  set slews    [lmap pin $registers { get_property $pin slew_max }]
+  lassign [summary $arrivals] least mean most
+  set skew  [expr {$most - $least}]
+  set limit [expr {$period * $max_skew_pct / 100.0}]
+  set early [lindex [summary [lmap pin $registers { get_property $pin arrival_min_rise }]] 0]
+  puts [format "  insertion  registers  min %7.1f  mean %7.1f  max %7.1f ps  (early min %.1f ps)" $least $mean $most $early]
+  puts [format "  slew       registers  max %7.1f ps" [lindex [summary $slews] 2]]
+  puts "  earliest   [get_full_name [lindex $registers [lsearch -exact -real $arrivals $least]]]"
+  puts "  latest     [get_full_name [lindex $registers [lsearch -exact -real $arrivals $most]]]"
+
+  # macro clock pins against the registers' mean
+  foreach pin $macros {
+    set arrival [get_property $pin arrival_max_rise]
+    puts [format "  macro      %-44s %7.1f ps, %+7.1f from the register mean" [get_full_name $pin] $arrival [expr {$arrival - $mean}]]
+  }
+
+  set verdict [expr {$skew <= $limit ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} { incr failures }
+  puts [format "%s  %-20s %7.1f  ps of skew at the registers, %s corner, at most %.1f ps (%g%% of the period)" \
+    $verdict clock_skew_$name $skew $corner $limit $max_skew_pct]
+}
+
+if {[llength [all_clocks]] == 0} {
+  puts "FAIL  [format %-20s clock_report]       -  the constraints define no clock"
+  incr failures
+}
+exit [expr {$failures ? 1 : 0}]

@@ -1,0 +1,8 @@
+# ==============================================================================
+# layout_bad.sdc
+# Clock of the sparse layout
+# ==============================================================================
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_input_delay 100 -clock clk [get_ports d]
+set_output_delay 100 -clock clk [get_ports q]
