@@ -1,0 +1,8 @@
+# ==============================================================================
+# write_netlist.tcl
+# Verilog netlist of a layout in DEF
+# ==============================================================================
+
+foreach lef $::env(LEFS) { read_lef $lef }
+read_def $::env(DEF)
+write_verilog $::env(NETLIST)
