@@ -1,0 +1,292 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# power_ratios.py
+# Power windows, pin activity and idle and quarter ratios
+# ==============================================================================
+
+import argparse
+import hashlib
+import re
+import subprocess
+import sys
+
+from netlist_reader import Connectivity, ReadError, read_lef, read_netlist
+
+MAX_IDLE_PCT    = 15.0
+MAX_QUARTER_PCT = 40.0
+MIN_PIN_PCT     = 95.0
+
+WINDOWS = {
+    "workload": ("workload_start_ns", "workload_end_ns"),
+    "idle":     ("idle_start_ns", "idle_end_ns"),
+    "quarter":  ("quarter_start_ns", "quarter_end_ns"),
+}
+
+
+class Failure(Exception):
+    pass
+
+
+def figures(path):
+    values = {}
+    with open(path) as log:
+        for line in log:
+            match = re.match(r"FIGURE (\w+) (\S+)\s*$", line)
+            if match:
+                values[match.group(1)] = float(match.group(2))
+    return values
+
+
+# ------------------------------------------------------------------------------
+# Window from a bench run
+# ------------------------------------------------------------------------------
+
+def window(args):
+    values = figures(args.log)
+    start_name, end_name = WINDOWS[args.test]
+    if start_name not in values or end_name not in values:
+        raise Failure(f"{args.log} has no FIGURE {start_name} and {end_name}")
+    start, end = values[start_name], values[end_name]
+    if end <= start:
+        raise Failure(f"window of {args.test} is empty ({start} to {end} ns)")
+    # The run stops 1 ps after the end, so that the bench's own end line is
+    # printed before the stop and can be compared.
+    with open(args.out, "w") as out:
+        out.write(f"{round(start * 1000)} {end + 0.001:.3f}\n")
+    print(f"window    {args.test} {start:.3f} to {end:.3f} ns, {(end - start) / 1.176:.0f} core cycles")
+    return 0
+
+
+def match(args):
+    start_name, end_name = WINDOWS[args.test]
+    rtl = figures(args.rtl)
+    gates = figures(args.gates)
+    with open(args.gates) as log:
+        failed = [line.strip() for line in log if line.startswith("BENCH FAIL")]
+    if failed:
+        raise Failure(f"the netlist run failed the bench: {failed[0]}")
+    for name in (start_name, end_name):
+        if name not in gates:
+            raise Failure(f"{args.gates} has no FIGURE {name}")
+        if gates[name] != rtl.get(name):
+            raise Failure(f"{name} is {gates[name]} ns on the netlist and {rtl.get(name)} ns on the RTL")
+    print(f"window    {args.test} netlist run matches the RTL run, {gates[start_name]:.3f} to {gates[end_name]:.3f} ns")
+    return 0
+
+
+# ------------------------------------------------------------------------------
+# SAIF
+# ------------------------------------------------------------------------------
+
+SAIF_TOKEN = re.compile(r'\(|\)|"[^"]*"|(?:\\.|[^\s()\\])+')
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def escape(name):
+    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+
+
+def read_saif(path):
+    with open(path) as source:
+        items = SAIF_TOKEN.findall(source.read())
+    stack = [[]]
+    for item in items:
+        if item == "(":
+            stack.append([])
+        elif item == ")":
+            if len(stack) < 2:
+                raise Failure(f"{path}: unbalanced parentheses")
+            done = stack.pop()
+            stack[-1].append(done)
+        else:
+            stack[-1].append(item)
+    if len(stack) != 1 or not stack[0] or stack[0][0][0] != "SAIFILE":
+        raise Failure(f"{path}: not a SAIF file")
+    return stack[0][0]
+
+
+def saif_field(node, key):
+    for child in node:
+        if isinstance(child, list) and child and child[0] == key:
+            return child
+    return None
+
+
+def saif_scope(root, scope):
+    node = root
+    for name in scope.split("/"):
+        found = None
+        for child in node:
+            if isinstance(child, list) and child[:1] == ["INSTANCE"] and unescape(child[1]) == name:
+                found = child
+        if found is None:
+            raise Failure(f"SAIF has no instance {scope}")
+        node = found
+    return node
+
+
+def saif_nets(instance):
+    nets = {}
+    for child in instance:
+        if isinstance(child, list) and child[:1] == ["NET"]:
+            for entry in child[1:]:
+                counts = {field[0]: int(field[1]) for field in entry[1:] if isinstance(field, list)}
+                nets[unescape(entry[0])] = counts
+    return nets
+
+
+def pins(args):
+    masters = read_lef(args.lef)
+    netlist = read_netlist(args.netlist, args.top)
+    connect = Connectivity(netlist, masters)
+    root = read_saif(args.saif)
+    duration = int(saif_field(root, "DURATION")[1])
+    timescale = " ".join(saif_field(root, "TIMESCALE")[1:])
+    nets = saif_nets(saif_scope(root, args.scope))
+    if duration <= 0 or not nets:
+        raise Failure(f"{args.saif}: no duration or no net under {args.scope}")
+
+    activity = {}
+    for name, counts in nets.items():
+        activity.setdefault(connect.net(name), counts)
+
+    lines = []
+    total = annotated = unknown_time = 0
+    for instance in netlist.instances:
+        master = masters[instance.master]
+        if master.is_physical:
+            continue
+        entries = []
+        for pin, bits in instance.pins.items():
+            for offset, bit in enumerate(bits):
+                pin_name = pin if len(bits) == 1 else f"{pin}[{len(bits) - 1 - offset}]"
+                if master.pins.get(pin_name, master.pins.get(pin)) in ("POWER", "GROUND"):
+                    continue
+                net = connect.net(bit)
+                total += 1
+                if net.startswith("'"):
+                    high = duration if net == "'1" else 0
+                    counts = {"T0": duration - high, "T1": high, "TX": 0, "TC": 0}
+                else:
+                    counts = activity.get(net)
+                    if counts is None:
+                        continue
+                annotated += 1
+                unknown_time += counts.get("TX", 0)
+                entries.append(f"      ({escape(pin_name)} (T0 {counts.get('T0', 0)}) (T1 {counts.get('T1', 0)})"
+                               f" (TX {counts.get('TX', 0)}) (TC {counts.get('TC', 0)}))")
+        if entries:
+            lines.append(f"    (INSTANCE {escape(instance.name)}\n    (NET\n" + "\n".join(entries) + "\n    ))")
+
+    with open(args.out, "w") as out:
+        out.write('(SAIFILE\n(SAIFVERSION "2.0")\n(DIRECTION "backward")\n(DESIGN )\n(DIVIDER / )\n')
+        out.write(f"(TIMESCALE {timescale})\n(DURATION {duration})\n")
+        scope = args.scope.split("/")
+        for name in scope:
+            out.write(f"(INSTANCE {escape(name)}\n")
+        out.write("\n".join(lines) + "\n")
+        out.write(")" * len(scope) + "\n)\n")
+
+    share = 100.0 * annotated / total if total else 0.0
+    unknown = 100.0 * unknown_time / (annotated * duration) if annotated else 0.0
+    print(f"activity  {annotated} of {total} cell pins from {len(nets)} nets ({share:.1f}%), "
+          f"{unknown:.2f}% of pin time unknown, {duration} {timescale}")
+    if share < MIN_PIN_PCT:
+        raise Failure(f"only {share:.1f}% of cell pins have activity, at least {MIN_PIN_PCT:g}% needed")
+    return 0
+
+
+# ------------------------------------------------------------------------------
+# Ratios
+# ------------------------------------------------------------------------------
+
+def read_power(path):
+    values = {}
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if len(words) == 2 and not words[0].startswith("#"):
+                values[words[0]] = float(words[1])
+    if "std_cell_mw" not in values:
+        raise Failure(f"{path} has no std_cell_mw")
+    return values
+
+
+def ratios(args):
+    full = read_power(args.full)
+    idle = read_power(args.idle)
+    quarter = read_power(args.quarter)
+    if full["std_cell_mw"] <= 0:
+        raise Failure("full-load standard-cell power is not positive")
+
+    lines = [f"{'run':10s} {'cells mW':>9s} {'clock mW':>9s} {'macros mW':>10s} {'window ns':>10s}"]
+    for name, values in (("workload", full), ("idle", idle), ("quarter", quarter)):
+        lines.append(f"{name:10s} {values['std_cell_mw']:9.3f} {values.get('clock_mw', 0):9.3f} "
+                     f"{values.get('macro_mw', 0):10.3f} {values.get('window_ns', 0):10.1f}")
+
+    failed = False
+    for name, values, limit in (("idle", idle, args.max_idle_pct), ("quarter", quarter, args.max_quarter_pct)):
+        share = 100.0 * values["std_cell_mw"] / full["std_cell_mw"]
+        ok = share <= limit
+        failed |= not ok
+        lines.append(f"{'PASS' if ok else 'FAIL'}  {'power_' + name + '_pct':20s} {share:7.1f}  standard-cell power of the {name} "
+                     f"window over the workload's, at most {limit:g}%")
+    print("\n".join(lines))
+
+    if args.record:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
+        digest = hashlib.sha256(open(args.netlist, "rb").read()).hexdigest()[:12] if args.netlist else "-"
+        with open(args.record, "w") as record:
+            record.write(f"netlist   {args.netlist} (sha256 {digest}), sources at {commit or 'unknown'}\n")
+            record.write("\n".join(lines) + "\n")
+    return 1 if failed else 0
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Power windows, pin activity and ratios")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("window", help="power window of a bench run from its FIGURE lines")
+    command.add_argument("--log", required=True)
+    command.add_argument("--test", choices=sorted(WINDOWS), required=True)
+    command.add_argument("--out", required=True)
+
+    command = commands.add_parser("match", help="netlist run against the RTL run of one window")
+    command.add_argument("--test", choices=sorted(WINDOWS), required=True)
+    command.add_argument("--rtl", required=True)
+    command.add_argument("--gates", required=True)
+
+    command = commands.add_parser("pins", help="net activity of a netlist spread to its cell pins")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--top")
+    command.add_argument("--lef", action="append", required=True)
+    command.add_argument("--saif", required=True)
+    command.add_argument("--scope", required=True, help="instance path of the design in the SAIF, divided by /")
+    command.add_argument("--out", required=True)
+
+    command = commands.add_parser("ratios", help="idle and quarter-rate power over full load")
+    command.add_argument("--full", required=True)
+    command.add_argument("--idle", required=True)
+    command.add_argument("--quarter", required=True)
+    command.add_argument("--max-idle-pct", type=float, default=MAX_IDLE_PCT)
+    command.add_argument("--max-quarter-pct", type=float, default=MAX_QUARTER_PCT)
+    command.add_argument("--netlist", help="netlist named in the record")
+    command.add_argument("--record", help="file for the table and the netlist's name")
+
+    args = parser.parse_args()
+    try:
+        return {"window": window, "match": match, "pins": pins, "ratios": ratios}[args.command](args)
+    except (OSError, ReadError, Failure, KeyError, ValueError) as error:
+        print(f"FAIL  power_ratios {args.command}: {error}")
+        return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())
