@@ -1,0 +1,239 @@
+# ==============================================================================
+# checks.mk
+# Project checks beyond the sign-off command
+# ==============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../tools/sim.mk
+
+CHECKS      := $(BUILD)/checks
+CHECK_CASES := tests/cases/checks
+STDCELL_V   := $(PLATFORM)/verilog/stdcell
+LIB_DIR     := $(PLATFORM)/lib/NLDM
+
+.PHONY: checks check-stats check-stats-bad check-util check-util-bad check-clock check-clock-bad \
+        check-xcheck check-xcheck-rtl check-xcheck-netlist check-xcheck-bad check-scan check-scan-bad \
+        check-power check-power-bad checks-bad
+
+checks: check-stats check-util check-clock check-xcheck check-scan check-power
+checks-bad: check-stats-bad check-util-bad check-clock-bad check-xcheck-bad check-scan-bad check-power-bad
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+# The newest of each view is checked: the final one once routing has written
+# it, else the synthesized netlist and the placed layout.
+FINAL_NETLIST  := $(FLOW_RESULTS)/6_final.v
+FINAL_DEF      := $(FLOW_RESULTS)/6_final.def
+FINAL_SPEF     := $(FLOW_RESULTS)/6_final.spef
+SYNTH_NETLIST  := $(FLOW_WORK)/synth/pcl.v
+PLACED_DEF     := $(FLOW_WORK)/placed.def
+CHECK_NETLIST  ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(SYNTH_NETLIST))
+CHECK_DEF      ?= $(firstword $(wildcard $(FINAL_DEF)) $(PLACED_DEF))
+CHECK_SPEF     ?= $(wildcard $(FINAL_SPEF))
+
+ALL_CELL_LEFS  := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_LEFS     := $(TECH_LEF) $(ALL_CELL_LEFS) $(MACRO_LEFS)
+LEF_ARGS       := $(addprefix --lef ,$(CHECK_LEFS))
+
+corner_libs = $(foreach vt,L R SL,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_$(1)_nldm_2*.lib*)) $(MACRO_LIBS)
+OPENROAD_RUN = openroad -no_splash -threads 2 -exit
+
+# ------------------------------------------------------------------------------
+# Cell models for gate-level runs
+# ------------------------------------------------------------------------------
+
+# The kit models the RVT cells only. The LVT and SLVT cells behave alike, so
+# run-time copies are renamed, without the primitives that the RVT files
+# already define.
+CELL_MODELS := $(wildcard $(STDCELL_V)/asap7sc7p5t_*_RVT_TT_*.v) $(STDCELL_V)/empty.v
+FLAVOUR_MODELS := $(foreach vt,L SL,$(foreach model,$(CELL_MODELS),$(CHECKS)/cells/$(vt)/$(notdir $(model))))
+
+$(CHECKS)/cells/L/%.v: $(STDCELL_V)/%.v
+	mkdir -p $(dir $@)
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(CHECKS)/cells/SL/%.v: $(STDCELL_V)/%.v
+	mkdir -p $(dir $@)
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+GATE_MODELS = $(CELL_MODELS) $(FLAVOUR_MODELS) $(wildcard tb/models/*.sv)
+
+# file_list OUT,FILES
+file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
+
+# ------------------------------------------------------------------------------
+# Gated flops and threshold voltage mix
+# ------------------------------------------------------------------------------
+
+check-stats:
+	$(PYTHON) scripts/netlist_stats.py $(CHECK_NETLIST) $(LEF_ARGS)
+
+check-stats-bad:
+	mkdir -p $(CHECKS)/bad
+	if $(PYTHON) scripts/netlist_stats.py $(CHECK_CASES)/stats_bad.v $(LEF_ARGS) > $(CHECKS)/bad/stats.log; then \
+	  cat $(CHECKS)/bad/stats.log; echo "netlist_stats passed a netlist with 1 of 4 flops gated"; exit 1; fi
+	grep -E '^FAIL  gated_flops_pct +25\.0 ' $(CHECKS)/bad/stats.log
+	grep -E '^FAIL  slvt_cells_pct +66\.7 ' $(CHECKS)/bad/stats.log
+
+# ------------------------------------------------------------------------------
+# Utilization
+# ------------------------------------------------------------------------------
+
+$(CHECKS)/util/floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
+	mkdir -p $(dir $@)
+	ODB=$(abspath $<) DEF=$(abspath $@) $(PNR_RUN) flow/write_def.tcl > $(CHECKS)/util/floorplan_def.log 2>&1 \
+	  || { tail -20 $(CHECKS)/util/floorplan_def.log; exit 1; }
+
+check-util: $(CHECKS)/util/floorplan.def
+	$(PYTHON) scripts/utilization.py $< $(LEF_ARGS) --stage floorplan
+	$(PYTHON) scripts/utilization.py $(CHECK_DEF) $(LEF_ARGS) \
+	  --stage $(if $(filter $(FINAL_DEF),$(CHECK_DEF)),final,place)
+
+check-util-bad:
+	mkdir -p $(CHECKS)/bad
+	if $(PYTHON) scripts/utilization.py $(CHECK_CASES)/layout_bad.def $(LEF_ARGS) --stage floorplan > $(CHECKS)/bad/util.log; then \
+	  cat $(CHECKS)/bad/util.log; echo "utilization passed a core filled to 6%"; exit 1; fi
+	grep -E '^FAIL  utilization_pct +6\.3 ' $(CHECKS)/bad/util.log
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Before routing the tree is read from the flow's database after clock tree
+# synthesis, written out as DEF.
+$(CHECKS)/clock/cts.def: $(FLOW_RESULTS)/4_cts.odb
+	mkdir -p $(dir $@)
+	ODB=$(abspath $<) DEF=$(abspath $@) $(PNR_RUN) flow/write_def.tcl > $(CHECKS)/clock/cts_def.log 2>&1 \
+	  || { tail -20 $(CHECKS)/clock/cts_def.log; exit 1; }
+
+CLOCK_DEF  ?= $(or $(wildcard $(FINAL_DEF)),$(CHECKS)/clock/cts.def)
+CLOCK_ENV   = LEFS="$(CHECK_LEFS)" DEF=$(CLOCK_DEF) SDC=$(FLOW_SDC) SPEF="$(CHECK_SPEF)" \
+              RC_TCL=$(PLATFORM)/setRC.tcl
+
+check-clock: $(CLOCK_DEF)
+	mkdir -p $(CHECKS)/clock
+	$(CLOCK_ENV) LIBS="$(call corner_libs,SS)" CORNER=slow $(OPENROAD_RUN) scripts/clock_report.tcl \
+	  > $(CHECKS)/clock/slow.log 2>&1; status=$$?; grep -v '^\[' $(CHECKS)/clock/slow.log; exit $$status
+	$(CLOCK_ENV) LIBS="$(call corner_libs,FF)" CORNER=fast $(OPENROAD_RUN) scripts/clock_report.tcl \
+	  > $(CHECKS)/clock/fast.log 2>&1; status=$$?; grep -v '^\[' $(CHECKS)/clock/fast.log; exit $$status
+
+check-clock-bad:
+	mkdir -p $(CHECKS)/bad
+	if LEFS="$(CHECK_LEFS)" LIBS="$(call corner_libs,SS)" DEF=$(CHECK_CASES)/layout_bad.def \
+	     SDC=$(CHECK_CASES)/layout_bad.sdc RC_TCL=$(PLATFORM)/setRC.tcl CORNER=slow \
+	     $(OPENROAD_RUN) scripts/clock_report.tcl > $(CHECKS)/bad/clock.log 2>&1; then \
+	  cat $(CHECKS)/bad/clock.log; echo "clock_report passed a clock with no tree"; exit 1; fi
+	grep -E '^FAIL  clock_tree_clk +- +no buffer' $(CHECKS)/bad/clock.log
+
+# ------------------------------------------------------------------------------
+# Unknown control outputs
+# ------------------------------------------------------------------------------
+
+check-xcheck: check-xcheck-rtl check-xcheck-netlist
+
+check-xcheck-rtl:
+	$(call file_list,$(CHECKS)/xcheck/rtl.f,$(RTL_FILES) $(wildcard tb/models/*.sv) \
+	  $(STDCELL_V)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/pcl_xcheck_tb.sv)
+	$(call simulate,$(CHECKS)/xcheck/rtl.f,pcl_xcheck_tb,$(CHECKS)/xcheck/rtl.log,); status=$$?; \
+	  grep -v '^\s*$$' $(CHECKS)/xcheck/rtl.log | tail -12; \
+	  [ $$status -eq 0 ] && grep -q '^PASS  xcheck' $(CHECKS)/xcheck/rtl.log
+
+check-xcheck-netlist: $(FLAVOUR_MODELS)
+	$(call file_list,$(CHECKS)/xcheck/netlist.f,$(GATE_MODELS) $(CHECK_NETLIST) tb/pcl_xcheck_tb.sv)
+	@echo "netlist   $(CHECK_NETLIST)"
+	$(call simulate,$(CHECKS)/xcheck/netlist.f,pcl_xcheck_tb,$(CHECKS)/xcheck/netlist.log,); status=$$?; \
+	  grep -v '^\s*$$' $(CHECKS)/xcheck/netlist.log | tail -12; \
+	  [ $$status -eq 0 ] && grep -q '^PASS  xcheck' $(CHECKS)/xcheck/netlist.log
+
+check-xcheck-bad:
+	$(call file_list,$(CHECKS)/bad/xcheck.f,$(CHECK_CASES)/xcheck_bad.sv tb/pcl_xcheck_tb.sv)
+	if $(call simulate,$(CHECKS)/bad/xcheck.f,pcl_xcheck_tb,$(CHECKS)/bad/xcheck.log,); then \
+	  cat $(CHECKS)/bad/xcheck.log; echo "xcheck passed an unreset valid output"; exit 1; fi
+	grep '^FAIL  xcheck m_axis_tvalid is x' $(CHECKS)/bad/xcheck.log
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+# trace_chains NETLIST,FOLDER: chain order and shift vectors from the netlist
+define trace_chains
+	mkdir -p $(2)
+	$(PYTHON) scripts/scan_shift.py $(1) $(LEF_ARGS) --out $(2)
+	$(call file_list,$(2)/files.f,$(GATE_MODELS) $(1) tb/pcl_scan_tb.sv)
+endef
+
+# shift FOLDER: the vectors through the chains in the simulator
+shift = $(call simulate,$(1)/files.f,pcl_scan_tb,$(1)/shift.log,+vectors=$(1))
+
+$(CHECKS)/scan/layout.v: $(CHECK_DEF)
+	mkdir -p $(dir $@)
+	LEFS="$(CHECK_LEFS)" DEF=$< NETLIST=$@ $(OPENROAD_RUN) scripts/write_netlist.tcl > $(CHECKS)/scan/write.log 2>&1 \
+	  || { tail -20 $(CHECKS)/scan/write.log; exit 1; }
+
+check-scan: $(CHECKS)/scan/layout.v $(FLAVOUR_MODELS)
+	@echo "layout    $(CHECK_DEF)"
+	$(call trace_chains,$<,$(CHECKS)/scan)
+	$(call shift,$(CHECKS)/scan); status=$$?; cat $(CHECKS)/scan/shift.log; \
+	  [ $$status -eq 0 ] && grep -q '^PASS  scan_shift' $(CHECKS)/scan/shift.log
+
+# The good case passes, and its copy with one falling-edge flop traces but
+# fails the shift.
+check-scan-bad: $(FLAVOUR_MODELS)
+	$(call trace_chains,$(CHECK_CASES)/scan_good.v,$(CHECKS)/bad/scan_good)
+	$(call shift,$(CHECKS)/bad/scan_good) || { cat $(CHECKS)/bad/scan_good/shift.log; exit 1; }
+	$(call trace_chains,$(CHECK_CASES)/scan_bad.v,$(CHECKS)/bad/scan_bad)
+	if $(call shift,$(CHECKS)/bad/scan_bad); then \
+	  cat $(CHECKS)/bad/scan_bad/shift.log; echo "scan_shift passed a chain with a falling-edge flop"; exit 1; fi
+	grep -E 'chain 5: 20 bits checked, [1-9][0-9]* wrong' $(CHECKS)/bad/scan_bad/shift.log
+
+# ------------------------------------------------------------------------------
+# Power ratios
+# ------------------------------------------------------------------------------
+
+POWER       := $(CHECKS)/power
+POWER_TESTS := workload idle quarter
+POWER_SCOPE := pcl_power_tb/bench/dut
+POWER_DEF   := $(wildcard $(FINAL_DEF))
+POWER_ENV    = LEFS="$(CHECK_LEFS)" LIBS="$(call corner_libs,TT)" SDC=$(FLOW_SDC) \
+               DEF="$(POWER_DEF)" SPEF="$(CHECK_SPEF)" NETLIST=$(CHECK_NETLIST) TOP=pcl \
+               RC_TCL=$(PLATFORM)/setRC.tcl SCOPE=$(POWER_SCOPE)
+
+# Each window is read from a run of the bench on the RTL, which keeps the
+# same cycles as the netlist. The netlist run then records activity from the
+# window's start and stops at its end.
+$(POWER)/rtl_%.log: $(RTL_FILES) tb/pcl_tb.sv
+	$(call file_list,$(POWER)/rtl.f,$(RTL_FILES) $(wildcard tb/models/*.sv) \
+	  $(STDCELL_V)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/pcl_tb.sv)
+	$(call simulate,$(POWER)/rtl.f,pcl_tb,$@.run,+test=$*) || { tail -5 $@.run; exit 1; }
+	mv $@.run $@
+
+$(POWER)/%.window: $(POWER)/rtl_%.log
+	$(PYTHON) scripts/power_ratios.py window --log $< --test $* --out $@
+
+$(POWER)/%.nets.saif: $(POWER)/%.window $(CHECK_NETLIST) tb/pcl_power_tb.sv $(FLAVOUR_MODELS)
+	$(call file_list,$(POWER)/gates.f,$(GATE_MODELS) $(CHECK_NETLIST) tb/pcl_tb.sv tb/pcl_power_tb.sv)
+	set -- $$(cat $<); \
+	  $(call simulate_activity,$(POWER)/gates.f,pcl_power_tb,$(POWER)/gates_$*.log,+test=$* +stop_ns=$$2,$@.run,$(subst /,.,$(POWER_SCOPE)),$$1) \
+	  || { tail -5 $(POWER)/gates_$*.log; exit 1; }
+	$(PYTHON) scripts/power_ratios.py match --test $* --rtl $(POWER)/rtl_$*.log --gates $(POWER)/gates_$*.log
+	mv $@.run $@
+
+$(POWER)/%.pins.saif: $(POWER)/%.nets.saif
+	$(PYTHON) scripts/power_ratios.py pins --netlist $(CHECK_NETLIST) $(LEF_ARGS) --saif $< --scope $(POWER_SCOPE) --out $@
+
+$(POWER)/%.power: $(POWER)/%.pins.saif
+	$(POWER_ENV) SAIF=$< RUN=$* OUT=$@ $(OPENROAD_RUN) scripts/power_report.tcl > $(POWER)/power_$*.log 2>&1 \
+	  || { tail -20 $(POWER)/power_$*.log; exit 1; }
+	grep '^power ' $(POWER)/power_$*.log
+
+check-power: $(foreach test,$(POWER_TESTS),$(POWER)/$(test).power)
+	$(PYTHON) scripts/power_ratios.py ratios --full $(POWER)/workload.power --idle $(POWER)/idle.power \
+	  --quarter $(POWER)/quarter.power --netlist $(CHECK_NETLIST) --record $(POWER)/record.txt
+
+check-power-bad:
+	mkdir -p $(CHECKS)/bad
+	if $(PYTHON) scripts/power_ratios.py ratios --full $(CHECK_CASES)/power_full.txt --idle $(CHECK_CASES)/power_idle.txt \
+	     --quarter $(CHECK_CASES)/power_quarter.txt > $(CHECKS)/bad/power.log; then \
+	  cat $(CHECKS)/bad/power.log; echo "power_ratios passed an idle run at a fifth of full load"; exit 1; fi
+	grep -E '^FAIL  power_idle_pct +20\.0 ' $(CHECKS)/bad/power.log
