@@ -182,7 +182,9 @@ With the output unstalled, the trailer's last beat leaves at most 2,600
 An access is held on ``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
 until ``cfg_ack``. ``cfg_ack`` is high for exactly one ``clk_cfg`` cycle and
 carries ``cfg_rdata`` for a read. ``cfg_req`` may stay high after ``cfg_ack``,
-which presents the next access. Every access gets exactly one acknowledge,
+which presents the next access. The read data given with the acknowledge of
+a write is the register's value before the write. Every access gets exactly
+one acknowledge,
 with its own data. One access takes about six ``clk_cfg`` cycles, since the
 request and the acknowledge each cross a two-flop synchronizer as a level and
 the handshake has four phases. A new access is captured only after the
@@ -280,5 +282,9 @@ write that was acknowledged before the core reset is lost to the reset.
 While ``rst_cfg_n`` is low, ``cfg_ack`` is low, the request flop is clear, and
 no request crosses. The core keeps its registers and goes on with its frames.
 An access that had not been acknowledged when ``rst_cfg_n`` went low may or
-may not have been performed. After the reset the ``clk_cfg`` side waits until
-it sees the acknowledge low before it captures a request.
+may not have been performed. After the reset the ``clk_cfg`` side captures no
+request until it has seen the acknowledge low in seven consecutive
+``clk_cfg`` cycles. A request cleared by a short reset can still reach the
+core and return an acknowledge after the reset ends, and the wait lets that
+acknowledge rise and fall before a new request can take it. The wait holds
+while ``clk_core`` is faster than ``clk_cfg``.

@@ -462,7 +462,9 @@ A register port reset (``rst_cfg_n`` low) holds ``cfg_ack`` low and clears
 the request flop, so no request crosses. The core keeps its registers and
 carries on. An access that has not been acknowledged when ``rst_cfg_n`` is
 asserted may or may not have been performed. After the reset the ``clk_cfg``
-side waits until it sees the acknowledge low before it captures a request.
+side captures no request until it has seen the acknowledge low in seven
+consecutive ``clk_cfg`` cycles, so that an acknowledge still on its way from
+a request cleared by the reset cannot complete a new one.
 
 9. Clocks and modes
 ===================
@@ -509,6 +511,7 @@ Instance              Macro                 Size (um)       Use      IR power
 
 All eight are clocked by ``clk_core``. Both macros have one timing view, which
 is typical, so timing derates them by 10%. The project's behavioural models
-start with unknown contents, as the macros do. A read of the record bank in
-the cycle that writes the same address returns unknown data, so the RTL must
-never depend on it.
+start with unknown contents, as the macros do. A write replaces the whole word.
+Read data is unknown after a write, after a cycle with the macro disabled,
+and for a read of the record bank at the address written in the same cycle,
+so the RTL never depends on it.
