@@ -703,11 +703,13 @@ def case_stall():
     for r0, c0 in many:
         cells += [(r0 + 2, c0 + 2), (r0 + 3, c0 + 3), (r0 + 3, c0 + 2)]
     paint_frame(case, cells)
+    # The short frame's last beat is taken, and its pass must wait for the
+    # trailer above, so the next frame can only follow once the output moves.
     short = [(40, 20), (41, 21), (80, 50)] * 3
     paint_frame(case, short, tid=1)
-    paint_frame(case, short, tid=0)
     case.wait(6000)
     case.stall(STALL_RANDOM)
+    paint_frame(case, short, tid=0)
     paint_frame(case, blob_cells(rng, 30))
     case.stall(STALL_ONE_IN, one_in=5)
     paint_frame(case, blob_cells(rng, 30), tid=1, seed=1)
@@ -867,7 +869,7 @@ def case_workload():
 def case_quarter():
     case = Case("quarter", "Four cameras at a quarter of the full input rate")
     rng = random.Random(12)
-    width, height = 160, 100
+    width, height = 128, 80
     scene_config(case, width, height, (0, 1, 2, 3))
     gaps = random.Random(13)
     case.mark(MARK_QUARTER_START)
