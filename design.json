@@ -21,24 +21,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "clk_cfg", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "pcl_tb",
-    "files": ["tb/models/fakeram_256x128.sv", "tb/models/fakeregfile_64x64.sv", "tb/pcl_tb.sv"],
+    "files": [
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeregfile_64x64.sv",
+      "tb/pcl_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=quarter",
+      "+test=numerics",
+      "+test=merge",
+      "+test=wbuf",
+      "+test=errors",
+      "+test=regs",
+      "+test=midframe",
+      "+test=cameras",
+      "+test=stall",
+      "+test=reset"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/pcl_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pcl_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/pcl_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

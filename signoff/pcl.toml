@@ -34,3 +34,12 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
