@@ -115,7 +115,7 @@ check-floorplan-fault: $(FLOW_WORK)/placed.def
 	grep '^FAIL  macros .* is S' $(FLOW_WORK)/turned_bank.log
 
 early: $(FLOW_WORK)/placed.def
-	signoff run signoff/pcl.toml --early $< --out $(BUILD)/signoff/pcl.early
+	signoff run signoff/pcl.toml --early $< --out $(FLOW_WORK)/early
 
 # ------------------------------------------------------------------------------
 # Later stages

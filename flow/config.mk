@@ -36,10 +36,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Core of 226.044 x 112.86 um (418 rows) at 2:1, for 53% utilization by the
-# plan's estimate of 7,000 um2 of cells and 6,550 um2 of macros.
-export CORE_AREA = 2.16 2.16 228.204 115.02
-export DIE_AREA  = 0 0 230.364 117.18
+# Core of 228.42 x 114.21 um (423 rows) at 2:1, for 53% utilization of the
+# first synthesis: 7,292 um2 of cells and 6,554 um2 of macros.
+export CORE_AREA = 2.16 2.16 230.58 116.37
+export DIE_AREA  = 0 0 232.74 118.53
 
 export FOOTPRINT_TCL      = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
