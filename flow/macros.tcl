@@ -16,10 +16,11 @@ set core_uy [expr {[$core yMax] / double($dbu)}]
 set site_w  [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 set row_h   [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 
-set halo      2.0
-set bank_gap   [expr {2 * $halo}]
-set bank_lane  18.0
-set record_lane 14.0
+# Sizes in um
+set halo         2.0
+set bank_gap     [expr {2 * $halo}]
+set bank_lane    18.0
+set record_lane  14.0
 set output_strip 10.0
 
 # Macros of one master, ordered by the bank digit in their names
@@ -60,10 +61,12 @@ proc place {inst x y orient} {
 # ------------------------------------------------------------------------------
 
 # Four banks flush with the north edge, mirrored in pairs so that banks 0 and 1
-# share one pin channel and banks 2 and 3 the next. The field is centred.
-set grid  [banks $block fakeram_256x128 4]
-set bank_w [expr {[[[lindex $grid 0] getMaster] getWidth] / double($dbu)}]
-set bank_h [expr {[[[lindex $grid 0] getMaster] getHeight] / double($dbu)}]
+# share one pin channel and banks 2 and 3 the next. The field is centred. A
+# bank is 84.0 um tall, no whole number of rows, so its top stays 0.24 um
+# under the core edge to keep it on the row grid.
+set grid    [banks $block fakeram_256x128 4]
+set bank_w  [expr {[[[lindex $grid 0] getMaster] getWidth] / double($dbu)}]
+set bank_h  [expr {[[[lindex $grid 0] getMaster] getHeight] / double($dbu)}]
 set field_w [expr {4 * $bank_w + 2 * $bank_lane + $bank_gap}]
 set field_x [expr {$core_lx + 0.5 * ($core_ux - $core_lx - $field_w)}]
 set bank_y  [expr {$core_uy - $bank_h}]
