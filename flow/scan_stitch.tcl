@@ -159,10 +159,31 @@ proc remove_if_idle {inst} {
 # Stitch
 # ------------------------------------------------------------------------------
 
+# A new buffer near a placed cell or port
+proc add_buffer {block master name input output x y} {
+  set buffer [odb::dbInst_create $block $master $name]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]}  { $iterm connect $input }
+    if {[$iterm isOutputSignal]} { $iterm connect $output }
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set core [$block getCoreArea]
+
 foreach chain $order port $ports {
-  # scan input to the first flop
-  set in_net [[$block findBTerm "scan_in\[$port\]"] getNet]
-  [[lindex $chain 0] findITerm SI] connect $in_net
+  set first [lindex $chain 0]
+  set last  [lindex $chain end]
+  regexp {_ASAP7_75t_[LRS]+$} [[$last getMaster] getName] flavour
+  set buffer_master [$db findMaster BUFx2$flavour]
+
+  # scan input to the first flop, through a port buffer as every input has
+  set in_port [$block findBTerm "scan_in\[$port\]"]
+  set in_net  [odb::dbNet_create $block "scan_in_buffered_$port"]
+  set pin     [[lindex [$in_port getBPins] 0] getBBox]
+  add_buffer $block $buffer_master "scan_in_buffer_$port" [$in_port getNet] $in_net [$pin xMin] [$core yMin]
+  [$first findITerm SI] connect $in_net
 
   # flop to flop
   for {set index 1} {$index < [llength $chain]} {incr index} {
@@ -171,7 +192,6 @@ foreach chain $order port $ports {
   }
 
   # last flop to the scan output, through a buffer in place of the tie cell
-  set last    [lindex $chain end]
   set out_net [[$block findBTerm "scan_out\[$port\]"] getNet]
   set driver  [driver_of $out_net]
   if {$driver ne ""} {
@@ -179,14 +199,7 @@ foreach chain $order port $ports {
     $driver disconnect
     remove_if_idle $tie
   }
-  regexp {_ASAP7_75t_[LRS]+$} [[$last getMaster] getName] flavour
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2$flavour] "scan_out_buffer_$port"]
-  [input_of $buffer] connect [[$last findITerm QN] getNet]
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isOutputSignal]} { $iterm connect $out_net }
-  }
-  $buffer setLocation {*}[$last getLocation]
-  $buffer setPlacementStatus PLACED
+  add_buffer $block $buffer_master "scan_out_buffer_$port" [[$last findITerm QN] getNet] $out_net {*}[$last getLocation]
 
-  utl::report "scan_stitch: chain $port, [llength $chain] flops, [[lindex $chain 0] getName] to [$last getName]"
+  utl::report "scan_stitch: chain $port, [llength $chain] flops, [$first getName] to [$last getName]"
 }
