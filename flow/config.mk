@@ -36,10 +36,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Core of 228.42 x 114.21 um (423 rows) at 2:1, for 53% utilization of the
-# first synthesis: 7,292 um2 of cells and 6,554 um2 of macros.
-export CORE_AREA = 2.16 2.16 230.58 116.37
-export DIE_AREA  = 0 0 232.74 118.53
+# Core of 228.96 x 114.48 um (424 rows) at 2:1, for 52.8% utilization of the
+# first synthesis: 7,292 um2 of cells and 6,554 um2 of macros. At this height
+# a grid bank whose pins sit on M4 tracks ends 0.24 um under the north edge.
+export CORE_AREA = 2.16 2.16 231.12 116.64
+export DIE_AREA  = 0 0 233.28 118.8
 
 export FOOTPRINT_TCL      = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl

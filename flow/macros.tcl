@@ -4,7 +4,7 @@
 # ==============================================================================
 
 # The flow sources this file inside a procedure.
-global core_lx core_ly site_w row_h halo dbu
+global core_lx core_ly site_w row_h halo dbu track_y track_pitch
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -15,6 +15,9 @@ set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 set site_w  [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 set row_h   [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set m4      [$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+set track_y     [expr {[lindex [$m4 getGridY] 0] / double($dbu)}]
+set track_pitch [expr {([lindex [$m4 getGridY] 1] - [lindex [$m4 getGridY] 0]) / double($dbu)}]
 
 # Sizes in um
 set halo         2.0
@@ -46,10 +49,30 @@ proc on_grid {value origin step} {
   expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
 }
 
+# Lowest y of a signal pin's shape in the macro, in um
+proc pin_offset {master} {
+  global dbu
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    return [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  error "macros: [$master getName] has no signal pin"
+}
+
+# The macro steps down a row at a time until its pins sit on M4 tracks, which
+# the router needs to reach them.
 proc place {inst x y orient} {
-  global core_lx core_ly site_w row_h halo dbu
+  global core_lx core_ly site_w row_h halo dbu track_y track_pitch
   set x [on_grid $x $core_lx $site_w]
   set y [on_grid $y $core_ly $row_h]
+  set pin [pin_offset [$inst getMaster]]
+  for {set step 0} {$step < 16} {incr step} {
+    set off [expr {fmod($y + $pin - $track_y, $track_pitch)}]
+    if {$off < 1e-4 || $track_pitch - $off < 1e-4} break
+    set y [expr {$y - $row_h}]
+  }
+  if {$step == 16} { error "macros: no row puts the pins of [$inst getName] on M4 tracks" }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   set halo_dbu [expr {round($halo * $dbu)}]
@@ -61,9 +84,9 @@ proc place {inst x y orient} {
 # ------------------------------------------------------------------------------
 
 # Four banks flush with the north edge, mirrored in pairs so that banks 0 and 1
-# share one pin channel and banks 2 and 3 the next. The field is centred. A
-# bank is 84.0 um tall, no whole number of rows, so its top stays 0.24 um
-# under the core edge to keep it on the row grid.
+# share one pin channel and banks 2 and 3 the next. The field is centred. The
+# core height is chosen so that a bank on both the row grid and the M4 track
+# grid ends 0.24 um under the core edge.
 set grid    [banks $block fakeram_256x128 4]
 set bank_w  [expr {[[[lindex $grid 0] getMaster] getWidth] / double($dbu)}]
 set bank_h  [expr {[[[lindex $grid 0] getMaster] getHeight] / double($dbu)}]

@@ -44,7 +44,7 @@ class Master:
         self.width = 0.0
         self.height = 0.0
         self.pins = {}
-        self.pin_x = []
+        self.pin_y = []
 
 
 def read_lef(paths):
@@ -73,7 +73,7 @@ def read_lef(paths):
                 elif words[0] == "USE" and pin is not None and words[1] in ("POWER", "GROUND"):
                     master.pins[pin] = words[1]
                 elif words[0] == "RECT" and pin is not None and master.pins.get(pin) in ("INPUT", "OUTPUT"):
-                    master.pin_x.append((float(words[1]) + float(words[3])) / 2)
+                    master.pin_y.append((float(words[2]) + float(words[4])) / 2)
                 elif words[0] == "END" and len(words) > 1:
                     if words[1] == pin:
                         pin = None
@@ -363,6 +363,11 @@ class Checker:
             x1, y1, x2, y2 = self.box(name)
             if x1 < lx or y1 < ly or x2 > ux or y2 > uy:
                 problems.append(f"{name} leaves the core")
+            start, _, step = self.layout.tracks[("M4", "Y")]
+            off_track = [pin for pin in self.master(name).pin_y
+                         if (component["y"] + round(pin * self.layout.dbu) - start) % step]
+            if off_track:
+                problems.append(f"{name} has {len(off_track)} pins off the M4 tracks")
             by_master[component["master"]].append(name)
         grid = sorted(by_master.get("fakeram_256x128", []), key=lambda name: self.layout.components[name]["x"])
         orients = [self.layout.components[name]["orient"] for name in grid]
@@ -379,7 +384,8 @@ class Checker:
             if len(columns) != 2 or orient != ("FN" if west else "N"):
                 problems.append(f"record macro {name} ({orient}) does not face the record lane")
         self.report("macros", not problems, "; ".join(problems[:4]) or
-                    f"{len(grid)} grid banks {' '.join(orients)} flush north, {len(records)} record macros facing their lane")
+                    f"{len(grid)} grid banks {' '.join(orients)} flush north, {len(records)} record macros facing their lane, "
+                    "pins on M4 tracks")
 
     def pin_sides(self):
         problems = []
