@@ -59,18 +59,18 @@ def window(args):
 
 def match(args):
     start_name, end_name = WINDOWS[args.test]
-    rtl = figures(args.rtl)
-    gates = figures(args.gates)
-    with open(args.gates) as log:
+    first = figures(args.first)
+    second = figures(args.second)
+    with open(args.second) as log:
         failed = [line.strip() for line in log if line.startswith("BENCH FAIL")]
     if failed:
-        raise Failure(f"the netlist run failed the bench: {failed[0]}")
+        raise Failure(f"the activity run failed the bench: {failed[0]}")
     for name in (start_name, end_name):
-        if name not in gates:
-            raise Failure(f"{args.gates} has no FIGURE {name}")
-        if gates[name] != rtl.get(name):
-            raise Failure(f"{name} is {gates[name]} ns on the netlist and {rtl.get(name)} ns on the RTL")
-    print(f"window    {args.test} netlist run matches the RTL run, {gates[start_name]:.3f} to {gates[end_name]:.3f} ns")
+        if name not in second:
+            raise Failure(f"{args.second} has no FIGURE {name}")
+        if second[name] != first.get(name):
+            raise Failure(f"{name} is {second[name]} ns in the activity run and {first.get(name)} ns in the first")
+    print(f"window    {args.test} activity run repeats the window, {second[start_name]:.3f} to {second[end_name]:.3f} ns")
     return 0
 
 
@@ -85,8 +85,10 @@ def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
+# Only the characters that SAIF or the timer's names treat as syntax are
+# escaped, since the timer keeps '.' and '$' of flattened names literally.
 def escape(name):
-    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+    return re.sub(r"([\[\]()/\\\s])", r"\\\1", name)
 
 
 def read_saif(path):
@@ -153,7 +155,13 @@ def pins(args):
     for name, counts in nets.items():
         activity.setdefault(connect.net(name), counts)
 
-    lines = []
+    def entry(name, counts):
+        return (f"      ({escape(name)} (T0 {counts.get('T0', 0)}) (T1 {counts.get('T1', 0)})"
+                f" (TX {counts.get('TX', 0)}) (TC {counts.get('TC', 0)}))")
+
+    ports = [entry(bit, activity[connect.net(bit)]) for port in netlist.port_order if port in netlist.ports
+             for bit in netlist.port_bits(port) if connect.net(bit) in activity]
+    lines = ["    (NET\n" + "\n".join(ports) + "\n    )"] if ports else []
     total = annotated = unknown_time = 0
     for instance in netlist.instances:
         master = masters[instance.master]
@@ -176,8 +184,7 @@ def pins(args):
                         continue
                 annotated += 1
                 unknown_time += counts.get("TX", 0)
-                entries.append(f"      ({escape(pin_name)} (T0 {counts.get('T0', 0)}) (T1 {counts.get('T1', 0)})"
-                               f" (TX {counts.get('TX', 0)}) (TC {counts.get('TC', 0)}))")
+                entries.append(entry(pin_name, counts))
         if entries:
             lines.append(f"    (INSTANCE {escape(instance.name)}\n    (NET\n" + "\n".join(entries) + "\n    ))")
 
@@ -258,10 +265,10 @@ def main():
     command.add_argument("--test", choices=sorted(WINDOWS), required=True)
     command.add_argument("--out", required=True)
 
-    command = commands.add_parser("match", help="netlist run against the RTL run of one window")
+    command = commands.add_parser("match", help="window of the activity run against the first run's")
     command.add_argument("--test", choices=sorted(WINDOWS), required=True)
-    command.add_argument("--rtl", required=True)
-    command.add_argument("--gates", required=True)
+    command.add_argument("--first", required=True)
+    command.add_argument("--second", required=True)
 
     command = commands.add_parser("pins", help="net activity of a netlist spread to its cell pins")
     command.add_argument("--netlist", required=True)

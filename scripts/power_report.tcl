@@ -43,6 +43,15 @@ if {[info exists ::env(DEF)] && $::env(DEF) ne ""} {
 
 read_saif -scope $::env(SCOPE) $::env(SAIF)
 
+# Every pin must carry activity from the run, since the timer would otherwise
+# propagate defaults through the flops.
+sta::redirect_string_begin
+report_activity_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {unannotated\s+(\d+)} $annotation -> unannotated] || $unannotated > 0} {
+  error "power_report: [expr {[info exists unannotated] ? $unannotated : {unknown}}] pins have no activity from $::env(SAIF)"
+}
+
 set saif [open $::env(SAIF)]
 set header [read $saif 400]
 close $saif
