@@ -36,8 +36,16 @@ ALL_CELL_LEFS  := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_22
 CHECK_LEFS     := $(TECH_LEF) $(ALL_CELL_LEFS) $(MACRO_LEFS)
 LEF_ARGS       := $(addprefix --lef ,$(CHECK_LEFS))
 
-corner_libs = $(foreach vt,L R SL,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)VT_$(1)_nldm_2*.lib*)) $(MACRO_LIBS)
+# corner_libs SS|TT|FF: every flavour of the cells, and the macros
+corner_libs = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.lib.gz INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+                OA_$(vt)VT_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib, \
+                $(LIB_DIR)/asap7sc7p5t_$(group))) $(MACRO_LIBS)
+
 OPENROAD_RUN = openroad -no_splash -threads 2 -exit
+
+# show_report LOG: the script's own lines, or the log's end when it stopped
+show_report = grep -E '^(layout|clock|power|PASS|FAIL|  (insertion|slew|earliest|latest|macro) )' $(1) \
+	|| tail -20 $(1)
 
 # ------------------------------------------------------------------------------
 # Cell models for gate-level runs
@@ -80,9 +88,12 @@ check-stats-bad:
 # Utilization
 # ------------------------------------------------------------------------------
 
-$(CHECKS)/util/floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
+# The floorplan's database is written by the placement run.
+$(CHECKS)/util/floorplan.def: THREADS = 2
+$(CHECKS)/util/floorplan.def: $(PLACED_DEF)
 	mkdir -p $(dir $@)
-	ODB=$(abspath $<) DEF=$(abspath $@) $(PNR_RUN) flow/write_def.tcl > $(CHECKS)/util/floorplan_def.log 2>&1 \
+	ODB=$(abspath $(FLOW_RESULTS))/2_floorplan.odb DEF=$(abspath $@) $(PNR_RUN) flow/write_def.tcl \
+	  > $(CHECKS)/util/floorplan_def.log 2>&1 \
 	  || { tail -20 $(CHECKS)/util/floorplan_def.log; exit 1; }
 
 check-util: $(CHECKS)/util/floorplan.def
@@ -102,6 +113,7 @@ check-util-bad:
 
 # Before routing the tree is read from the flow's database after clock tree
 # synthesis, written out as DEF.
+$(CHECKS)/clock/cts.def: THREADS = 2
 $(CHECKS)/clock/cts.def: $(FLOW_RESULTS)/4_cts.odb
 	mkdir -p $(dir $@)
 	ODB=$(abspath $<) DEF=$(abspath $@) $(PNR_RUN) flow/write_def.tcl > $(CHECKS)/clock/cts_def.log 2>&1 \
@@ -114,9 +126,9 @@ CLOCK_ENV   = LEFS="$(CHECK_LEFS)" DEF=$(CLOCK_DEF) SDC=$(FLOW_SDC) SPEF="$(CHEC
 check-clock: $(CLOCK_DEF)
 	mkdir -p $(CHECKS)/clock
 	$(CLOCK_ENV) LIBS="$(call corner_libs,SS)" CORNER=slow $(OPENROAD_RUN) scripts/clock_report.tcl \
-	  > $(CHECKS)/clock/slow.log 2>&1; status=$$?; grep -v '^\[' $(CHECKS)/clock/slow.log; exit $$status
+	  > $(CHECKS)/clock/slow.log 2>&1; status=$$?; $(call show_report,$(CHECKS)/clock/slow.log); exit $$status
 	$(CLOCK_ENV) LIBS="$(call corner_libs,FF)" CORNER=fast $(OPENROAD_RUN) scripts/clock_report.tcl \
-	  > $(CHECKS)/clock/fast.log 2>&1; status=$$?; grep -v '^\[' $(CHECKS)/clock/fast.log; exit $$status
+	  > $(CHECKS)/clock/fast.log 2>&1; status=$$?; $(call show_report,$(CHECKS)/clock/fast.log); exit $$status
 
 check-clock-bad:
 	mkdir -p $(CHECKS)/bad
@@ -199,33 +211,35 @@ POWER_ENV    = LEFS="$(CHECK_LEFS)" LIBS="$(call corner_libs,TT)" SDC=$(FLOW_SDC
                DEF="$(POWER_DEF)" SPEF="$(CHECK_SPEF)" NETLIST=$(CHECK_NETLIST) TOP=pcl \
                RC_TCL=$(PLATFORM)/setRC.tcl SCOPE=$(POWER_SCOPE)
 
-# Each window is read from a run of the bench on the RTL, which keeps the
-# same cycles as the netlist. The netlist run then records activity from the
-# window's start and stops at its end.
-$(POWER)/rtl_%.log: $(RTL_FILES) tb/pcl_tb.sv
-	$(call file_list,$(POWER)/rtl.f,$(RTL_FILES) $(wildcard tb/models/*.sv) \
-	  $(STDCELL_V)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/pcl_tb.sv)
-	$(call simulate,$(POWER)/rtl.f,pcl_tb,$@.run,+test=$*) || { tail -5 $@.run; exit 1; }
+.SECONDARY: $(foreach test,$(POWER_TESTS),$(POWER)/timing_$(test).log $(POWER)/$(test).window \
+              $(POWER)/$(test).nets.saif $(POWER)/$(test).pins.saif)
+
+POWER_INPUTS = $(CHECK_NETLIST) tb/pcl_tb.sv tb/pcl_power_tb.sv $(FLAVOUR_MODELS)
+
+# A first run of the netlist gives each window from the bench's FIGURE lines.
+# The second records activity from the window's start and stops at its end,
+# and must print the same window.
+$(POWER)/timing_%.log: $(POWER_INPUTS)
+	$(call file_list,$(POWER)/gates.f,$(GATE_MODELS) $(CHECK_NETLIST) tb/pcl_tb.sv tb/pcl_power_tb.sv)
+	$(call simulate,$(POWER)/gates.f,pcl_power_tb,$@.run,+test=$*) || { tail -5 $@.run; exit 1; }
 	mv $@.run $@
 
-$(POWER)/%.window: $(POWER)/rtl_%.log
+$(POWER)/%.window: $(POWER)/timing_%.log
 	$(PYTHON) scripts/power_ratios.py window --log $< --test $* --out $@
 
-$(POWER)/%.nets.saif: $(POWER)/%.window $(CHECK_NETLIST) tb/pcl_power_tb.sv $(FLAVOUR_MODELS)
-	$(call file_list,$(POWER)/gates.f,$(GATE_MODELS) $(CHECK_NETLIST) tb/pcl_tb.sv tb/pcl_power_tb.sv)
+$(POWER)/%.nets.saif: $(POWER)/%.window
 	set -- $$(cat $<); \
-	  $(call simulate_activity,$(POWER)/gates.f,pcl_power_tb,$(POWER)/gates_$*.log,+test=$* +stop_ns=$$2,$@.run,$(subst /,.,$(POWER_SCOPE)),$$1) \
-	  || { tail -5 $(POWER)/gates_$*.log; exit 1; }
-	$(PYTHON) scripts/power_ratios.py match --test $* --rtl $(POWER)/rtl_$*.log --gates $(POWER)/gates_$*.log
+	  $(call simulate_activity,$(POWER)/gates.f,pcl_power_tb,$(POWER)/activity_$*.log,+test=$* +stop_ns=$$2,$@.run,$(subst /,.,$(POWER_SCOPE)),$$1) \
+	  || { tail -5 $(POWER)/activity_$*.log; exit 1; }
+	$(PYTHON) scripts/power_ratios.py match --test $* --first $(POWER)/timing_$*.log --second $(POWER)/activity_$*.log
 	mv $@.run $@
 
 $(POWER)/%.pins.saif: $(POWER)/%.nets.saif
 	$(PYTHON) scripts/power_ratios.py pins --netlist $(CHECK_NETLIST) $(LEF_ARGS) --saif $< --scope $(POWER_SCOPE) --out $@
 
 $(POWER)/%.power: $(POWER)/%.pins.saif
-	$(POWER_ENV) SAIF=$< RUN=$* OUT=$@ $(OPENROAD_RUN) scripts/power_report.tcl > $(POWER)/power_$*.log 2>&1 \
-	  || { tail -20 $(POWER)/power_$*.log; exit 1; }
-	grep '^power ' $(POWER)/power_$*.log
+	$(POWER_ENV) SAIF=$< RUN=$* OUT=$@ $(OPENROAD_RUN) scripts/power_report.tcl > $(POWER)/power_$*.log 2>&1; \
+	  status=$$?; $(call show_report,$(POWER)/power_$*.log); exit $$status
 
 check-power: $(foreach test,$(POWER_TESTS),$(POWER)/$(test).power)
 	$(PYTHON) scripts/power_ratios.py ratios --full $(POWER)/workload.power --idle $(POWER)/idle.power \
