@@ -42,6 +42,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export CORE_AREA = 2.16 2.16 231.12 116.64
 export DIE_AREA  = 0 0 233.28 118.8
 
+# The pins are placed by their own script right after the rows and tracks
+# are made, so the flow's pin placement step only copies the database.
 export FOOTPRINT_TCL      = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_PLACE_HALO   = 2 2
