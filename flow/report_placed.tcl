@@ -41,6 +41,26 @@ append report [format "%-12s %d\n" "cells" $cells]
 append report [format "%-12s %d\n" "macros" $macros]
 dict for {kind count} $counts { append report [format "%-12s %d\n" $kind $count] }
 
+# Flavours and gated flops, before the clock tree
+set flavours [dict create L 0 R 0 SL 0]
+set gated 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_([LRS]+)$} $name -> flavour] && ![string match TAPCELL* $name]} {
+    dict incr flavours $flavour
+  }
+  if {[string match SDFH* $name]} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { incr gated }
+    }
+  }
+}
+dict for {flavour count} $flavours {
+  append report [format "%-12s %d (%.1f%%)\n" "${flavour}VT" $count [expr {100.0 * $count / $cells}]]
+}
+append report [format "%-12s %d of %d flops (%.1f%%)\n" "gated" $gated [dict get $counts SDFH] \
+  [expr {100.0 * $gated / max(1, [dict get $counts SDFH])}]]
+
 section "Area" { report_design_area }
 
 # ------------------------------------------------------------------------------
