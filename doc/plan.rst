@@ -515,3 +515,131 @@ start with unknown contents, as the macros do. A write replaces the whole word.
 Read data is unknown after a write, after a cycle with the macro disabled,
 and for a read of the record bank at the address written in the same cycle,
 so the RTL never depends on it.
+
+12. Test
+========
+
+Every flop is replaced by an ``SDFHx*`` scan flop after the floorplan and
+stitched by location after global placement. Chains 0 to 7 cover eighths of
+the ``clk_core`` flops from west to east, and chain 8 holds the ``clk_cfg``
+flops, so no chain crosses clocks. Each chain runs up the west half of its
+slice and back down the east half. Each scan input and output passes through a
+buffer at its port. The scan flop has only an inverted output, so every flop
+inverts the shifted data. No chain ends on the first stage of a synchronizer.
+``scan_en`` also drives the test enable of every clock gate, so that shift
+reaches every flop, and it is distributed by a buffer tree.
+
+13. Floorplan
+=============
+
+13.1 Outline
+------------
+
+The first synthesis gave 7,292 um2 of standard cells. With 6,554 um2 of
+macros, a starting utilization of 53% needs about 26,100 um2 of core. At 2:1
+the core is 228.96 x 114.48 um, which is 424 rows of 0.27 um and 4,240 sites
+of 0.054 um. The die is 233.28 x 118.8 um, with a margin of 2.16 um around
+the core. A macro is placed on the row grid with its pins on M4 tracks. Both
+grids repeat every 2.16 um, and at this core height the grid banks end
+0.24 um below the north edge.
+
+13.2 Placement of units and macros
+----------------------------------
+
+Data flows from west to east. The regions are listed below.
+
+=========== ===================================================================
+Region      Contents
+=========== ===================================================================
+West        input unit at the west pins, the two reprojection lanes, point queues
+Centre      grid banks at the north edge, write-back buffer west of the first
+            pin channel, labeler in the strip south of the banks
+East        record macros with their pins facing the record unit, descriptor
+            output at the east pins
+South       register port, register file, clock and reset entry, scan ports
+=========== ===================================================================
+
+The grid banks stand from west to east as MY, R0, MY, R0, so that each pair
+faces one pin channel of 18 um, with 4 um between the backs of banks 1 and 2.
+The bank field is 106.9 um wide and centred. The record macros stand in two
+columns on either side of a 14 um lane, MY on the west side and R0 on the east,
+so that both face the lane. A strip of 10 um is left for the descriptor output
+at the east edge. Every macro has a halo of 2 um.
+
+13.3 Power grid
+---------------
+
+The grid runs from the M1 and M2 rails to the block's supply pins on M9. Its
+layers are listed below.
+
+========== ============================== ============ ============
+Layer      Shape                          Width (um)   Pitch (um)
+========== ============================== ============ ============
+M1, M2     rails on the rows              0.018        0.54
+M5         straps                         0.12         5.4
+M6         straps                         0.288        5.4
+M7         straps on tracks 3k+1, 3k+2    0.032        1.92
+M8         straps on the M6 centre lines  1.0          5.4
+M9         straps, the supply pins        1.6          21.6
+========== ============================== ============ ============
+
+Via cuts have a pitch of 0.08 um between M6 and M8 and 0.114 um between M8 and
+M9. Each SRAM has M5 straps of 0.12 um at a pitch of 2.256 um, joined to its
+M4 supply and to the core's M6. Because the M6 and M8 straps share centre
+lines, each stack from M6 to M8 lands on M7 without running along it.
+
+13.4 Tracks kept for the top level
+----------------------------------
+
+M7 tracks lie at x = 0.016 + 0.064n um in die coordinates. The tracks with n a
+multiple of 3 belong to the top level, and each is covered by a routing
+obstruction of 0.032 um over the full height of the die. M7 supply shapes are
+single wires of minimum width on tracks 3k+1 and 3k+2, which leaves 0.032 um
+to the reserved tracks. Wider M7 would need the wide-metal spacing of 0.072 um
+and would reach a reserved track. The obstructions are added after the power
+grid, because the grid generator drops straps that stand at exactly the
+minimum spacing from an obstruction. Signals keep 60% of the M7 tracks.
+
+14. Budgets
+===========
+
+14.1 Timing
+-----------
+
+The period is 1,176 ps. Setup uncertainty takes 35 ps, and the 5% late derate
+on cells and nets takes about 50 ps of a full-period path, so about 1,000 ps
+remains for a register's clock-to-output, logic, wire and setup. Every
+multiplier is split over two stages for this reason. The two loops that set
+the clock are the equivalence lookup and rewrite of the labeler, and the
+record read-merge-write, whose read data arrives about 240 ps into the cycle
+with the 10% derate of the macro.
+
+14.2 Latency
+------------
+
+From the frame's last beat to the trailer's last beat the budget is 2,600
+cycles with the output unstalled. It is spent as below.
+
+=============================================== ========
+Step                                            Cycles
+=============================================== ========
+reprojection pipeline                           20
+point queues drained                            40
+write-back buffer flushed                       16
+labeling pass (2,048 groups and its pipeline)   2,058
+descriptors (4 beats each, 64 at most) and
+trailer                                         260
+total                                           2,394
+=============================================== ========
+
+The bound holds when the frame's binning phase is at least as long as the
+previous frame's resolution and output, about 270 cycles with the output
+unstalled, since the pass waits for the previous trailer.
+
+14.3 Throughput
+---------------
+
+Each lane takes one pixel per cycle, so two lanes take one beat every two
+cycles. Binning must sustain 0.9 pixels per lane per cycle over a 64,000-pixel
+frame, measured from the first beat taken to the last with
+``s_axis_tvalid`` held high.
