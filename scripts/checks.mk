@@ -5,6 +5,9 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/sim.mk
 
+# The including makefile keeps its own default goal.
+CHECKS_OUTER_GOAL := $(.DEFAULT_GOAL)
+
 CHECKS      := $(BUILD)/checks
 CHECK_CASES := tests/cases/checks
 STDCELL_V   := $(PLATFORM)/verilog/stdcell
@@ -54,7 +57,7 @@ show_report = grep -E '^(layout|clock|power|PASS|FAIL|  (insertion|slew|earliest
 # The kit models the RVT cells only. The LVT and SLVT cells behave alike, so
 # run-time copies are renamed, without the primitives that the RVT files
 # already define.
-CELL_MODELS := $(wildcard $(STDCELL_V)/asap7sc7p5t_*_RVT_TT_*.v) $(STDCELL_V)/empty.v
+CELL_MODELS    := $(wildcard $(STDCELL_V)/asap7sc7p5t_*_RVT_TT_*.v) $(STDCELL_V)/empty.v
 FLAVOUR_MODELS := $(foreach vt,L SL,$(foreach model,$(CELL_MODELS),$(CHECKS)/cells/$(vt)/$(notdir $(model))))
 
 $(CHECKS)/cells/L/%.v: $(STDCELL_V)/%.v
@@ -125,10 +128,14 @@ CLOCK_ENV   = LEFS="$(CHECK_LEFS)" DEF=$(CLOCK_DEF) SDC=$(FLOW_SDC) SPEF="$(CHEC
 
 check-clock: $(CLOCK_DEF)
 	mkdir -p $(CHECKS)/clock
+	failed=0; \
 	$(CLOCK_ENV) LIBS="$(call corner_libs,SS)" CORNER=slow $(OPENROAD_RUN) scripts/clock_report.tcl \
-	  > $(CHECKS)/clock/slow.log 2>&1; status=$$?; $(call show_report,$(CHECKS)/clock/slow.log); exit $$status
+	  > $(CHECKS)/clock/slow.log 2>&1 || failed=1; \
+	$(call show_report,$(CHECKS)/clock/slow.log); \
 	$(CLOCK_ENV) LIBS="$(call corner_libs,FF)" CORNER=fast $(OPENROAD_RUN) scripts/clock_report.tcl \
-	  > $(CHECKS)/clock/fast.log 2>&1; status=$$?; $(call show_report,$(CHECKS)/clock/fast.log); exit $$status
+	  > $(CHECKS)/clock/fast.log 2>&1 || failed=1; \
+	$(call show_report,$(CHECKS)/clock/fast.log); \
+	exit $$failed
 
 check-clock-bad:
 	mkdir -p $(CHECKS)/bad
@@ -251,3 +258,5 @@ check-power-bad:
 	     --quarter $(CHECK_CASES)/power_quarter.txt > $(CHECKS)/bad/power.log; then \
 	  cat $(CHECKS)/bad/power.log; echo "power_ratios passed an idle run at a fifth of full load"; exit 1; fi
 	grep -E '^FAIL  power_idle_pct +20\.0 ' $(CHECKS)/bad/power.log
+
+.DEFAULT_GOAL := $(CHECKS_OUTER_GOAL)
