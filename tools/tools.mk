@@ -50,3 +50,45 @@ PNR_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # A script of OpenROAD commands on the placed design
 PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+EQ_EXE       := eqcheck
+EQ_WALL_S    := 1200
+EQ_CELL_LIBS  = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+
+# reference OUT: the RTL as a flat word-level reference, without the scan
+# outputs, which the RTL ties low and the netlist drives from the chains
+define equivalence_reference
+	mkdir -p $(dir $(1))
+	$(SYNTH_EXE) ref --top pcl -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_CELL_LIBS) $(MACRO_LIBS)) \
+	  --remove-port scan_out --findings $(1).findings -o $(1) $(RTL_FILES) > $(1).log 2>&1 \
+	  || { tail -20 $(1).log; exit 1; }
+endef
+
+# job FOLDER: the job file, with the inputs one folder below FOLDER. Both
+# clocks are listed, so the pulse rule is off and crossings go unchecked.
+define equivalence_job
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'pcl'" \
+	  "verilog_design2_top: 'pcl'" \
+	  "liberty_files: [$(shell echo $(EQ_CELL_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk_core', 'clk_cfg']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: $(EQ_WALL_S)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $(1)/job.yaml
+endef
+
+# prove FOLDER: exit 0 only for a proof of equivalence
+prove_equivalent = cd $(1) && $(EQ_EXE) --config job.yaml
