@@ -45,8 +45,19 @@ PNR_MAKE = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(SYNTH_DONT_USE)" \
+	CTS_ARGS="$(PNR_CTS_ARGS)" \
 	-o $(abspath $(FLOW_RESULTS))/1_2_yosys.v \
 	-o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+
+# The tree builder spends skew on slack unless -max_skew bounds it. These
+# options replace the flow's own clock tree options.
+PNR_CTS_ARGS := -root_buf BUFx16f_ASAP7_75t_L \
+                -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+                -max_skew 30
+
+# Log lines of a constraint that matches nothing or of an unconstrained
+# endpoint, port or register pin
+PNR_LOOSE_CONSTRAINTS := ^\[WARNING STA-[0-9]+\] .*(not found|does nothing)|^Warning: There (is|are) [0-9]+ 
 
 # A script of OpenROAD commands on the placed design
 PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(THREADS)
