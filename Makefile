@@ -34,7 +34,7 @@ SLOW_CELL_LIBS := $(foreach vt,$(VTS),$(foreach group,AO_$(vt)VT_SS_nldm_211120.
 
 include tools/tools.mk
 
-.PHONY: all synth place check-floorplan check-floorplan-fault early route signoff clean-flow FORCE
+.PHONY: all synth place cts grt route eco finish views check-abstract-fault eqcheck ci ci-bench check-place-fault check-floorplan check-floorplan-fault early signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -86,10 +86,30 @@ $(FLOW_WORK)/placed.def: $(STAMPS)/place.sum
 	$(PNR_MAKE) SYNTH_NETLIST_FILES=$(abspath $(FLOW_WORK)/synth/pcl.v) place
 	ODB=$(abspath $(FLOW_RESULTS))/3_place.odb DEF=$(abspath $@) $(PNR_RUN) flow/write_def.tcl
 
+# The placed report fails on an illegal macro or an unconnected supply pin,
+# and its log on a constraint that matches nothing or an endpoint, port or
+# register pin left unconstrained.
+# report_placed SDC,REPORT,LOG_STEM
+define report_placed
+	$(PNR_MAKE) SYNTH_NETLIST_FILES=$(abspath $(FLOW_WORK)/synth/pcl.v) SDC_FILE=$(abspath $(1)) \
+	  RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=$(3) \
+	  REPORT_FILE=$(abspath $(2)) run > /dev/null && \
+	if grep -E '$(PNR_LOOSE_CONSTRAINTS)' $(FLOW_LOGS)/$(3).log; then \
+	  echo "report_placed: constraints that match nothing or leave paths unconstrained"; exit 1; fi
+endef
+
 $(FLOW_WORK)/placed_timing.rpt: $(FLOW_WORK)/placed.def
-	$(PNR_MAKE) SYNTH_NETLIST_FILES=$(abspath $(FLOW_WORK)/synth/pcl.v) \
-	  RUN_SCRIPT=$(abspath flow/report_placed.tcl) RUN_LOG_NAME_STEM=3_report_placed \
-	  REPORT_FILE=$(abspath $@) run
+	$(call report_placed,$(FLOW_SDC),$@,3_report_placed)
+
+# The placed report must fail on constraints that lose the fabric's input
+# delay and name a pin that does not exist.
+check-place-fault: $(FLOW_WORK)/placed.def
+	sed -e '/^set_input_delay .*\$$fabric_in$$/d' -e '$$a set_false_path -from [get_pins no_such_cell/Y]' \
+	  $(FLOW_SDC) > $(FLOW_WORK)/loose.sdc
+	if ( $(call report_placed,$(FLOW_WORK)/loose.sdc,$(FLOW_WORK)/loose_timing.rpt,3_report_loose) ) \
+	  > $(FLOW_WORK)/loose.log 2>&1; then echo "report_placed passed loose constraints"; exit 1; fi
+	grep -E "pin 'no_such_cell/Y' not found" $(FLOW_WORK)/loose.log
+	grep -E '^Warning: There (is|are) 1 input ports? missing set_input_delay' $(FLOW_WORK)/loose.log
 
 # The router writes no pictures, so OpenROAD draws one from the DEF.
 $(FLOW_WORK)/placed.png: $(FLOW_WORK)/placed.def
@@ -118,11 +138,164 @@ early: $(FLOW_WORK)/placed.def
 	signoff run signoff/pcl.toml --early $< --out $(FLOW_WORK)/early
 
 # ------------------------------------------------------------------------------
-# Later stages
+# Clock tree, routing, ECO and finishing
 # ------------------------------------------------------------------------------
 
-route signoff:
-	@echo "$@: this stage has no flow yet"; exit 1
+# Each stage starts from the saved database of the one before it and is redone
+# when that database or the content of its own scripts changes.
+FLOW_MAKE = $(PNR_MAKE) SYNTH_NETLIST_FILES=$(abspath $(FLOW_WORK)/synth/pcl.v)
+
+CTS_INPUTS    := flow/config.mk tools/tools.mk $(FLOW_SDC) flow/cts_prepare.tcl flow/cts_finish.tcl
+GRT_INPUTS    := flow/config.mk
+ROUTE_INPUTS  := flow/config.mk
+ECO_INPUTS    := flow/config.mk $(FLOW_SDC) flow/eco.tcl
+FINISH_INPUTS := flow/config.mk flow/final_rc.tcl
+
+$(STAMPS)/%.sum: FORCE
+	$(call content_stamp,$($(shell echo $* | tr a-z A-Z)_INPUTS),)
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_WORK)/grt_congestion.png
+route: $(FLOW_RESULTS)/5_2_detail.odb
+eco: $(FLOW_RESULTS)/5_route.odb
+finish: $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/routed.png
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_WORK)/placed.def $(STAMPS)/cts.sum
+	$(FLOW_MAKE) do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.sum
+	$(FLOW_MAKE) do-5_1_grt
+	grep -E 'GRT-0096|^Total ' -A0 $(FLOW_LOGS)/5_1_grt.log | tail -2
+
+# The congestion over the bank field, drawn by OpenROAD's own global router
+# from the DEF of the globally routed design.
+$(FLOW_WORK)/grt.def: $(FLOW_RESULTS)/5_1_grt.odb
+	ODB=$(abspath $<) DEF=$(abspath $@) $(PNR_RUN) flow/write_def.tcl > $(FLOW_WORK)/grt_def.log 2>&1
+
+$(FLOW_WORK)/grt_congestion.png: $(FLOW_WORK)/grt.def flow/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$< IMAGE=$(abspath $@) \
+	  openroad -no_splash -threads $(THREADS) -exit flow/congestion_picture.tcl > $(FLOW_WORK)/grt_congestion.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/grt_congestion.log; exit 1; }
+
+$(FLOW_RESULTS)/5_2_detail.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
+	$(FLOW_MAKE) do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $@
+
+# The ECO always runs. It repairs what the extracted timing of the routed
+# design still misses, routes the change, and copies the database unchanged
+# when nothing misses. Filler cells follow it.
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_detail.odb $(STAMPS)/eco.sum
+	$(FLOW_MAKE) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_eco \
+	  ECO_IN=$(abspath $<) ECO_OUT=$(abspath $(FLOW_RESULTS))/5_2_route.odb \
+	  ECO_REPORT=$(abspath $(FLOW_WORK))/eco.rpt ECO_SPEF=$(abspath $(FLOW_WORK))/eco.spef run
+	$(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/finish.sum
+	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) do-gds
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_WORK)/routed.png: $(FLOW_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$< IMAGE=$(abspath $@) SHOW=routes \
+	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_WORK)/routed_picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Each corner's timing model and parasitics are written in a session of their
+# own, from the constraints less their port drivers.
+VIEWS     := $(FLOW_WORK)/views
+VIEW_LIST := pcl.gds pcl.lef pcl.v pcl.sdc pcl_ss.lib pcl_ff.lib pcl_ss.spef pcl_ff.spef
+
+views: $(addprefix $(VIEWS)/,$(VIEW_LIST))
+
+$(VIEWS)/pcl.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/pcl.v: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.v $@
+
+$(VIEWS)/no_drivers.sdc: $(FLOW_SDC)
+	mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/pcl_%.lib $(VIEWS)/pcl_%.spef: $(FLOW_RESULTS)/6_final.gds $(VIEWS)/no_drivers.sdc flow/views.tcl
+	$(FLOW_MAKE) RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$* \
+	  VIEW_CORNER=$* VIEW_SDC=$(abspath $(VIEWS))/no_drivers.sdc VIEW_DIR=$(abspath $(VIEWS)) run
+
+$(VIEWS)/pcl.lef $(VIEWS)/pcl.sdc: $(FLOW_RESULTS)/6_final.gds flow/abstract.tcl
+	$(FLOW_MAKE) RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=7_abstract \
+	  VIEW_DIR=$(abspath $(VIEWS)) run
+
+# The abstract's check must fail on an abstract that blocks all of M7.
+check-abstract-fault: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(FLOW_WORK)/abstract_fault
+	if $(FLOW_MAKE) RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=7_abstract_fault ABSTRACT_FULL_M7=1 \
+	     VIEW_DIR=$(abspath $(FLOW_WORK))/abstract_fault run > $(FLOW_WORK)/abstract_fault.log 2>&1; then \
+	  echo "the abstract's check passed an abstract with M7 blocked"; exit 1; fi
+	grep 'M7 blockages cover reserved tracks' $(FLOW_WORK)/abstract_fault.log
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist
+# ------------------------------------------------------------------------------
+
+# The checker refuses paths through the build link, so it runs in the real
+# folder, with its inputs one folder below.
+EQ_DIR = $(realpath $(BUILD))/flow/eqcheck
+
+# The scan outputs become plain wires, since the RTL ties them low.
+DROP_SCAN_OUT = import re, sys; \
+  text = open(sys.argv[1]).read(); head, body = text.split(");", 1); \
+  head = re.sub(r",?\s*\bscan_out\b", "", head); \
+  body = body.replace("output [8:0] scan_out;", "wire [8:0] scan_out;", 1); \
+  sys.exit("no scan_out port") if "wire [8:0] scan_out;" not in body else None; \
+  open(sys.argv[2], "w").write(head + ");" + body)
+
+eqcheck: $(FLOW_WORK)/placed.def
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	ODB=$(abspath $(FLOW_RESULTS))/3_place.odb NETLIST=$(EQ_DIR)/placed.v $(PNR_RUN) flow/write_verilog.tcl \
+	  > $(EQ_DIR)/write.log 2>&1 || { tail -20 $(EQ_DIR)/write.log; exit 1; }
+	$(PYTHON) -c '$(DROP_SCAN_OUT)' $(EQ_DIR)/placed.v $(EQ_DIR)/in/net.v
+	$(call equivalence_reference,$(EQ_DIR)/in/ref.v)
+	cp -r $(FLOW_WORK)/synth/stages $(EQ_DIR)/in/stages
+	$(call equivalence_job,$(EQ_DIR))
+	$(call prove_equivalent,$(EQ_DIR))
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Every step runs, whatever the ones before it gave, and the last line counts
+# them.
+CI_STEPS := ci-bench place check-place-fault check-floorplan check-floorplan-fault early eqcheck
+
+ci-bench:
+	signoff run signoff/pcl.toml --only lock,design,bench,mutants --out $(BUILD)/ci/bench -j 8
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAIL  $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) finish views
+	signoff run signoff/pcl.toml -j 4; status=$$?; $(MAKE) checks && exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+include scripts/checks.mk

@@ -65,8 +65,35 @@ export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The tree is built of LVT buffers from BUFx12 down, with its skew bounded
+# (tool options in the make include). Timing is repaired by the post hook,
+# once the constraints have been read again against the built tree. The
+# SRAMs are clocked three buffer levels ahead of the registers, which clears
+# their 50 ps input hold at the fast corner and leaves about 90 ps of setup
+# slack on their inputs at placement.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_finish.tcl
+export FLOW_SDC_FILE          = $(SDC_FILE)
+export MACRO_CLOCK_LEAD       = 3
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 5
+export HOLD_SLACK_MARGIN      = 10
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+# The record macros ship no layout, so they stay empty in the GDS like the
+# grid banks.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_rc.tcl
+export GDS_ALLOW_EMPTY      = fake.*

@@ -75,7 +75,51 @@ section "Worst hold path"   { report_checks -path_delay min -digits 1 }
 section "Electrical" { report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 }
 section "Unconstrained" { check_setup -verbose }
 
+# ------------------------------------------------------------------------------
+# Macros and supplies
+# ------------------------------------------------------------------------------
+
+# A macro must be fixed, inside the core, in R0 or MY, and clear of the other
+# macros. Every supply pin must be on a net.
+set core    [$block getCoreArea]
+set illegal {}
+set boxes   {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend illegal "[$inst getName] is [$inst getPlacementStatus]" }
+  if {[$inst getOrient] ni {R0 MY}} { lappend illegal "[$inst getName] is turned [$inst getOrient]" }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend illegal "[$inst getName] leaves the core"
+  }
+  foreach {name other} $boxes {
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      lappend illegal "[$inst getName] overlaps $name"
+    }
+  }
+  lappend boxes [$inst getName] $box
+}
+
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+
+append report "\n[string repeat = 78]\nMacros and supplies\n[string repeat = 78]\n"
+append report [format "%-22s %d\n" "illegal macros" [llength $illegal]]
+foreach line $illegal { append report "  $line\n" }
+append report [format "%-22s %d\n" "unconnected supplies" [llength $unconnected]]
+foreach line [lrange $unconnected 0 19] { append report "  $line\n" }
+
 set out [open $::env(REPORT_FILE) w]
 puts $out $report
 close $out
 puts $report
+
+if {[llength $illegal] || [llength $unconnected]} {
+  error "report_placed: [llength $illegal] illegal macros, [llength $unconnected] unconnected supply pins"
+}
