@@ -24,6 +24,16 @@ name = "shift"
 sdc  = ["constraints/pcl_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after global placement, and the RTL ties the scan outputs low"
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
@@ -43,3 +53,11 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+# Each rail is fed at the top level's bumps, taken as one point a bump on the
+# block's M9 straps: 43.2 um apart along x (every other strap of the rail) and
+# 54 um along y.
+sources.VDD = [["M9",  39.56, 32.4], ["M9",  82.76, 32.4], ["M9", 125.96, 32.4], ["M9", 169.16, 32.4], ["M9", 212.36, 32.4],
+               ["M9",  39.56, 86.4], ["M9",  82.76, 86.4], ["M9", 125.96, 86.4], ["M9", 169.16, 86.4], ["M9", 212.36, 86.4]]
+sources.VSS = [["M9",  28.76, 32.4], ["M9",  71.96, 32.4], ["M9", 115.16, 32.4], ["M9", 158.36, 32.4], ["M9", 201.56, 32.4],
+               ["M9",  28.76, 86.4], ["M9",  71.96, 86.4], ["M9", 115.16, 86.4], ["M9", 158.36, 86.4], ["M9", 201.56, 86.4]]
