@@ -33,7 +33,6 @@ SYNTH_NETLIST  := $(FLOW_WORK)/synth/pcl.v
 PLACED_DEF     := $(FLOW_WORK)/placed.def
 CHECK_NETLIST  ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(SYNTH_NETLIST))
 CHECK_DEF      ?= $(firstword $(wildcard $(FINAL_DEF)) $(PLACED_DEF))
-CHECK_SPEF     ?= $(wildcard $(FINAL_SPEF))
 
 ALL_CELL_LEFS  := $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_LEFS     := $(TECH_LEF) $(ALL_CELL_LEFS) $(MACRO_LEFS)
@@ -122,8 +121,10 @@ $(CHECKS)/clock/cts.def: $(FLOW_RESULTS)/4_cts.odb
 	ODB=$(abspath $<) DEF=$(abspath $@) $(PNR_RUN) flow/write_def.tcl > $(CHECKS)/clock/cts_def.log 2>&1 \
 	  || { tail -20 $(CHECKS)/clock/cts_def.log; exit 1; }
 
+# Parasitics are read only with the layout that they were extracted from.
 CLOCK_DEF  ?= $(or $(wildcard $(FINAL_DEF)),$(CHECKS)/clock/cts.def)
-CLOCK_ENV   = LEFS="$(CHECK_LEFS)" DEF=$(CLOCK_DEF) SDC=$(FLOW_SDC) SPEF="$(CHECK_SPEF)" \
+CLOCK_SPEF ?= $(if $(filter $(FINAL_DEF),$(CLOCK_DEF)),$(wildcard $(FINAL_SPEF)))
+CLOCK_ENV   = LEFS="$(CHECK_LEFS)" DEF=$(CLOCK_DEF) SDC=$(FLOW_SDC) SPEF="$(CLOCK_SPEF)" \
               RC_TCL=$(PLATFORM)/setRC.tcl
 
 check-clock: $(CLOCK_DEF)
@@ -213,9 +214,10 @@ check-scan-bad: $(FLAVOUR_MODELS)
 POWER       := $(CHECKS)/power
 POWER_TESTS := workload idle quarter
 POWER_SCOPE := pcl_power_tb/bench/dut
-POWER_DEF   := $(wildcard $(FINAL_DEF))
+POWER_DEF   ?= $(if $(filter $(FINAL_NETLIST),$(CHECK_NETLIST)),$(wildcard $(FINAL_DEF)))
+POWER_SPEF  ?= $(if $(POWER_DEF),$(wildcard $(FINAL_SPEF)))
 POWER_ENV    = LEFS="$(CHECK_LEFS)" LIBS="$(call corner_libs,TT)" SDC=$(FLOW_SDC) \
-               DEF="$(POWER_DEF)" SPEF="$(CHECK_SPEF)" NETLIST=$(CHECK_NETLIST) TOP=pcl \
+               DEF="$(POWER_DEF)" SPEF="$(POWER_SPEF)" NETLIST=$(CHECK_NETLIST) TOP=pcl \
                RC_TCL=$(PLATFORM)/setRC.tcl SCOPE=$(POWER_SCOPE)
 
 .SECONDARY: $(foreach test,$(POWER_TESTS),$(POWER)/timing_$(test).log $(POWER)/$(test).window \
