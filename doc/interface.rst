@@ -79,7 +79,7 @@ within the frame.
 A frame opens on a beat with ``s_axis_tuser`` high. That beat is the first
 beat of line 0. ``s_axis_tid`` on that beat selects the camera set for the
 whole frame, and is ignored on every other beat. The frame copies its settings
-from the active registers in the cycle in which its opening beat is taken.
+from the active registers in the cycle in which it opens.
 
 ``s_axis_tlast`` ends a line. A line should hold exactly ``width / 4`` beats.
 Beats past that number are dropped and counted in the trailer. A line that
@@ -88,8 +88,9 @@ frame ends with the ``s_axis_tlast`` of line ``height - 1``, and a height of 0
 is taken as 1.
 
 A beat with ``s_axis_tuser`` high that arrives while a frame is open ends
-that frame as truncated. That beat is not taken then. It stays on the
-interface and opens the next frame when input is accepted again.
+that frame as truncated. The beat is taken and held in the block, and
+``s_axis_tready`` is low from the next cycle. The held beat opens the next
+frame when input is accepted again, before any other beat is taken.
 
 A beat outside a frame is taken, dropped, and counted in ``DROPPED``. Until
 the first commit after a core reset, every beat is outside a frame, including
@@ -236,7 +237,7 @@ below.
 ======================================= ========================================
 Requests                                Outcome
 ======================================= ========================================
-commit and a frame's opening beat in    the frame takes the values from before
+commit and the opening of a frame in    the frame takes the values from before
 one core cycle                          the commit
 write to a staged register or commit    no effect on the open frame, which uses
 during a frame                          the copy taken when it opened

@@ -78,7 +78,7 @@ A frame opens on a beat with ``s_axis_tuser`` high. That beat is the first
 beat of line 0, and ``s_axis_tid`` on that beat selects the camera set for the
 whole frame. ``s_axis_tid`` is ignored on every other beat. The frame's
 settings (section 5.3) are copied from the active registers in the cycle in
-which the opening beat is taken.
+which the frame opens.
 
 ``s_axis_tlast`` ends a line. A line should hold exactly ``width / 4`` beats.
 Beats past that number are dropped and counted in the trailer, and a line
@@ -87,8 +87,9 @@ The frame ends with the ``s_axis_tlast`` of line ``height - 1``. A height of
 0 is taken as 1.
 
 A beat with ``s_axis_tuser`` high that arrives while a frame is open ends
-that frame as truncated. The beat itself is not taken at that point. It stays
-on the interface and opens the next frame once input is accepted again.
+that frame as truncated. The beat is taken and held in the block, so that
+``s_axis_tready`` never depends on the data of the same cycle. It opens the
+next frame once input is accepted again, before any other beat is taken.
 
 Beats outside a frame are taken and dropped, and the register ``DROPPED``
 counts them. Until the first commit after a core reset (section 5.2) every
@@ -217,9 +218,9 @@ any other. The register file is clocked by ``clk_core``.
 Every frame setting is written to a staged register. A write of any value to
 ``COMMIT`` copies every staged register to its active copy in one core cycle.
 A frame copies the active settings when it opens, so neither a write nor a
-commit during a frame changes that frame. When a commit and the opening beat
-of a frame fall in the same core cycle, the frame takes the values from before
-the commit. A core reset clears the staged and active registers to 0 and
+commit during a frame changes that frame. When a commit and the opening of a
+frame fall in the same core cycle, the frame takes the values from before the
+commit. A core reset clears the staged and active registers to 0 and
 clears ``STATUS.configured``, and frames are not accepted until the next
 commit. Staged registers read back the staged value.
 
