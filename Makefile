@@ -158,7 +158,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_WORK)/grt_congestion.png
 route: $(FLOW_RESULTS)/5_2_detail.odb
 eco: $(FLOW_RESULTS)/5_route.odb
-finish: $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/routed.png
+finish: $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/routed.png $(FLOW_WORK)/grt_congestion.png
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_WORK)/placed.def $(STAMPS)/cts.sum
 	$(FLOW_MAKE) do-cts
@@ -174,7 +174,7 @@ $(FLOW_WORK)/grt.def: $(FLOW_RESULTS)/5_1_grt.odb
 
 $(FLOW_WORK)/grt_congestion.png: $(FLOW_WORK)/grt.def flow/congestion_picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$< IMAGE=$(abspath $@) \
-	  openroad -no_splash -threads $(THREADS) -exit flow/congestion_picture.tcl > $(FLOW_WORK)/grt_congestion.log 2>&1 \
+	  openroad -no_splash -gui -threads $(THREADS) flow/congestion_picture.tcl > $(FLOW_WORK)/grt_congestion.log 2>&1 \
 	  || { tail -20 $(FLOW_WORK)/grt_congestion.log; exit 1; }
 
 $(FLOW_RESULTS)/5_2_detail.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
@@ -245,7 +245,7 @@ check-abstract-fault: $(FLOW_RESULTS)/6_final.gds
 
 # The checker refuses paths through the build link, so it runs in the real
 # folder, with its inputs one folder below.
-EQ_DIR = $(realpath $(BUILD))/flow/eqcheck
+EQ_DIR = $(realpath $(FLOW_WORK))/eqcheck
 
 # The scan outputs become plain wires, since the RTL ties them low.
 DROP_SCAN_OUT = import re, sys; \

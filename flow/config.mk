@@ -79,8 +79,12 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_finish.tcl
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export MACRO_CLOCK_LEAD       = 3
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is repaired to 5 ps, which leaves about 5 ps at the fast corner on
+# extracted wires for the top level's flat timing. At 10 ps the tree and
+# global route steps added 3,860 hold buffers, at 4 ps 2,980.
 export SETUP_SLACK_MARGIN     = 5
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 5
 
 # ------------------------------------------------------------------------------
 # Routing

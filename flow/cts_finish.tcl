@@ -106,8 +106,8 @@ foreach entry $macro_clock_pins {
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   incr copies
-  utl::report [format "cts_finish: %s beside %s, %.1f um away" $inst_name \
-    [$leaf_buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  utl::report [format "cts_finish: %s on a copy of %s (%.1f um away), fed %d levels above it" $inst_name \
+    [$leaf_buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}] $level]
 }
 global_connect
 detailed_placement

@@ -203,3 +203,6 @@ foreach chain $order port $ports {
 
   utl::report "scan_stitch: chain $port, [llength $chain] flops, [$first getName] to [$last getName]"
 }
+
+# The new port buffers join the supply nets.
+global_connect
