@@ -60,16 +60,23 @@ module pcl_axis_in
   // Beat classification
   // ===========================================================================
 
-  // s_axis_tready comes from a register, except that a start of frame on the
-  // interface while a frame is open lowers it at once. That beat must stay on
-  // the interface until the next frame can open.
-  logic        ready;
+  // A start of frame that cuts an open frame is taken and held, and replays
+  // as the opening beat once input is accepted again. s_axis_tready is low in
+  // the replay cycle, so no beat from the port can meet it.
+  logic        accepting;
+  logic        held;
+  logic        held_next;
+  logic [1:0]  held_tid;
+  logic        held_last;
+  logic        replay;
   logic        frame_open;
   logic        closed;
   logic        take;
   logic        truncate;
   logic        opening;
   logic        in_frame;
+  logic        beat_last;
+  logic [1:0]  beat_tid;
   logic [9:0]  beat_index;
   logic        line_full;
   logic        last_line;
@@ -77,15 +84,17 @@ module pcl_axis_in
   logic [9:0]  line_beats;
   logic        in_width;
   logic        push;
+  logic        store;
   logic        line_done;
   logic        frame_done;
 
-  assign s_axis_tready = ready & ~(s_axis_tuser & frame_open);
-
-  assign take     = s_axis_tvalid & s_axis_tready;
-  assign truncate = s_axis_tvalid & ready & s_axis_tuser & frame_open;
-  assign opening  = take & s_axis_tuser & configured;
-  assign in_frame = take & (frame_open | opening);
+  assign take      = s_axis_tvalid & s_axis_tready;
+  assign replay    = accepting & held;
+  assign truncate  = take & s_axis_tuser & frame_open;
+  assign opening   = (replay | (take & s_axis_tuser & ~frame_open)) & configured;
+  assign in_frame  = (take & ~s_axis_tuser & frame_open) | opening;
+  assign beat_last = replay ? held_last : s_axis_tlast;
+  assign beat_tid  = replay ? held_tid : s_axis_tid;
 
   // The opening beat is measured against the settings it copies
   logic [9:0] open_beats;
@@ -95,9 +104,10 @@ module pcl_axis_in
   assign open_height = settings.height;
   assign line_beats  = frame_open ? frame_cfg.settings.width[11:2] : open_beats;
 
-  assign in_width     = frame_open ? ~line_full : (open_beats != 10'd0);
+  assign in_width   = frame_open ? ~line_full : (open_beats != 10'd0);
   assign push       = in_frame & in_width;
-  assign line_done  = in_frame & s_axis_tlast;
+  assign store      = (take & push) | truncate;
+  assign line_done  = in_frame & beat_last;
   assign frame_done = line_done & (frame_open ? last_line : (open_height <= 12'd1));
 
   // ---------------------------------------------------------------------------
@@ -106,15 +116,27 @@ module pcl_axis_in
 
   logic [QUEUE_DEPTH:0] queue_count;
   logic                 queue_pop;
+  logic [QUEUE_DEPTH:0] queue_kept;
   logic [QUEUE_DEPTH:0] queue_count_next;
+  logic                 queue_room;
   logic                 closed_next;
+  logic                 accepting_next;
 
-  assign queue_count_next = queue_count + (QUEUE_DEPTH + 1)'(push) - (QUEUE_DEPTH + 1)'(queue_pop);
-  assign closed_next      = frame_done | truncate | (closed & accept_enable);
+  // The beat from the port only selects between precomputed counts, which
+  // keeps the input path to the ready flops short.
+  assign queue_kept       = queue_count - (QUEUE_DEPTH + 1)'(queue_pop);
+  assign queue_count_next = queue_kept + (QUEUE_DEPTH + 1)'(push);
+  assign queue_room       = push ? (queue_kept < (QUEUE_DEPTH + 1)'(QUEUE_DEPTH - 1)) : (queue_kept < (QUEUE_DEPTH + 1)'(QUEUE_DEPTH));
+
+  assign closed_next    = frame_done | truncate | (closed & accept_enable);
+  assign accepting_next = accept_enable & ~closed_next & queue_room;
+  assign held_next      = truncate | (held & ~accepting);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready           <= 1'b0;
+      accepting       <= 1'b0;
+      s_axis_tready   <= 1'b0;
+      held            <= 1'b0;
       frame_open      <= 1'b0;
       closed          <= 1'b0;
       frame_start     <= 1'b0;
@@ -122,18 +144,38 @@ module pcl_axis_in
       frame_truncated <= 1'b0;
       dropped_beat    <= 1'b0;
     end else begin
-      ready        <= accept_enable & ~closed_next & (queue_count_next < (QUEUE_DEPTH + 1)'(QUEUE_DEPTH));
-      frame_open   <= (frame_open | opening) & ~frame_done & ~truncate;
-      closed       <= closed_next;
-      frame_start  <= opening;
-      frame_end    <= frame_done | truncate;
-      dropped_beat <= take & ~in_frame;
+      accepting     <= accepting_next;
+      s_axis_tready <= accepting_next & (accepting | ~held);
+      held          <= held_next;
+      frame_open    <= (frame_open | opening) & ~frame_done & ~truncate;
+      closed        <= closed_next;
+      frame_start   <= opening;
+      frame_end     <= frame_done | truncate;
+      dropped_beat  <= (take | replay) & ~in_frame & ~truncate;
       if (opening) begin
         frame_truncated <= 1'b0;
       end else if (truncate) begin
         frame_truncated <= 1'b1;
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Held start of frame
+  // ---------------------------------------------------------------------------
+
+  logic clk_held;
+
+  pcl_clock_gate u_cg_held (
+    .clk         (clk),
+    .enable      (truncate),
+    .test_enable (scan_en),
+    .gated_clk   (clk_held)
+  );
+
+  always_ff @(posedge clk_held) begin
+    held_tid  <= s_axis_tid;
+    held_last <= s_axis_tlast;
   end
 
   // ---------------------------------------------------------------------------
@@ -159,10 +201,10 @@ module pcl_axis_in
   );
 
   always_ff @(posedge clk_frame) begin
-    frame_cfg.camera_id    <= s_axis_tid;
+    frame_cfg.camera_id    <= beat_tid;
     frame_cfg.frame_number <= frames_opened;
     frame_cfg.settings     <= settings;
-    frame_cfg.camera       <= cameras[s_axis_tid];
+    frame_cfg.camera       <= cameras[beat_tid];
   end
 
   // ---------------------------------------------------------------------------
@@ -207,7 +249,7 @@ module pcl_axis_in
       beats_past_width <= in_width ? 24'd0 : 24'd1;
       line_error       <= line_done & ~(in_width & (line_beats == 10'd1));
     end else begin
-      lines            <= lines + 12'(line_done);
+      lines            <= line_done ? lines + 12'd1 : lines;
       pixels           <= pixels + (in_width ? 24'd4 : 24'd0);
       beats_past_width <= beats_past_width + 24'(!in_width);
       line_error       <= line_error | (line_done & ~(in_width & (beat_current + 10'd1 == line_beats)));
@@ -234,21 +276,25 @@ module pcl_axis_in
     end
   end
 
+  // A held start of frame waits in the free slot at write_slot, uncounted.
+  // Nothing else is pushed before it replays, and the replay then counts it
+  // without writing the slot again. A start of frame is always beat 0 of
+  // line 0, also when it cuts a frame.
   for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_queue
     logic  clk_slot;
     beat_t entry;
 
     pcl_clock_gate u_cg_slot (
       .clk         (clk),
-      .enable      (push & (write_slot == 1'(slot))),
+      .enable      (store & (write_slot == 1'(slot))),
       .test_enable (scan_en),
       .gated_clk   (clk_slot)
     );
 
     always_ff @(posedge clk_slot) begin
       entry.data <= s_axis_tdata;
-      entry.beat <= beat_current;
-      entry.line <= line_current;
+      entry.beat <= s_axis_tuser ? 10'd0 : beat_current;
+      entry.line <= s_axis_tuser ? 12'd0 : line_current;
     end
 
     assign queue[slot] = entry;
