@@ -90,7 +90,8 @@ is taken as 1.
 A beat with ``s_axis_tuser`` high that arrives while a frame is open ends
 that frame as truncated. The beat is taken and held in the block, and
 ``s_axis_tready`` is low from the next cycle. The held beat opens the next
-frame when input is accepted again, before any other beat is taken.
+frame as soon as input is accepted again, whether or not another beat is
+waiting, and before any other beat is taken. A core reset discards it.
 
 A beat outside a frame is taken, dropped, and counted in ``DROPPED``. Until
 the first commit after a core reset, every beat is outside a frame, including
@@ -263,7 +264,8 @@ trailer                                 trailer has been taken
 ``rst_core_n`` is registered once at its port and then resets the core.
 ``s_axis_tready`` and ``m_axis_tvalid`` fall one cycle after ``rst_core_n``
 is first sampled low, in the same cycle as the rest of the core. The open
-frame, the grid, the records and any descriptor being sent are lost, and a
+frame, a held opening beat, the grid, the records and any descriptor being
+sent are lost, and a
 descriptor can be cut between its beats. When the reset ends, every grid word
 is written to zero (256 cycles, the four banks in parallel) before
 ``s_axis_tready`` rises, and every beat is dropped until the next commit. The
