@@ -29,8 +29,14 @@ set area [lmap value [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr 
   expr {$value / double($dbu)}
 }]
 
-set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} { lappend hidden -display_option [list Layers/$layer false] }
+# The heat map exists only in the GUI, so this script runs under -gui on an
+# offscreen display and ends with exit.
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Tracks/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
-save_image -area $area -resolution 0.05 {*}$hidden -display_option [list {Heat Maps/Routing Congestion} true] \
-  -display_option {Tracks/Pref false} $::env(IMAGE)
+gui::set_heatmap Routing rebuild
+save_image -area $area -resolution 0.08 $::env(IMAGE)
+exit
