@@ -498,6 +498,15 @@ their result is unused are forced to zero with AND gates on the same early
 valid. The test enable of every clock gate is ``scan_en``, so shift reaches
 every flop.
 
+The power targets are ratios of standard-cell power at the typical corner,
+from testbench activity on the final netlist, with the macros left out. Full
+load is the 64,000-pixel frame with ``s_axis_tvalid`` held high and the output
+unstalled. Idle is the clock running with no input after a frame. At quarter
+rate every line arrives at the full rate and is followed by an idle gap three
+times as long, so the input averages a quarter of the full rate, as it does
+when the four camera pairs share the block. Idle must stay at or below 15% of
+full load and quarter rate at or below 40%.
+
 11. Memories
 ============
 
