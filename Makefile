@@ -291,10 +291,13 @@ ci:
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# The checks read the layout that was signed off, even where the sources
+# changed during the run.
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) finish views
-	signoff run signoff/pcl.toml -j 4; status=$$?; $(MAKE) checks && exit $$status
+	signoff run signoff/pcl.toml -j 4; status=$$?; \
+	  $(MAKE) -o $(FLOW_WORK)/placed.def -o $(FLOW_RESULTS)/6_final.gds checks && exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
