@@ -38,6 +38,20 @@ module pcl_desc_out
 );
 
   // ===========================================================================
+  // Unit clock
+  // ===========================================================================
+
+  logic unit_enable;
+  logic unit_clk;
+
+  pcl_clock_gate u_cg_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ===========================================================================
   // Sequencing
   // ===========================================================================
 
@@ -65,7 +79,7 @@ module pcl_desc_out
   assign next_beat        = output_free && busy;
   assign load             = start_descriptor || start_trailer || next_beat;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       busy          <= 1'b0;
       trailer       <= 1'b0;
@@ -117,7 +131,7 @@ module pcl_desc_out
   logic        hold_clk;
 
   pcl_clock_gate u_cg_hold (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (start_descriptor),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
@@ -142,7 +156,7 @@ module pcl_desc_out
   assign flags = {overflow, frame_info.line_error, frame_info.truncated};
 
   pcl_clock_gate u_cg_status (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (start_trailer),
     .test_enable (scan_en),
     .gated_clk   (status_clk)
@@ -189,7 +203,7 @@ module pcl_desc_out
 
   // The stream's side flags are reset so that they are never unknown.
   pcl_clock_gate u_cg_data (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (load || rst),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
@@ -205,5 +219,18 @@ module pcl_desc_out
       m_axis_tlast <= next_beat && (beat == 2'd3);
     end
   end
+
+  // ===========================================================================
+  // Unit clock enable
+  // ===========================================================================
+
+  // m_axis_tready matters only while m_axis_tvalid is high.
+  assign unit_enable = rst
+                     || rec_valid
+                     || resolve_done
+                     || resolved
+                     || busy
+                     || m_axis_tvalid
+                     || trailer_done;
 
 endmodule

@@ -44,13 +44,27 @@ module pcl_grid_port
   localparam logic [1:0] OWNER_LABELER = 2'd2;
 
   // ===========================================================================
+  // Unit clock
+  // ===========================================================================
+
+  logic unit_enable;
+  logic unit_clk;
+
+  pcl_clock_gate u_cg_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ===========================================================================
   // Clear after reset
   // ===========================================================================
 
   logic       clearing;
   logic [7:0] clear_addr;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       clearing   <= 1'b0;
       clear_addr <= '0;
@@ -70,6 +84,8 @@ module pcl_grid_port
   // ===========================================================================
   // Bank pipelines
   // ===========================================================================
+
+  logic [BANKS-1:0] bank_active;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic         select_valid;
@@ -125,7 +141,7 @@ module pcl_grid_port
 
     // Request register before the macro
     pcl_clock_gate u_cg_request (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (select_valid),
       .test_enable (scan_en),
       .gated_clk   (clk_request)
@@ -137,7 +153,7 @@ module pcl_grid_port
       request_wdata <= select_wdata;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (rst) begin
         request_valid        <= 1'b0;
         request_read         <= 1'b0;
@@ -149,13 +165,15 @@ module pcl_grid_port
       end else begin
         request_valid        <= select_valid;
         request_read         <= select_valid && !select_write;
-        request_read_labeler <= select_labeler;
+        request_read_labeler <= select_valid && !select_write && select_labeler;
         macro_read           <= request_read;
         macro_read_labeler   <= request_read_labeler;
         return_valid         <= macro_read;
         return_labeler       <= macro_read_labeler;
       end
     end
+
+    assign bank_active[b] = request_valid || macro_read || return_valid;
 
     assign bank_ce[b]    = request_valid;
     assign bank_we[b]    = request_write;
@@ -164,7 +182,7 @@ module pcl_grid_port
 
     // Read data register after the macro
     pcl_clock_gate u_cg_return (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (macro_read),
       .test_enable (scan_en),
       .gated_clk   (clk_return)
@@ -180,5 +198,19 @@ module pcl_grid_port
     assign gr_rdata[b]  = return_data;
     assign lb_rdata[b]  = return_data;
   end
+
+  // ===========================================================================
+  // Unit clock enable
+  // ===========================================================================
+
+  // A labeler flag is set only with a read, so it is low whenever the valid
+  // of its stage is low.
+  assign unit_enable = rst
+                     || clear_start
+                     || clearing
+                     || clear_done
+                     || (|gr_valid)
+                     || (|lb_valid)
+                     || (|bank_active);
 
 endmodule

@@ -53,6 +53,20 @@ module pcl_labeler
   } north_t;
 
   // ===========================================================================
+  // Unit clock
+  // ===========================================================================
+
+  logic unit_enable;
+  logic unit_clk;
+
+  pcl_clock_gate u_cg_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ===========================================================================
   // Grid fetch and clear
   // ===========================================================================
 
@@ -62,7 +76,7 @@ module pcl_labeler
   logic        fetch_active;
   logic [10:0] fetch_count;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       fetch_active <= 1'b0;
       fetch_count  <= '0;
@@ -81,7 +95,7 @@ module pcl_labeler
   logic [7:0]       request_addr;
   logic             request_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       request_valid <= '0;
     end else begin
@@ -92,7 +106,7 @@ module pcl_labeler
   end
 
   pcl_clock_gate u_cg_request (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (fetch_active),
     .test_enable (scan_en),
     .gated_clk   (request_clk)
@@ -131,7 +145,7 @@ module pcl_labeler
   assign top_arrival    = arrival && !expect_bottom;
   assign bottom_arrival = arrival && expect_bottom;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst || pass_start) begin
       expect_bottom <= 1'b0;
     end else if (arrival) begin
@@ -150,7 +164,7 @@ module pcl_labeler
   logic         bottom_clk;
 
   pcl_clock_gate u_cg_top (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (top_arrival),
     .test_enable (scan_en),
     .gated_clk   (top_clk)
@@ -162,7 +176,7 @@ module pcl_labeler
   end
 
   pcl_clock_gate u_cg_bottom (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (bottom_arrival),
     .test_enable (scan_en),
     .gated_clk   (bottom_clk)
@@ -192,7 +206,7 @@ module pcl_labeler
   assign scan_next   = scan_active ? (group != 11'(GROUPS - 1)) : bottom_arrival;
   assign next_column = scan_active ? column + 5'd1 : 5'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       scan_active <= 1'b0;
       group       <= '0;
@@ -247,7 +261,7 @@ module pcl_labeler
   logic       window_clk;
 
   pcl_clock_gate u_cg_window (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (scan_next),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
@@ -311,7 +325,7 @@ module pcl_labeler
   logic [4:0]                         lookup_column;
   logic                               lookup_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       lookup_valid <= 1'b0;
       lookup_last  <= 1'b0;
@@ -322,7 +336,7 @@ module pcl_labeler
   end
 
   pcl_clock_gate u_cg_lookup (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (scan_active),
     .test_enable (scan_en),
     .gated_clk   (lookup_clk)
@@ -415,7 +429,7 @@ module pcl_labeler
   assign group_labeled = lookup_valid && lookup_occupied && (any_join || labels_left);
   assign group_label   = any_join ? merged_root : next_label[5:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst || pass_start) begin
       next_label <= '0;
       unlabeled  <= '0;
@@ -450,7 +464,7 @@ module pcl_labeler
   logic                    merge_clk;
   logic                    merge_label_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       merge_valid   <= 1'b0;
       merge_last    <= 1'b0;
@@ -467,7 +481,7 @@ module pcl_labeler
   end
 
   pcl_clock_gate u_cg_merge (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (lookup_valid),
     .test_enable (scan_en),
     .gated_clk   (merge_clk)
@@ -480,7 +494,7 @@ module pcl_labeler
   end
 
   pcl_clock_gate u_cg_merge_label (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (lookup_valid && lookup_occupied),
     .test_enable (scan_en),
     .gated_clk   (merge_label_clk)
@@ -505,7 +519,7 @@ module pcl_labeler
     end
 
     pcl_clock_gate u_cg_table (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (pass_start || (|match)),
       .test_enable (scan_en),
       .gated_clk   (table_clk)
@@ -526,7 +540,7 @@ module pcl_labeler
     logic   row_clk;
 
     pcl_clock_gate u_cg_row (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (merge_valid && (merge_column == 5'(entry))),
       .test_enable (scan_en),
       .gated_clk   (row_clk)
@@ -589,7 +603,7 @@ module pcl_labeler
   logic       count_clk;
 
   pcl_clock_gate u_cg_count (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (scan_active && occupied),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
@@ -646,7 +660,7 @@ module pcl_labeler
   logic        partial_clk;
 
   pcl_clock_gate u_cg_partial (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (lookup_valid && lookup_occupied),
     .test_enable (scan_en),
     .gated_clk   (partial_clk)
@@ -699,7 +713,7 @@ module pcl_labeler
   logic [20:0] update_sum_rc;
   logic        update_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       upd_valid <= 1'b0;
       pass_done <= 1'b0;
@@ -710,7 +724,7 @@ module pcl_labeler
   end
 
   pcl_clock_gate u_cg_update (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (merge_labeled),
     .test_enable (scan_en),
     .gated_clk   (update_clk)
@@ -747,5 +761,22 @@ module pcl_labeler
     cells:      13'(update_cells),
     points:     19'(update_points)
   };
+
+  // ===========================================================================
+  // Unit clock enable
+  // ===========================================================================
+
+  // The last and labeled flags and the join vectors of a stage are set only
+  // with its valid, so the valids of the stages cover them.
+  assign unit_enable = rst
+                     || pass_start
+                     || fetch_active
+                     || (|request_valid)
+                     || (|lb_rvalid)
+                     || scan_active
+                     || lookup_valid
+                     || merge_valid
+                     || upd_valid
+                     || pass_done;
 
 endmodule

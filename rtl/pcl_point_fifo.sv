@@ -37,12 +37,26 @@ module pcl_point_fifo
   assign pop  = out_valid & out_ready;
 
   // ---------------------------------------------------------------------------
+  // Unit clock
+  // ---------------------------------------------------------------------------
+
+  logic unit_enable;
+  logic unit_clk;
+
+  pcl_clock_gate u_cg_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Pointers and credits
   // ---------------------------------------------------------------------------
 
   // Credits come back a cycle after the pop or drop, to keep the wide lookup
   // of the buffer off the input's credit counters.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       write_index   <= '0;
       read_index    <= '0;
@@ -70,7 +84,7 @@ module pcl_point_fifo
     point_t point;
 
     pcl_clock_gate u_cg_entry (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (push & (write_index == INDEX_WIDTH'(entry))),
       .test_enable (scan_en),
       .gated_clk   (clk_entry)
@@ -84,5 +98,12 @@ module pcl_point_fifo
   end
 
   assign out_point = entries[read_index];
+
+  // ---------------------------------------------------------------------------
+  // Unit clock enable
+  // ---------------------------------------------------------------------------
+
+  // A credit return needs one more edge to fall back to zero.
+  assign unit_enable = rst | in_valid | out_valid | (|credit_return);
 
 endmodule

@@ -53,6 +53,20 @@ module pcl_record
   // output, and a fetched non-root label is folded into its root next.
 
   // ===========================================================================
+  // Unit clock
+  // ===========================================================================
+
+  logic unit_enable;
+  logic unit_clk;
+
+  pcl_clock_gate u_cg_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ===========================================================================
   // Resolution sequence
   // ===========================================================================
 
@@ -84,7 +98,7 @@ module pcl_record
   assign issue_fold   = data_valid && data_fold;
   assign issue_fetch  = resolving && !issue_fold && (!is_root || output_free);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       resolving    <= 1'b0;
       resolve_wait <= 1'b0;
@@ -105,7 +119,7 @@ module pcl_record
   end
 
   pcl_clock_gate u_cg_resolve (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (pass_done || issue_fetch),
     .test_enable (scan_en),
     .gated_clk   (resolve_clk)
@@ -133,7 +147,7 @@ module pcl_record
   logic              written_clk;
 
   pcl_clock_gate u_cg_written (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (pass_start || issue_update),
     .test_enable (scan_en),
     .gated_clk   (written_clk)
@@ -188,7 +202,7 @@ module pcl_record
   record_t           merged;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       data_valid <= 1'b0;
       data_write <= 1'b0;
@@ -203,7 +217,7 @@ module pcl_record
   end
 
   pcl_clock_gate u_cg_data (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (issue_valid),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
@@ -218,7 +232,7 @@ module pcl_record
   end
 
   pcl_clock_gate u_cg_data_stats (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (issue_write),
     .test_enable (scan_en),
     .gated_clk   (data_stats_clk)
@@ -267,7 +281,7 @@ module pcl_record
   logic write_clk;
   logic last_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       write_valid <= 1'b0;
     end else begin
@@ -276,7 +290,7 @@ module pcl_record
   end
 
   pcl_clock_gate u_cg_write (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (data_valid && data_write),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
@@ -296,7 +310,7 @@ module pcl_record
   // The last written record is kept only when the read in the issue stage
   // needs it.
   pcl_clock_gate u_cg_last (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (issue_valid && issue_hit_last),
     .test_enable (scan_en),
     .gated_clk   (last_clk)
@@ -315,7 +329,7 @@ module pcl_record
   logic              output_clk;
   logic [FIELDS-1:0] output_fields;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       rec_valid <= 1'b0;
     end else if (data_valid && data_send) begin
@@ -326,7 +340,7 @@ module pcl_record
   end
 
   pcl_clock_gate u_cg_output (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (data_valid && data_send),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
@@ -338,5 +352,20 @@ module pcl_record
   end
 
   assign rec_data = record_t'(output_fields);
+
+  // ===========================================================================
+  // Unit clock enable
+  // ===========================================================================
+
+  assign unit_enable = rst
+                     || pass_start
+                     || pass_done
+                     || upd_valid
+                     || resolving
+                     || resolve_wait
+                     || resolve_done
+                     || data_valid
+                     || write_valid
+                     || rec_valid;
 
 endmodule

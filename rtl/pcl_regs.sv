@@ -30,6 +30,20 @@ module pcl_regs
 );
 
   // ===========================================================================
+  // Unit clock
+  // ===========================================================================
+
+  logic unit_enable;
+  logic unit_clk;
+
+  pcl_clock_gate u_cg_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ===========================================================================
   // Address map
   // ===========================================================================
 
@@ -109,7 +123,7 @@ module pcl_regs
   logic clk_cell;
 
   pcl_clock_gate u_cg_image (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (write_image || rst),
     .test_enable (scan_en),
     .gated_clk   (clk_image)
@@ -126,7 +140,7 @@ module pcl_regs
   end
 
   pcl_clock_gate u_cg_disparity (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (write_disparity || rst),
     .test_enable (scan_en),
     .gated_clk   (clk_disparity)
@@ -143,7 +157,7 @@ module pcl_regs
   end
 
   pcl_clock_gate u_cg_height (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (write_height || rst),
     .test_enable (scan_en),
     .gated_clk   (clk_height)
@@ -160,7 +174,7 @@ module pcl_regs
   end
 
   pcl_clock_gate u_cg_cluster (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (write_cluster || rst),
     .test_enable (scan_en),
     .gated_clk   (clk_cluster)
@@ -175,7 +189,7 @@ module pcl_regs
   end
 
   pcl_clock_gate u_cg_cell (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (write_cell || rst),
     .test_enable (scan_en),
     .gated_clk   (clk_cell)
@@ -233,7 +247,7 @@ module pcl_regs
     assign write_plane_z   = camera_selected && acc_addr[2:0] == FIELD_PLANE_Z;
 
     pcl_clock_gate u_cg_fb (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (write_fb || rst),
       .test_enable (scan_en),
       .gated_clk   (clk_fb)
@@ -248,7 +262,7 @@ module pcl_regs
     end
 
     pcl_clock_gate u_cg_base (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (write_base || rst),
       .test_enable (scan_en),
       .gated_clk   (clk_base)
@@ -263,7 +277,7 @@ module pcl_regs
     end
 
     pcl_clock_gate u_cg_center (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (write_center || rst),
       .test_enable (scan_en),
       .gated_clk   (clk_center)
@@ -280,7 +294,7 @@ module pcl_regs
     end
 
     pcl_clock_gate u_cg_plane_xy (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (write_plane_xy || rst),
       .test_enable (scan_en),
       .gated_clk   (clk_plane_xy)
@@ -297,7 +311,7 @@ module pcl_regs
     end
 
     pcl_clock_gate u_cg_plane_z (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (write_plane_z || rst),
       .test_enable (scan_en),
       .gated_clk   (clk_plane_z)
@@ -323,7 +337,7 @@ module pcl_regs
   logic clk_active;
 
   pcl_clock_gate u_cg_active (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (commit || rst),
     .test_enable (scan_en),
     .gated_clk   (clk_active)
@@ -341,7 +355,7 @@ module pcl_regs
     logic clk_active_camera;
 
     pcl_clock_gate u_cg_active_camera (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (commit || rst),
       .test_enable (scan_en),
       .gated_clk   (clk_active_camera)
@@ -356,7 +370,7 @@ module pcl_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       configured <= 1'b0;
     end else if (commit) begin
@@ -373,7 +387,7 @@ module pcl_regs
   logic        clk_dropped;
 
   pcl_clock_gate u_cg_dropped (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (dropped_beat || write_dropped || rst),
     .test_enable (scan_en),
     .gated_clk   (clk_dropped)
@@ -394,7 +408,7 @@ module pcl_regs
   logic        clk_trailer;
 
   pcl_clock_gate u_cg_trailer (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (trailer_done || rst),
     .test_enable (scan_en),
     .gated_clk   (clk_trailer)
@@ -447,5 +461,14 @@ module pcl_regs
       endcase
     end
   end
+
+  // ===========================================================================
+  // Unit clock enable
+  // ===========================================================================
+
+  assign unit_enable = rst
+                     || acc_valid
+                     || dropped_beat
+                     || trailer_done;
 
 endmodule

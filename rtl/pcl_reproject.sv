@@ -30,6 +30,20 @@ module pcl_reproject
   assign camera = frame_cfg.camera;
 
   // ---------------------------------------------------------------------------
+  // Unit clock
+  // ---------------------------------------------------------------------------
+
+  logic unit_enable;
+  logic unit_clk;
+
+  pcl_clock_gate u_cg_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Slot tracking
   // ---------------------------------------------------------------------------
 
@@ -50,7 +64,7 @@ module pcl_reproject
   assign valid[0] = in_valid;
   assign live[0]  = in_valid & pixel_accepted;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       valid[STAGES:1] <= '0;
       live[STAGES:1]  <= '0;
@@ -62,6 +76,10 @@ module pcl_reproject
 
   assign busy = |valid;
 
+  // busy takes in in_valid, and live is never set without valid, so no flop
+  // of the lane can change while busy is low.
+  assign unit_enable = rst | busy;
+
   // ---------------------------------------------------------------------------
   // Stage clock gates
   // ---------------------------------------------------------------------------
@@ -70,7 +88,7 @@ module pcl_reproject
 
   for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage_gate
     pcl_clock_gate u_cg_stage (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (live[stage-1]),
       .test_enable (scan_en),
       .gated_clk   (stage_clk[stage])

@@ -44,6 +44,20 @@ module pcl_wbuf
   } cell_t;
 
   // ===========================================================================
+  // Unit clock
+  // ===========================================================================
+
+  logic unit_enable;
+  logic unit_clk;
+
+  pcl_clock_gate u_cg_unit (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ===========================================================================
   // Lookup stage
   // ===========================================================================
 
@@ -57,7 +71,7 @@ module pcl_wbuf
   assign pt_ready = ~look_valid | look_go;
   assign pop      = pt_valid & pt_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       look_valid <= '0;
     end else begin
@@ -72,7 +86,7 @@ module pcl_wbuf
     logic [9:0] height;
 
     pcl_clock_gate u_cg_look (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (pop[lane]),
       .test_enable (scan_en),
       .gated_clk   (clk_look)
@@ -224,7 +238,7 @@ module pcl_wbuf
   logic                               update_fill;
   logic [ENTRIES-1:0]                 update_fill_entry;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       update_valid <= '0;
       update_fill  <= 1'b0;
@@ -242,7 +256,7 @@ module pcl_wbuf
     logic [9:0]             height;
 
     pcl_clock_gate u_cg_update (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (look_go[lane] & lead[lane]),
       .test_enable (scan_en),
       .gated_clk   (clk_update)
@@ -264,7 +278,7 @@ module pcl_wbuf
   logic clk_fill_entry;
 
   pcl_clock_gate u_cg_fill_entry (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (fill_next),
     .test_enable (scan_en),
     .gated_clk   (clk_fill_entry)
@@ -363,7 +377,7 @@ module pcl_wbuf
       cell_t value;
 
       pcl_clock_gate u_cg_cell (
-        .clk         (clk),
+        .clk         (unit_clk),
         .enable      (write[entry][position]),
         .test_enable (scan_en),
         .gated_clk   (clk_cell)
@@ -378,7 +392,7 @@ module pcl_wbuf
 
     // Allocation clears the marks even when the old word is written this cycle
     pcl_clock_gate u_cg_mark (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (alloc[entry] | (|write[entry])),
       .test_enable (scan_en),
       .gated_clk   (clk_mark)
@@ -406,7 +420,7 @@ module pcl_wbuf
     tag_t tag;
 
     pcl_clock_gate u_cg_tag (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (alloc[entry]),
       .test_enable (scan_en),
       .gated_clk   (clk_tag)
@@ -419,7 +433,7 @@ module pcl_wbuf
     assign entry_tag[entry] = tag;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       entry_valid  <= '0;
       victim_index <= '0;
@@ -458,7 +472,7 @@ module pcl_wbuf
   assign write_back = (alloc_go & victim_valid) | walk_write;
 
   pcl_clock_gate u_cg_write_data (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (write_back),
     .test_enable (scan_en),
     .gated_clk   (clk_write_data)
@@ -489,7 +503,7 @@ module pcl_wbuf
   assign read_tag   = read_pending ? pending_tag : alloc_tag;
   assign read_index = read_pending ? pending_index : victim_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       read_pending <= 1'b0;
     end else begin
@@ -498,7 +512,7 @@ module pcl_wbuf
   end
 
   pcl_clock_gate u_cg_pending (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (read_defer),
     .test_enable (scan_en),
     .gated_clk   (clk_pending)
@@ -519,7 +533,7 @@ module pcl_wbuf
     assign write_here = write_back & (victim_tag[9:8] == bank);
     assign read_here  = read_issue & (read_tag[9:8] == bank);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (rst) begin
         gr_valid[bank] <= 1'b0;
       end else begin
@@ -528,7 +542,7 @@ module pcl_wbuf
     end
 
     pcl_clock_gate u_cg_request (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      (write_here | read_here),
       .test_enable (scan_en),
       .gated_clk   (clk_request)
@@ -557,7 +571,7 @@ module pcl_wbuf
   logic [READ_STEPS:1][INDEX_WIDTH-1:0] read_entry;
   logic                                 read_busy;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       read_valid <= '0;
     end else begin
@@ -570,7 +584,7 @@ module pcl_wbuf
     logic [INDEX_WIDTH-1:0] index;
 
     pcl_clock_gate u_cg_read_entry (
-      .clk         (clk),
+      .clk         (unit_clk),
       .enable      ((step == 1) ? read_issue : read_valid[step-1]),
       .test_enable (scan_en),
       .gated_clk   (clk_read_entry)
@@ -599,7 +613,7 @@ module pcl_wbuf
   assign stages_empty = ~(|look_valid) & ~(|update_valid) & ~read_busy;
   assign walking      = flush_pending & stages_empty & (|entry_valid);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       flush_pending <= 1'b0;
       flush_done    <= 1'b0;
@@ -612,5 +626,23 @@ module pcl_wbuf
       end
     end
   end
+
+  // ===========================================================================
+  // Unit clock enable
+  // ===========================================================================
+
+  // Allocation, write-back and the walk all start from a looked-up point or
+  // from the flush, so entries that only hold their words need no clock.
+  assign unit_enable = rst
+                     | (|pt_valid)
+                     | (|look_valid)
+                     | (|update_valid)
+                     | update_fill
+                     | read_pending
+                     | (|read_valid)
+                     | (|gr_valid)
+                     | flush_req
+                     | flush_pending
+                     | flush_done;
 
 endmodule
