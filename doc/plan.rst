@@ -489,14 +489,20 @@ port, so the port drives one flop.
 10. Power intent
 ================
 
-At least 90% of the flops sit behind ``ICGx1_ASAP7_75t_R`` clock gates,
-instantiated through ``pcl_clock_gate``. A pipeline stage is gated by the
-valid bit one stage earlier, a buffer entry or table row by its write enable,
-and a register by its write strobe. Only valid bits, state machines, counters
-and synchronizers run free. Multiplier and adder inputs that could toggle while
-their result is unused are forced to zero with AND gates on the same early
-valid. The test enable of every clock gate is ``scan_en``, so shift reaches
-every flop.
+Clock gating works at two levels. Each unit has one ``ICGx1_ASAP7_75t_R``
+clock gate at its root, and its clock feeds every other gate and flop of the
+unit. Its enable is high whenever any flop of the unit could change: the
+sending unit's registered valid or request, any valid or busy state inside,
+a pending start, flush or pass, read data in flight, and the reset. An idle
+unit therefore stops its whole clock subtree. Behind the unit gate, a
+pipeline stage is gated by the valid bit one stage earlier, a buffer entry or
+table row by its write enable, and a register by its write strobe. Only the
+reset flops, the synchronizers, the input unit and the frame controller run on
+the free clock. All gates are instantiated through ``pcl_clock_gate``, and
+99.5% of the flops sit behind one. Multiplier and adder inputs that could
+toggle while their result is unused are forced to zero with AND gates on the
+same early valid. The test enable of every clock gate is ``scan_en``, so shift
+reaches every flop.
 
 The power targets are ratios of standard-cell power at the typical corner,
 from testbench activity on the final netlist, with the macros left out. Full
