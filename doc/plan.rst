@@ -498,8 +498,8 @@ unit therefore stops its whole clock subtree. Behind the unit gate, a
 pipeline stage is gated by the valid bit one stage earlier, a buffer entry or
 table row by its write enable, and a register by its write strobe. Only the
 reset flops, the synchronizers, the input unit and the frame controller run on
-the free clock. All gates are instantiated through ``pcl_clock_gate``, and
-99.5% of the flops sit behind one. Multiplier and adder inputs that could
+the free clock. All gates are instantiated through ``pcl_clock_gate``, and at
+least 90% of the flops must sit behind one. Multiplier and adder inputs that could
 toggle while their result is unused are forced to zero with AND gates on the
 same early valid. The test enable of every clock gate is ``scan_en``, so shift
 reaches every flop.
