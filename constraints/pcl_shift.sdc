@@ -69,11 +69,14 @@ set_output_delay {*}$cfg  -min    0 $cfg_out
 # ------------------------------------------------------------------------------
 
 # The two clocks share the tester's 10 ns edge in shift, but the functional
-# crossings between their registers stay asynchronous paths, bounded as in
-# functional mode and without a hold check. Port paths keep their budgets.
+# crossings that start at their registers stay asynchronous paths, bounded as
+# in functional mode and without a hold check. They end on registers and on
+# the enables of the other clock's gates (held data that a synchronized
+# request qualifies), so they are bounded up to that clock. Port paths keep
+# their budgets.
 set cfg_registers  [all_registers -clock clk_cfg]
 set core_registers [all_registers -clock clk_core]
-set_max_delay 1176 -ignore_clock_latency -from $cfg_registers  -to $core_registers
-set_max_delay 1176 -ignore_clock_latency -from $core_registers -to $cfg_registers
-set_false_path -hold -from $cfg_registers  -to $core_registers
-set_false_path -hold -from $core_registers -to $cfg_registers
+set_max_delay 1176 -ignore_clock_latency -from $cfg_registers  -to [get_clocks clk_core]
+set_max_delay 1176 -ignore_clock_latency -from $core_registers -to [get_clocks clk_cfg]
+set_false_path -hold -from $cfg_registers  -to [get_clocks clk_core]
+set_false_path -hold -from $core_registers -to [get_clocks clk_cfg]
