@@ -71,13 +71,13 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 # The tree is built of LVT buffers from BUFx12 down, with its skew bounded
 # (tool options in the make include). Timing is repaired by the post hook,
 # once the constraints have been read again against the built tree. The
-# SRAMs are clocked three buffer levels ahead of the registers, which clears
-# their 50 ps input hold at the fast corner and leaves about 90 ps of setup
-# slack on their inputs at placement.
+# SRAMs are clocked four buffer levels ahead of the registers, which clears
+# most of their 50 ps input hold at the fast corner and leaves about 120 ps
+# of setup slack on their inputs at placement.
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_finish.tcl
 export FLOW_SDC_FILE          = $(SDC_FILE)
-export MACRO_CLOCK_LEAD       = 3
+export MACRO_CLOCK_LEAD       = 4
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Hold is repaired to 5 ps, which leaves about 5 ps at the fast corner on
