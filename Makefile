@@ -297,7 +297,7 @@ signoff:
 	$(MAKE) clean-flow
 	$(MAKE) finish views
 	signoff run signoff/pcl.toml -j 4; status=$$?; \
-	  $(MAKE) -o $(FLOW_WORK)/placed.def -o $(FLOW_RESULTS)/6_final.gds checks && exit $$status
+	  $(MAKE) $(addprefix -o ,$(wildcard $(STAMPS)/*.sum)) checks && exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
