@@ -923,6 +923,9 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     for name in args.names:
         case = CASES[name]()
+        if case.model.commits_before_replay:
+            sys.exit("%s: %d commits between a cutting start of frame and its replay, "
+                     "which the model does not order" % (name, case.model.commits_before_replay))
         print(case.save(args.out))
 
 

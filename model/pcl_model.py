@@ -289,6 +289,7 @@ class PclModel:
     def __init__(self):
         self.output = []
         self.frame_log = []
+        self.commits_before_replay = 0
         self.core_reset()
 
     # ---- reset -------------------------------------------------------------
@@ -302,6 +303,7 @@ class PclModel:
         self.last = 0
         self.frames_opened = 0
         self.frame = None
+        self.replay_pending = False
 
     # ---- register port -----------------------------------------------------
 
@@ -310,6 +312,8 @@ class PclModel:
         if addr in STAGED_MASKS:
             self.staged[addr] = data & STAGED_MASKS[addr]
         elif addr == ADDR_COMMIT:
+            if self.replay_pending:
+                self.commits_before_replay += 1
             self.active = dict(self.staged)
             self.configured = True
         elif addr == ADDR_DROPPED:
@@ -363,9 +367,16 @@ class PclModel:
 
     def beat(self, data, user=0, last=0, tid=0):
         """One beat taken on the input. Returns True when it ends a frame."""
+        self.replay_pending = False
+
+        # The block holds a cutting start of frame and opens its frame only
+        # after the cut frame's pass, with the settings active at that time.
+        # The model opens it here at once, so it is exact only while no commit
+        # falls between the cut and the replay, which gen_cases.py enforces.
         if self.frame is not None and user:
             self.frame.truncated = True
             self.close_frame()
+            self.replay_pending = True
 
         if self.frame is None:
             if user and self.configured:
@@ -398,6 +409,10 @@ class PclModel:
                 self.close_frame()
                 return True
         return False
+
+    def output_drained(self):
+        """Every expected output beat has left, so a held opening beat has replayed."""
+        self.replay_pending = False
 
     # ---- pass, resolution and output ---------------------------------------
 

@@ -157,6 +157,7 @@ class Case:
 
     def sync(self, extra=16):
         """Wait for every expected output beat and every register access."""
+        self.model.output_drained()
         self.op(OP_SYNC, aux=len(self.model.output), data=extra)
 
     def stall(self, mode, one_in=0):
