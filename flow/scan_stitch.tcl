@@ -82,7 +82,7 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set source [clock_source [[$inst findITerm CLK] getNet]]
   if {![dict exists $flops $source]} { error "scan_stitch: [$inst getName] is clocked from $source" }
-  dict lappend flops $source [concat [centre $inst] [list $inst]]
+  dict lappend flops $source [concat [centre $inst] [list $inst [[[$inst findITerm CLK] getNet] getName]]]
 }
 
 # A synchronizer's first stage takes its data from a flop of the other clock.
@@ -102,6 +102,22 @@ utl::report "scan_stitch: [llength $first_stage] synchronizer first stages"
 # Chain order
 # ------------------------------------------------------------------------------
 
+# Flops in bands of 40 rows, south to north or back, and within a band
+# grouped by the clock net at their pins, so that neighbours in a chain
+# mostly share a leaf of the tree and their shift paths see little skew.
+set ::band_height [expr {40 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+proc by_band {members order} {
+  global band_height
+  set keyed [lmap member $members {
+    list [expr {[lindex $member 1] / $band_height}] [lindex $member 3] [lindex $member 1] $member
+  }]
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -dictionary -index 1 $keyed]
+  set keyed [lsort -integer $order -index 0 $keyed]
+  lmap entry $keyed { lindex $entry 3 }
+}
+
 # The flops of one clock are cut into slices of equal count from west to east.
 # Each chain climbs the west half of its slice and comes down the east half,
 # so that both ends lie near its ports on the south edge.
@@ -112,8 +128,8 @@ proc chains {members count} {
   for {set chain 0} {$chain < $count} {incr chain} {
     set slice [lrange $members [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
     set half  [expr {[llength $slice] / 2}]
-    set west  [lsort -integer -index 1 [lrange $slice 0 [expr {$half - 1}]]]
-    set east  [lsort -integer -index 1 -decreasing [lrange $slice $half end]]
+    set west  [by_band [lrange $slice 0 [expr {$half - 1}]] -increasing]
+    set east  [by_band [lrange $slice $half end] -decreasing]
     lappend result [lmap member [concat $west $east] { lindex $member 2 }]
   }
   return $result
