@@ -803,6 +803,16 @@ def case_reset():
     case.read(pm.ADDR_STATUS, blocking=False)
     case.read(pm.ADDR_FRAMES)
     case.frame(image)
+
+    # Both resets at once, with accesses from the first cycle after them
+    case.sync()
+    case.core_reset(20, port_too=True)
+    case.read(pm.ADDR_ID, blocking=False)
+    case.write(pm.ADDR_CELL, 6, blocking=False)
+    case.read(pm.ADDR_CELL, blocking=False)
+    case.read(pm.ADDR_STATUS, blocking=False)
+    paint_config(case, height=8)
+    case.frame(image)
     return finish(case)
 
 

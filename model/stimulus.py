@@ -32,6 +32,8 @@ CFG_BLOCKING = 0x01
 CFG_NO_CHECK = 0x02
 CFG_RELEASE = 0x04
 
+RESET_PORT_TOO = 0x01
+
 STALL_NONE = 0
 STALL_FULL = 1
 STALL_RANDOM = 2
@@ -141,9 +143,11 @@ class Case:
         return ended
 
     def write(self, addr, data, blocking=True, release=False):
+        """A write, acknowledged with the register's value before it."""
+        before = self.model.read(addr)
         self.model.write(addr, data)
         flags = (CFG_BLOCKING if blocking else 0) | (CFG_RELEASE if release else 0)
-        self.op(OP_WRITE, flags, 0, 0, addr << 32 | (data & 0xFFFFFFFF))
+        self.op(OP_WRITE, flags, 0, before, addr << 32 | (data & 0xFFFFFFFF))
 
     def read(self, addr, blocking=True, check=True, release=False, expect=None):
         value = self.model.read(addr) if expect is None else expect
@@ -164,10 +168,11 @@ class Case:
         self.stalled = self.stalled or mode != STALL_NONE
         self.op(OP_STALL, gap=one_in, data=mode)
 
-    def core_reset(self, cycles):
+    def core_reset(self, cycles, port_too=False):
+        """A core reset, with the register port reset over the same span when port_too."""
         resume = len(self.model.output)
         self.model.core_reset()
-        self.op(OP_CORE_RESET, aux=resume, data=cycles)
+        self.op(OP_CORE_RESET, RESET_PORT_TOO if port_too else 0, aux=resume, data=cycles)
 
     def cfg_reset(self, cycles):
         self.op(OP_CFG_RESET, data=cycles)
