@@ -876,18 +876,34 @@ def case_workload():
     return finish(case)
 
 
+# Two lanes take one beat of four pixels every two cycles.
+FULL_RATE_BEAT_CYCLES = 2
+QUARTER_WIDTH = 320
+QUARTER_HEIGHT = 32
+
+
 def case_quarter():
-    case = Case("quarter", "Four cameras at a quarter of the full input rate")
+    case = Case("quarter", "Four cameras, each line at full rate and then idle for three line times")
     rng = random.Random(12)
-    width, height = 128, 80
-    scene_config(case, width, height, (0, 1, 2, 3))
-    gaps = random.Random(13)
+    scene_config(case, QUARTER_WIDTH, QUARTER_HEIGHT, (0, 1, 2, 3))
+    beats_per_line = QUARTER_WIDTH // 4
+    idle_gap = 3 * beats_per_line * FULL_RATE_BEAT_CYCLES
+
+    # idle gap before every line but the first
+    def line_gap(index, frame):
+        if index % beats_per_line or (frame == 0 and index == 0):
+            return 0
+        return idle_gap
+
     case.mark(MARK_QUARTER_START)
     for tid in range(4):
-        image = scene_image(rng, width, height, objects=6)
-        case.frame(image, tid=tid, gaps=lambda index: gaps.randrange(15))
+        image = scene_image(rng, QUARTER_WIDTH, QUARTER_HEIGHT, objects=6)
+        case.frame(image, tid=tid, gaps=lambda index: line_gap(index, tid))
     case.sync(extra=0)
     case.mark(MARK_QUARTER_END)
+    binned = sum(entry["binned"] for entry in case.model.frame_log)
+    case.notes.append("%dx%d frames, idle gap %d cycles, %d points binned"
+                      % (QUARTER_WIDTH, QUARTER_HEIGHT, idle_gap, binned))
     return finish(case)
 
 
