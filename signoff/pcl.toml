@@ -61,3 +61,23 @@ sources.VDD = [["M9",  39.56, 32.4], ["M9",  82.76, 32.4], ["M9", 125.96, 32.4],
                ["M9",  39.56, 86.4], ["M9",  82.76, 86.4], ["M9", 125.96, 86.4], ["M9", 169.16, 86.4], ["M9", 212.36, 86.4]]
 sources.VSS = [["M9",  28.76, 32.4], ["M9",  71.96, 32.4], ["M9", 115.16, 32.4], ["M9", 158.36, 32.4], ["M9", 201.56, 32.4],
                ["M9",  28.76, 86.4], ["M9",  71.96, 86.4], ["M9", 115.16, 86.4], ["M9", 158.36, 86.4], ["M9", 201.56, 86.4]]
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_port.request", "u_cfg_port.ack", "u_cfg_port.report", "u_cfg_port.answer"]
+reason = "levels of the four-phase register handshake and of the core reset report, each through a two-flop pcl_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_port.held_we", "u_cfg_port.held_addr", "u_cfg_port.held_wdata"]
+reason = "request fields held on the clk_cfg side from capture until the acknowledge is seen; the core reads them only in the access cycle that the synchronized request starts"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_port.read_data"]
+to     = ["u_cfg_port.cfg_rdata"]
+reason = "read data held on the clk_core side while the acknowledge is high; cfg_rdata loads it when the synchronized acknowledge is first seen"
