@@ -391,11 +391,51 @@ def case_merge():
     cells += [(100, 40)] * 70 + [(101, 41)] * 3
     paint_frame(case, cells)
 
+    # The same words of all four banks, with different counts in each bank
+    paint_config(case, height=16, settings={"min_points": 1})
+    cells = []
+    for bank in range(4):
+        for half, count in ((0, 1 + bank), (1, 5 - bank)):
+            first = 16 * bank + 8 * half + 2
+            cells += [(r, c) for r in range(40, 44) for c in range(first, first + 4)] * count
+    paint_frame(case, cells)
+
+    # Record updates of one root 1 to 5 groups apart, alone or with other roots between
+    cells = []
+    for top, spacing in ((32, 1), (46, 2), (60, 3), (74, 4)):
+        cells += comb_cells(top, top + 9, spacing)
+    for gap, first in ((1, 0), (2, 8), (3, 18), (4, 30), (5, 44)):
+        last = first + 2 * gap + 2
+        cells += [(91, c) for c in range(first, last + 1)]
+        cells += [(r, c) for r in range(92, 96) for c in (first, last)]
+    paint_frame(case, [cell for index, cell in enumerate(cells) for _ in range(1 + index % 3)])
+
+    # The pass's last update followed by idle groups, then one in its last group
+    paint_frame(case, [(33, 40), (34, 41), (34, 41)])
+    paint_frame(case, [(40, 3), (126, 62), (127, 63), (127, 63)], seed=1)
+
     # Random shapes
     paint_config(case, height=16, settings={"min_points": 3})
     for seed in range(2):
         paint_frame(case, blob_cells(rng, 30), seed=seed)
     return finish(case)
+
+
+def comb_cells(top, bottom, spacing):
+    """Two combs whose teeth alternate, spacing blocks apart.
+
+    The upper comb hangs from a bar on row top and is one root from the
+    start. The lower comb stands on a bar two rows below bottom, so its teeth
+    are separate roots until that bar joins them late in the pass.
+    """
+    period = 4 * spacing
+    upper = list(range(0, 64, period))
+    lower = [c + 2 * spacing for c in upper if c + 2 * spacing < 64]
+    cells = [(top, c) for c in range(upper[0], upper[-1] + 1)]
+    cells += [(r, c) for r in range(top + 1, bottom + 1) for c in upper]
+    cells += [(r, c) for r in range(top + 2, bottom + 2) for c in lower]
+    cells += [(bottom + 2, c) for c in range(lower[0], lower[-1] + 1)]
+    return cells
 
 
 # -----------------------------------------------------------------------------
@@ -476,6 +516,50 @@ def case_wbuf():
     case.configure(dict(PAINT_SETTINGS, height=24), {2: camera})
     cells = [(64 + (i % 3), c) for c in range(64) for i in range(3)] * 8
     paint_frame(case, cells, tid=2)
+
+    # Lines that miss on every point in bank 2, so that the point queues are
+    # still full when the frame's last beat is taken
+    camera = dict(PAINT_CAMERA, cx=0)
+    width = 64
+    table = Painter(PAINT_SETTINGS, camera, width)
+    options = {}
+    for (row, col), choices in table.cells.items():
+        if col // 16 == 2:
+            for d, u, _ in choices:
+                options.setdefault(u, []).append((d, 2 * row + (col % 16) // 8))
+    used = {}
+    image = Image(width, 24)
+    for v in range(image.height):
+        for u in range(width):
+            if v < 8:
+                image.set(u, v, rng.randrange(1100, 4090))
+                continue
+            d, word = min(options[u], key=lambda option: (used.get(option[1], -1), option[0]))
+            used[word] = v * width + u
+            image.set(u, v, d)
+    case.configure(dict(PAINT_SETTINGS, width=width, height=image.height), {1: camera})
+    case.frame(image, tid=1)
+
+    # Single cells of 4.1 m to 8.2 m in every cell position, then 16 other
+    # words, so that every single cell leaves the buffer as a victim
+    for tid, h0 in ((3, 3600), (0, 6100)):
+        single = []
+        for position in range(8):
+            for index in range(7):
+                word = (index + position) % 8
+                single.append((34 + 4 * index + 28 * (position % 2), 8 * word + position))
+        filler = [(row, col) for row in (125, 127) for col in range(64)]
+        image = Image(PAINT_WIDTH, 64)
+        skipped = painter().paint(image, single, seed=tid)
+        top = max(v for _, v in image.pixels) + 1
+        below = Image(PAINT_WIDTH, 64)
+        skipped += painter().paint(below, filler)
+        assert skipped == 0, skipped
+        for (u, v), (d, c) in below.pixels.items():
+            image.set(u, top + v, d, c)
+        image.height = max(v for _, v in image.pixels) + 1
+        case.configure(dict(PAINT_SETTINGS, height=image.height), {tid: dict(PAINT_CAMERA, h0=h0)})
+        case.frame(image, tid=tid)
     return finish(case)
 
 
@@ -568,6 +652,32 @@ def case_regs():
     case.read(pm.ADDR_ID)
     case.read(pm.ADDR_STATUS)
     staged = sorted(pm.STAGED_MASKS)
+
+    # beats before any commit, counted in DROPPED
+    for j in range(3):
+        case.beat(pixel_word([(3000, 15)] * 4), last=int(j == 2))
+    case.wait(20)
+
+    # Every address one bit away from a register that holds none is written
+    # with the inverse of that register's value. STATUS and DROPPED show that
+    # no alias of COMMIT or DROPPED acted.
+    values = random.Random(21)
+    pattern = {addr: values.getrandbits(32) & pm.STAGED_MASKS[addr] for addr in staged}
+    for addr in staged:
+        case.write(addr, pattern[addr], blocking=False)
+    aliases = {}
+    for addr in sorted(pm.REGISTER_ADDRESSES):
+        for bit in range(12):
+            alias = addr ^ (1 << bit)
+            if alias not in pm.REGISTER_ADDRESSES:
+                aliases.setdefault(alias, addr)
+    for alias, addr in sorted(aliases.items()):
+        case.write(alias, ~pattern.get(addr, 0) & 0xFFFFFFFF, blocking=False)
+    for addr in staged + sorted(aliases):
+        case.read(addr, blocking=False)
+    case.read(pm.ADDR_STATUS, blocking=False)
+    case.read(pm.ADDR_DROPPED, blocking=False)
+
     for addr in staged:
         case.write(addr, 0xFFFFFFFF, blocking=False)
     for addr in staged:

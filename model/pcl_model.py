@@ -51,6 +51,9 @@ for _camera in range(4):
     for _offset, _mask in enumerate(CAMERA_MASKS):
         STAGED_MASKS[CAMERA_BASE + CAMERA_STRIDE * _camera + _offset] = _mask
 
+REGISTER_ADDRESSES = {ADDR_ID, ADDR_STATUS, ADDR_COMMIT, ADDR_DROPPED, ADDR_FRAMES,
+                      ADDR_LAST} | set(STAGED_MASKS)
+
 
 def camera_addr(camera, offset):
     return CAMERA_BASE + CAMERA_STRIDE * camera + offset
