@@ -37,7 +37,10 @@ set m7_pitch  [expr {30 * $track_pitch / double($dbu)}]
 # ------------------------------------------------------------------------------
 
 # M6 and M8 straps share their centre lines, so the stacks from M6 to M8 run
-# straight up through their M7 landings.
+# straight up through their M7 landings. A full column of 13 cuts fills the
+# 1 um of an M8 strap, and where a minimum-width M7 strap ends under it the
+# end cut has no enclosure along the strap (V7.M7.EN.1), so the column is
+# held to 12 cuts.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -51,7 +54,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08} -max_rows 12
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------
