@@ -499,9 +499,12 @@ pipeline stage is gated by the valid bit one stage earlier, a buffer entry or
 table row by its write enable, and a register by its write strobe. Only the
 reset flops, the synchronizers, the input unit and the frame controller run on
 the free clock. All gates are instantiated through ``pcl_clock_gate``, and at
-least 90% of the flops must sit behind one. Multiplier and adder inputs that could
-toggle while their result is unused are forced to zero with AND gates on the
-same early valid. The test enable of every clock gate is ``scan_en``, so shift
+least 90% of the flops must sit behind one. Operands are isolated at their
+registers. Every multiplier and adder of a lane takes its operands from
+registers that load only when the stage behind them holds a kept point, so an
+idle lane or a dropped point leaves every operand still. AND gates in front of
+the multipliers would add cells and delay without removing any switching, so
+none are used. The test enable of every clock gate is ``scan_en``, so shift
 reaches every flop.
 
 The power targets are ratios of standard-cell power at the typical corner,
