@@ -34,10 +34,10 @@ SLOW_CELL_LIBS := $(foreach vt,$(VTS),$(foreach group,AO_$(vt)VT_SS_nldm_211120.
 
 include tools/tools.mk
 
-.PHONY: all synth place cts grt route eco finish views check-abstract-fault eqcheck ci ci-bench check-place-fault check-floorplan check-floorplan-fault early signoff clean-flow FORCE
+.PHONY: all synth place cts grt route eco finish views check-abstract-fault equivalence ci ci-bench check-place-fault check-floorplan check-floorplan-fault early signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: place check-floorplan
+all: finish views check-floorplan
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -245,7 +245,7 @@ check-abstract-fault: $(FLOW_RESULTS)/6_final.gds
 
 # The checker refuses paths through the build link, so it runs in the real
 # folder, with its inputs one folder below.
-EQ_DIR = $(realpath $(FLOW_WORK))/eqcheck
+EQ_DIR = $(realpath $(FLOW_WORK))/equivalence
 
 # The scan outputs become plain wires, since the RTL ties them low.
 DROP_SCAN_OUT = import re, sys; \
@@ -255,7 +255,7 @@ DROP_SCAN_OUT = import re, sys; \
   sys.exit("no scan_out port") if "wire [8:0] scan_out;" not in body else None; \
   open(sys.argv[2], "w").write(head + ");" + body)
 
-eqcheck: $(FLOW_WORK)/placed.def
+equivalence: $(FLOW_WORK)/placed.def
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	ODB=$(abspath $(FLOW_RESULTS))/3_place.odb NETLIST=$(EQ_DIR)/placed.v $(PNR_RUN) flow/write_verilog.tcl \
@@ -272,10 +272,10 @@ eqcheck: $(FLOW_WORK)/placed.def
 
 # Every step runs, whatever the ones before it gave, and the last line counts
 # them.
-CI_STEPS := ci-bench place check-place-fault check-floorplan check-floorplan-fault early eqcheck
+CI_STEPS := ci-bench place check-place-fault check-floorplan check-floorplan-fault early equivalence
 
 ci-bench:
-	signoff run signoff/pcl.toml --only lock,design,bench,mutants --out $(BUILD)/ci/bench -j 8
+	signoff run signoff/pcl.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench -j 8
 
 ci:
 	@passed=0; failed=0; \
