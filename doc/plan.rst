@@ -662,3 +662,12 @@ Each lane takes one pixel per cycle, so two lanes take one beat every two
 cycles. Binning must sustain 0.9 pixels per lane per cycle over a 64,000-pixel
 frame, measured from the first beat taken to the last with
 ``s_axis_tvalid`` held high.
+
+15. RTL freeze
+==============
+
+The RTL is frozen at commit ``fd4142a``, with two reprojection lanes and the
+unit clock gates. Every later change to the design is made on the layout and
+its scripts, or as an ECO with its own sign-off configuration, so that the
+frozen RTL and scripts rebuild the signed database. From the freeze on,
+coverage of 90% of lines and branches is held in continuous integration.
