@@ -521,12 +521,12 @@ full load and quarter rate at or below 40%.
 
 The eight macros are the platform's fake SRAMs, each behind a wrapper.
 
-===================== ===================== =============== ======== ========
-Instance              Macro                 Size (um)       Use      IR power
-===================== ===================== =============== ======== ========
-``u_grid_bank`` 0..3  ``fakeram_256x128``   16.72 x 84.0    grid     4 mW
-``u_record_bank`` 0..3 ``fakeregfile_64x64`` 8.36 x 28.0    records  2 mW
-===================== ===================== =============== ======== ========
+======================== ===================== ============== ======== ========
+Instance                 Macro                 Size (um)      Use      IR power
+======================== ===================== ============== ======== ========
+``u_grid_bank`` 0..3     ``fakeram_256x128``   16.72 x 84.0   grid     4 mW
+``u_record_bank`` 0..3   ``fakeregfile_64x64`` 8.36 x 28.0    records  2 mW
+======================== ===================== ============== ======== ========
 
 All eight are clocked by ``clk_core``. Both macros have one timing view, which
 is typical, so timing derates them by 10%. The project's behavioural models

@@ -3,9 +3,9 @@
 .. First power ratios on a routed netlist
 .. =============================================================================
 
-=====================================
+======================================
 Run W1: power ratios before unit gates
-=====================================
+======================================
 
 1. Run
 ======

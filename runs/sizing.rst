@@ -3,9 +3,9 @@
 .. Lane count from the first full synthesis
 .. =============================================================================
 
-=============================
+=================================
 Run S1: lane count from synthesis
-=============================
+=================================
 
 1. Purpose
 ==========
@@ -42,22 +42,22 @@ counted. Boundaries stop some optimization, so this run gave 46,369 cells in
 all. The clock gate, synchronizer and macro wrappers are counted in the unit
 that holds them.
 
-==================== ======= =========== =================================
-Unit                 Cells   Plan        Note
-==================== ======= =========== =================================
-``pcl_reproject`` x2 15,953  20,000      7,979 and 7,974
-``pcl_wbuf``         8,318   8,000
-``pcl_labeler``      6,755   6,000
-``pcl_record``       3,507   4,500
-``pcl_regs``         3,120   4,000       with ``pcl_cfg_port``: 3,386
-``pcl_grid_port``    2,824   1,500       port registers of four banks
-``pcl_point_fifo`` x2 2,571  2,000
-``pcl_axis_in``      1,853   600
-``pcl_desc_out``     766     1,000
-``pcl_frame_ctrl``   392
-``pcl_cfg_port``     266
-top level            44
-==================== ======= =========== =================================
+===================== ======= =========== =================================
+Unit                  Cells   Plan        Note
+===================== ======= =========== =================================
+``pcl_reproject`` x2  15,953  20,000      7,979 and 7,974
+``pcl_wbuf``          8,318   8,000
+``pcl_labeler``       6,755   6,000
+``pcl_record``        3,507   4,500
+``pcl_regs``          3,120   4,000       with ``pcl_cfg_port``: 3,386
+``pcl_grid_port``     2,824   1,500       port registers of four banks
+``pcl_point_fifo`` x2 2,571   2,000
+``pcl_axis_in``       1,853   600
+``pcl_desc_out``      766     1,000
+``pcl_frame_ctrl``    392
+``pcl_cfg_port``      266
+top level             44
+===================== ======= =========== =================================
 
 The reprojection lanes are smaller than planned, and the grid port and input
 unit larger. The grid port holds a registered request and a registered read
