@@ -90,22 +90,20 @@ check-stats-bad:
 # Utilization
 # ------------------------------------------------------------------------------
 
-# The floorplan's database is written by the placement run.
-$(CHECKS)/util/floorplan.def: THREADS = 2
-$(CHECKS)/util/floorplan.def: $(PLACED_DEF)
-	mkdir -p $(dir $@)
-	ODB=$(abspath $(FLOW_RESULTS))/2_floorplan.odb DEF=$(abspath $@) $(PNR_RUN) flow/write_def.tcl \
-	  > $(CHECKS)/util/floorplan_def.log 2>&1 \
-	  || { tail -20 $(CHECKS)/util/floorplan_def.log; exit 1; }
+# The target is the starting utilization: the first synthesis and the
+# macros over the core. Placed and final figures are reported beside it.
+UTIL_NETLIST ?= $(SYNTH_NETLIST)
+UTIL_PLACED  ?= $(wildcard $(PLACED_DEF))
+UTIL_FINAL   ?= $(wildcard $(FINAL_DEF))
 
-check-util: $(CHECKS)/util/floorplan.def
-	$(PYTHON) scripts/utilization.py $< $(LEF_ARGS) --stage floorplan
-	$(PYTHON) scripts/utilization.py $(CHECK_DEF) $(LEF_ARGS) \
-	  --stage $(if $(filter $(FINAL_DEF),$(CHECK_DEF)),final,place)
+check-util:
+	$(PYTHON) scripts/utilization.py --netlist $(UTIL_NETLIST) --def $(CHECK_DEF) $(LEF_ARGS) \
+	  $(addprefix --placed ,$(UTIL_PLACED)) $(addprefix --final ,$(UTIL_FINAL))
 
 check-util-bad:
 	mkdir -p $(CHECKS)/bad
-	if $(PYTHON) scripts/utilization.py $(CHECK_CASES)/layout_bad.def $(LEF_ARGS) --stage floorplan > $(CHECKS)/bad/util.log; then \
+	if $(PYTHON) scripts/utilization.py --netlist $(CHECK_CASES)/layout_bad.v --def $(CHECK_CASES)/layout_bad.def \
+	     $(LEF_ARGS) > $(CHECKS)/bad/util.log; then \
 	  cat $(CHECKS)/bad/util.log; echo "utilization passed a core filled to 6%"; exit 1; fi
 	grep -E '^FAIL  utilization_pct +6\.3 ' $(CHECKS)/bad/util.log
 
@@ -220,16 +218,22 @@ POWER_ENV    = LEFS="$(CHECK_LEFS)" LIBS="$(call corner_libs,TT)" SDC=$(FLOW_SDC
                DEF="$(POWER_DEF)" SPEF="$(POWER_SPEF)" NETLIST=$(CHECK_NETLIST) TOP=pcl \
                RC_TCL=$(PLATFORM)/setRC.tcl SCOPE=$(POWER_SCOPE)
 
-.SECONDARY: $(foreach test,$(POWER_TESTS),$(POWER)/timing_$(test).log $(POWER)/$(test).window \
+.SECONDARY: $(POWER)/gates.v $(foreach test,$(POWER_TESTS),$(POWER)/timing_$(test).log $(POWER)/$(test).window \
               $(POWER)/$(test).nets.saif $(POWER)/$(test).pins.saif)
 
-POWER_INPUTS = $(CHECK_NETLIST) tb/pcl_tb.sv tb/pcl_power_tb.sv $(FLAVOUR_MODELS)
+POWER_INPUTS = $(POWER)/gates.v tb/pcl_tb.sv tb/pcl_power_tb.sv $(FLAVOUR_MODELS)
+
+# The simulated netlist is the checked one with its open cell outputs tied to
+# wires, so that their activity is recorded too.
+$(POWER)/gates.v: $(CHECK_NETLIST)
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/power_ratios.py expose --netlist $< $(LEF_ARGS) --out $@
 
 # A first run of the netlist gives each window from the bench's FIGURE lines.
 # The second records activity from the window's start and stops at its end,
 # and must print the same window.
 $(POWER)/timing_%.log: $(POWER_INPUTS)
-	$(call file_list,$(POWER)/gates.f,$(GATE_MODELS) $(CHECK_NETLIST) tb/pcl_tb.sv tb/pcl_power_tb.sv)
+	$(call file_list,$(POWER)/gates.f,$(GATE_MODELS) $(POWER)/gates.v tb/pcl_tb.sv tb/pcl_power_tb.sv)
 	$(call simulate,$(POWER)/gates.f,pcl_power_tb,$@.run,+test=$*) || { tail -5 $@.run; exit 1; }
 	mv $@.run $@
 

@@ -140,6 +140,62 @@ def saif_nets(instance):
     return nets
 
 
+# ------------------------------------------------------------------------------
+# Open outputs
+# ------------------------------------------------------------------------------
+
+# A cell output that the netlist leaves open, such as the unused sum or carry
+# of a full adder, has no net in the simulator, yet the timer asks for its
+# activity. The simulated copy ties each one to a wire of its own.
+def open_outputs(netlist, masters):
+    found = []
+    for instance in netlist.instances:
+        master = masters.get(instance.master)
+        if master is None or master.is_physical or master.is_macro:
+            continue
+        for pin, direction in master.pins.items():
+            if direction == "OUTPUT" and not instance.pins.get(pin):
+                found.append((instance.name, pin))
+    return found
+
+
+def open_wire(instance, pin):
+    return "open_" + re.sub(r"\W", "_", instance) + "_" + pin
+
+
+INSTANCE_HEAD = re.compile(r"^(\s*)([A-Za-z_][\w$]*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\(", re.M)
+
+
+def expose(args):
+    masters = read_lef(args.lef)
+    netlist = read_netlist(args.netlist, args.top)
+    outputs = open_outputs(netlist, masters)
+    by_instance = {}
+    for instance, pin in outputs:
+        by_instance.setdefault(instance, []).append(pin)
+
+    def tie(match):
+        name = match.group(3).strip().lstrip("\\")
+        if name not in by_instance:
+            return match.group(0)
+        ties = "".join(f".{pin}({open_wire(name, pin)}), " for pin in by_instance.pop(name))
+        return match.group(0) + ties
+
+    with open(args.netlist) as source:
+        text = source.read()
+    head = re.search(r"\bmodule\s+" + re.escape(netlist.name) + r"\b[^;]*;", text)
+    body = INSTANCE_HEAD.sub(tie, text[head.end():])
+    if by_instance:
+        raise Failure(f"instances not found in the text: {', '.join(sorted(by_instance)[:3])}")
+    wires = "".join(f"\n  wire {open_wire(instance, pin)};" for instance, pin in outputs)
+    with open(args.out, "w") as out:
+        out.write(text[:head.end()] + wires + body)
+    print(f"activity  {len(outputs)} open cell outputs tied to wires for the simulator"
+          + (f" ({', '.join(f'{instance}/{pin}' for instance, pin in outputs[:6])}"
+             f"{', ...' if len(outputs) > 6 else ''})" if outputs else ""))
+    return 0
+
+
 def pins(args):
     masters = read_lef(args.lef)
     netlist = read_netlist(args.netlist, args.top)
@@ -151,8 +207,13 @@ def pins(args):
     if duration <= 0 or not nets:
         raise Failure(f"{args.saif}: no duration or no net under {args.scope}")
 
+    opened = {(instance, pin): open_wire(instance, pin) for instance, pin in open_outputs(netlist, masters)}
+    open_wires = set(opened.values())
     activity = {}
     for name, counts in nets.items():
+        if name in open_wires:
+            activity[name] = counts
+            continue
         activity.setdefault(connect.net(name), counts)
 
     def entry(name, counts):
@@ -168,6 +229,15 @@ def pins(args):
         if master.is_physical:
             continue
         entries = []
+        for pin in master.pins:
+            wire = opened.get((instance.name, pin))
+            if wire is None:
+                continue
+            total += 1
+            if wire in activity:
+                annotated += 1
+                unknown_time += activity[wire].get("TX", 0)
+                entries.append(entry(pin, activity[wire]))
         for pin, bits in instance.pins.items():
             for offset, bit in enumerate(bits):
                 pin_name = pin if len(bits) == 1 else f"{pin}[{len(bits) - 1 - offset}]"
@@ -270,6 +340,12 @@ def main():
     command.add_argument("--first", required=True)
     command.add_argument("--second", required=True)
 
+    command = commands.add_parser("expose", help="copy of a netlist with its open cell outputs tied to wires")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--top")
+    command.add_argument("--lef", action="append", required=True)
+    command.add_argument("--out", required=True)
+
     command = commands.add_parser("pins", help="net activity of a netlist spread to its cell pins")
     command.add_argument("--netlist", required=True)
     command.add_argument("--top")
@@ -289,7 +365,8 @@ def main():
 
     args = parser.parse_args()
     try:
-        return {"window": window, "match": match, "pins": pins, "ratios": ratios}[args.command](args)
+        return {"window": window, "match": match, "expose": expose, "pins": pins,
+                "ratios": ratios}[args.command](args)
     except (OSError, ReadError, Failure, KeyError, ValueError) as error:
         print(f"FAIL  power_ratios {args.command}: {error}")
         return 2

@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # utilization.py
-# Core utilization of a layout from its DEF
+# Starting utilization of the synthesized netlist
 # ==============================================================================
 
 import argparse
 import re
 import sys
 
-from netlist_reader import ReadError, read_lef
+from netlist_reader import ReadError, read_lef, read_netlist
 
 TARGET_PCT    = 53.0
 TOLERANCE_PCT = 3.0
@@ -51,82 +51,95 @@ def read_def(path):
     return units, rows, components
 
 
+def layout_areas(path, masters):
+    units, rows, components = read_def(path)
+    unknown = sorted({master for _, master in components if master not in masters})
+    if unknown:
+        raise ReadError(f"no LEF for {', '.join(unknown[:5])}")
+
+    # The core is taken as the box around every row, since DEF does not
+    # state it. Rows that the flow cut around macros stay inside that box.
+    ys = sorted({row[1] for row in rows})
+    if len(ys) < 2 or any(row[3] != 1 for row in rows):
+        raise ReadError("only rows of one site in height, at least two of them, are read")
+    row_height = min(upper - lower for lower, upper in zip(ys, ys[1:]))
+    left = min(row[0] for row in rows)
+    bottom = min(row[1] for row in rows)
+    right = max(row[0] + row[2] * row[4] for row in rows)
+    top = ys[-1] + row_height
+    core = (right - left) * (top - bottom) / units ** 2
+    size = ((right - left) / units, (top - bottom) / units)
+
+    used = 0.0
+    for _, name in components:
+        master = masters[name]
+        if master.cls != "CORE SPACER":
+            used += master.width * master.height
+    return core, size, used
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Core utilization of a DEF")
-    parser.add_argument("def_file", metavar="DEF")
+    parser = argparse.ArgumentParser(description="Starting utilization of the synthesized netlist")
+    parser.add_argument("--netlist", required=True, help="netlist of the first synthesis")
+    parser.add_argument("--def", dest="def_file", required=True, help="layout whose rows give the core")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--stage", choices=["floorplan", "place", "cts", "route", "final"], required=True)
+    parser.add_argument("--placed", help="placed layout, reported only")
+    parser.add_argument("--final", help="final layout, reported only")
     parser.add_argument("--target-pct", type=float, default=TARGET_PCT)
     parser.add_argument("--tolerance-pct", type=float, default=TOLERANCE_PCT)
     args = parser.parse_args()
 
     try:
         masters = read_lef(args.lef)
-        units, rows, components = read_def(args.def_file)
-        unknown = sorted({master for _, master in components if master not in masters})
+        netlist = read_netlist(args.netlist)
+        unknown = sorted({instance.master for instance in netlist.instances if instance.master not in masters})
         if unknown:
             raise ReadError(f"no LEF for {', '.join(unknown[:5])}")
+        core, size, _ = layout_areas(args.def_file, masters)
     except (OSError, ReadError) as error:
-        print(f"FAIL  utilization cannot read the layout: {error}")
+        print(f"FAIL  utilization_pct cannot read the inputs: {error}")
         return 2
 
     # ------------------------------------------------------------------------
-    # Core from the rows
+    # Synthesized cells and macros
     # ------------------------------------------------------------------------
 
-    # The core is taken as the box around every row, since DEF does not
-    # state it. Rows that the flow cut around macros stay inside that box.
-    ys = sorted({row[1] for row in rows})
-    if len(ys) < 2 or any(row[3] != 1 for row in rows):
-        print("FAIL  utilization reads only rows of one site in height, at least two of them")
-        return 2
-    row_height = min(upper - lower for lower, upper in zip(ys, ys[1:]))
-    left = min(row[0] for row in rows)
-    bottom = min(row[1] for row in rows)
-    right = max(row[0] + row[2] * row[4] for row in rows)
-    top = ys[-1] + row_height
-    um2 = 1.0 / units ** 2
-    core = (right - left) * (top - bottom) * um2
-
-    # ------------------------------------------------------------------------
-    # Areas
-    # ------------------------------------------------------------------------
-
-    cells = taps = macros = spacers = 0.0
-    counts = {"cells": 0, "taps": 0, "macros": 0, "spacers": 0}
-    for _, name in components:
-        master = masters[name]
+    cells = macros = 0.0
+    counts = {"cells": 0, "macros": 0}
+    for instance in netlist.instances:
+        master = masters[instance.master]
         area = master.width * master.height
         if master.is_macro:
             macros += area
             counts["macros"] += 1
-        elif master.cls == "CORE WELLTAP":
-            taps += area
-            counts["taps"] += 1
-        elif master.cls == "CORE SPACER":
-            spacers += area
-            counts["spacers"] += 1
         else:
             cells += area
             counts["cells"] += 1
-    used = cells + taps + macros
-    utilization = 100.0 * used / core
-    density = 100.0 * (cells + taps) / (core - macros)
+    utilization = 100.0 * (cells + macros) / core
 
-    print(f"layout    {args.def_file} at {args.stage}")
-    print(f"core      {(right - left) / units:.3f} x {(top - bottom) / units:.3f} um, {core:.1f} um2")
-    print(f"cells     {counts['cells']} cells {cells:.1f} um2, {counts['taps']} taps {taps:.1f} um2, "
-          f"{counts['macros']} macros {macros:.1f} um2 ({counts['spacers']} fill and decap cells left out)")
-    print(f"density   {density:.1f}% of the core outside the macros")
+    print(f"netlist   {args.netlist}")
+    print(f"cells     {counts['cells']} cells {cells:.1f} um2, {counts['macros']} macros {macros:.1f} um2")
+    print(f"core      {size[0]:.3f} x {size[1]:.3f} um, {core:.1f} um2 from the rows of {args.def_file}")
 
-    if args.stage == "floorplan":
-        ok = abs(utilization - args.target_pct) <= args.tolerance_pct
-        print(f"{'PASS' if ok else 'FAIL'}  {'utilization_pct':20s} {utilization:7.1f}  cells, taps and macros over the core, "
-              f"target {args.target_pct:g} +- {args.tolerance_pct:g}")
-        return 0 if ok else 1
-    ok = used > 0 and utilization < 100.0
-    print(f"{'PASS' if ok else 'FAIL'}  {'utilization_pct':20s} {utilization:7.1f}  cells, taps and macros over the core "
-          f"at {args.stage}, reported against the floorplan's {args.target_pct:g}")
+    # ------------------------------------------------------------------------
+    # Later stages
+    # ------------------------------------------------------------------------
+
+    # Scan flops, taps, buffers and the clock tree are counted here, fill and
+    # decap cells are not.
+    for stage, path in (("place", args.placed), ("final", args.final)):
+        if not path:
+            continue
+        try:
+            stage_core, _, used = layout_areas(path, masters)
+        except (OSError, ReadError) as error:
+            print(f"{stage:9s} {path} cannot be read: {error}")
+            continue
+        print(f"{stage:9s} {100.0 * used / stage_core:.1f}% of the core, {used:.1f} um2 in {path}, reported only")
+
+    ok = core > 0 and abs(utilization - args.target_pct) <= args.tolerance_pct
+    print(f"{'PASS' if ok else 'FAIL'}  {'utilization_pct':20s} {utilization:7.1f}  synthesized cells and macros over "
+          f"the core, target {args.target_pct:g} +- {args.tolerance_pct:g}")
     return 0 if ok else 1
 
 
