@@ -264,5 +264,10 @@ check-power-bad:
 	     --quarter $(CHECK_CASES)/power_quarter.txt > $(CHECKS)/bad/power.log; then \
 	  cat $(CHECKS)/bad/power.log; echo "power_ratios passed an idle run at a fifth of full load"; exit 1; fi
 	grep -E '^FAIL  power_idle_pct +20\.0 ' $(CHECKS)/bad/power.log
+	$(PYTHON) scripts/power_ratios.py expose --netlist $(CHECK_CASES)/power_open.v $(LEF_ARGS) \
+	  --out $(CHECKS)/bad/power_open.v | grep -E '^activity  1 open cell outputs .*adder\[0\]/SN'
+	$(PYTHON) scripts/power_ratios.py pins --netlist $(CHECK_CASES)/power_open.v $(LEF_ARGS) \
+	  --saif $(CHECK_CASES)/power_open.saif --scope bench/dut --out $(CHECKS)/bad/power_open.saif \
+	  | grep -E '^activity  5 of 5 cell pins'
 
 .DEFAULT_GOAL := $(CHECKS_OUTER_GOAL)
