@@ -256,7 +256,9 @@ $(POWER)/%.power: $(POWER)/%.pins.saif
 
 check-power: $(foreach test,$(POWER_TESTS),$(POWER)/$(test).power)
 	$(PYTHON) scripts/power_ratios.py ratios --full $(POWER)/workload.power --idle $(POWER)/idle.power \
-	  --quarter $(POWER)/quarter.power --netlist $(CHECK_NETLIST) --record $(POWER)/record.txt
+	  --quarter $(POWER)/quarter.power --netlist $(CHECK_NETLIST) $(addprefix --layout ,$(POWER_DEF)) \
+	  $(addprefix --spef ,$(POWER_SPEF)) $(foreach test,$(POWER_TESTS),--window $(POWER)/$(test).window) \
+	  --record $(POWER)/record.txt
 
 check-power-bad:
 	mkdir -p $(CHECKS)/bad

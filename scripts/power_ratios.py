@@ -315,9 +315,17 @@ def ratios(args):
 
     if args.record:
         commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
-        digest = hashlib.sha256(open(args.netlist, "rb").read()).hexdigest()[:12] if args.netlist else "-"
         with open(args.record, "w") as record:
-            record.write(f"netlist   {args.netlist} (sha256 {digest}), sources at {commit or 'unknown'}\n")
+            record.write(f"sources   {commit or 'unknown'}\n")
+            for kind, path in (("netlist", args.netlist), ("layout", args.layout), ("spef", args.spef)):
+                if path:
+                    digest = hashlib.sha256(open(path, "rb").read()).hexdigest()[:12]
+                    record.write(f"{kind:9s} {path} (sha256 {digest})\n")
+            for path in args.window or []:
+                with open(path) as text:
+                    start_ps, end_ns = text.read().split()
+                name = path.rsplit("/", 1)[-1].removesuffix(".window")
+                record.write(f"window    {name} {int(start_ps) / 1000:.3f} to {float(end_ns) - 0.001:.3f} ns\n")
             record.write("\n".join(lines) + "\n")
     return 1 if failed else 0
 
@@ -361,6 +369,9 @@ def main():
     command.add_argument("--max-idle-pct", type=float, default=MAX_IDLE_PCT)
     command.add_argument("--max-quarter-pct", type=float, default=MAX_QUARTER_PCT)
     command.add_argument("--netlist", help="netlist named in the record")
+    command.add_argument("--layout", help="layout named in the record")
+    command.add_argument("--spef", help="parasitics named in the record")
+    command.add_argument("--window", action="append", help="window file named in the record")
     command.add_argument("--record", help="file for the table and the netlist's name")
 
     args = parser.parse_args()
