@@ -292,11 +292,11 @@ ci:
 # ------------------------------------------------------------------------------
 
 # The checks read the layout that was signed off, even where the sources
-# changed during the run.
+# changed during the run. SIGNOFF_ARGS=--record writes runs/signoff.csv.
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) finish views
-	signoff run signoff/pcl.toml -j 4; status=$$?; \
+	signoff run signoff/pcl.toml -j 4 $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) $(addprefix -o ,$(wildcard $(STAMPS)/*.sum)) checks && exit $$status
 
 clean-flow:
