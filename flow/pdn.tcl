@@ -63,8 +63,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The SRAMs have their supply on M4 stripes across the array; M5 straps over
 # each macro join them to the M6 straps of the core grid.
-define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeregfile_64x64} \
+define_pdn_grid -name sram -macro -cells fakeram_256x128 \
   -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 1.008 -pitch 2.256 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Record macros
+# Straps of 0.12 um reached each M4 pin and each M6 strap through two small
+# cuts, which cost about 5 mV of VSS under every record macro. Straps of
+# 0.408 um take seven cuts at both ends.
+define_pdn_grid -name regfile -macro -cells fakeregfile_64x64 \
+  -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_stripe -grid regfile -layer M5 -width 0.408 -spacing 0.72 -pitch 2.256 -offset 0.6
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
