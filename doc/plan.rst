@@ -619,6 +619,65 @@ and would reach a reserved track. The obstructions are added after the power
 grid, because the grid generator drops straps that stand at exactly the
 minimum spacing from an obstruction. Signals keep 60% of the M7 tracks.
 
+13.5 Clock tree
+---------------
+
+The clock trees are built after placement from LVT buffers, with a BUFx16f
+at the root and BUFx12f, BUFx8 and BUFx4f below it, a wire estimate of M5 and
+a skew bound of 30 ps. The clock gates are branch points of the ``clk_core``
+tree, and the tree builder balances the branches below them against the free
+ones. The clock pins of the eight SRAMs are taken off the clock net before the
+tree is built, since the tree builder would otherwise give them a tree of
+their own, clocked well before the registers. After the tree, each macro gets
+its own copy of the nearest register leaf buffer, fed four levels above that
+leaf, so the macros are clocked ahead of the registers around them. This
+covers most of the 50 ps of input hold that the SRAM views ask for at the fast
+corner. A read through one record macro and the write back into it see the
+same clock, so the record loop loses nothing.
+
+The constraints count port delays from the registers' mean clock arrival, so
+they are read again once the tree exists and before it is repaired. Hold is
+repaired to 5 ps after the tree and after global route, and the ECO stage
+repairs what extraction still shows below 0 ps. The scan chains are stitched
+in bands of 40 rows with the flops of one clock gate next to each other, so
+that a shift path seldom crosses between branches.
+
+13.6 Routing
+------------
+
+Signals and clocks are routed on M2 to M7, and M8 and M9 carry only the
+supply. The routing obstructions of the kept M7 tracks stay in the routed
+database. The busiest area is the strip south of the grid banks, where the
+buses of the labeler and the grid port turn north into the pin channels, and
+the mouth of the channel between banks 2 and 3. Each bank keeps its own
+request path, so the buses of the second pair cross the first pair on M6 and
+run through the strip south of the banks.
+
+13.7 Hand-off views
+-------------------
+
+``make views`` writes the views below from the final database. Each corner's
+timing model and parasitics come from a session of their own, from the
+functional constraints without their port drivers, since a model would
+otherwise count the driving cell into every arc.
+
+=============== ============================================================
+File            Content
+=============== ============================================================
+``pcl.gds``     final layout, with the SRAMs as empty cells
+``pcl.lef``     abstract, every used layer blocked except the kept M7 tracks
+``pcl.v``       final netlist without taps and fillers
+``pcl.sdc``     functional constraints as read against the routed tree
+``pcl_ss.lib``  timing model at the slow corner
+``pcl_ff.lib``  timing model at the fast corner
+``pcl_ss.spef`` parasitics for the slow corner
+``pcl_ff.spef`` parasitics for the fast corner
+=============== ============================================================
+
+In the abstract, M7 is blocked in strips between the kept tracks, each ending
+one spacing from the edge of a top-level wire on a kept track. The script that
+writes it fails if any M7 blockage reaches a kept track.
+
 14. Budgets
 ===========
 
