@@ -1,0 +1,43 @@
+.. =============================================================================
+.. README.rst
+.. Table of the layout and sign-off runs
+.. =============================================================================
+
+=========
+PCL Runs
+=========
+
+1. Run table
+============
+
+Each run that decided something is listed below, with the commit of the tree
+it ran on and the stage it reached. Setup is the worst slack at the SS corner
+in the ``func`` mode, and hold the worst at the FF corner in either mode.
+A record of each run stands beside this file under the name given.
+
+===== ========= ============== ========== ========= ========== ========== ====== =========== ==========
+Run   Commit    Stage          Setup WNS  Setup TNS Hold WNS   Overflow   DRC    Area (um2)  Record
+===== ========= ============== ========== ========= ========== ========== ====== =========== ==========
+S1    4829610   synthesis      n/a        n/a       n/a        n/a        n/a    13,713      sizing
+P1    b4cc155   placement      -8.7 ps    -8.7 ps   +19.2 ps   n/a        n/a    15,139      place-1
+W1    d7aae84   route, power   n/a        n/a       n/a        n/a        n/a    n/a         power-1
+R1    ed0576d   full sign-off  +56.4 ps   0         -0.1 ps    0          50     15,877      signoff-1
+W2    c8de727   route, power   n/a        n/a       n/a        n/a        n/a    n/a         power-2
+R2    1d55fa1   full sign-off  +37.2 ps   0         +2.7 ps    0          0      15,697      signoff-2
+===== ========= ============== ========== ========= ========== ========== ====== =========== ==========
+
+Area is the standard-cell and macro area, without fill and taps, and the core
+is 26,211 um2 in every run. The pictures of the routed layout
+(``pcl_layout.png``) and of the global-route congestion over the bank field
+(``pcl_congestion.png``) come from run R2. ``signoff.csv`` holds the figures
+of run R2, written by the sign-off command. DRC counts the markers of rules that stock blocks do
+not break.
+
+2. Figures that rest on estimates
+=================================
+
+The two SRAM macros have a typical timing view only, so every path through
+them is timed with a 10% derate on that view and is an estimate. Their power
+is what the specification states for IR analysis (4 mW for each grid bank and
+2 mW for each record macro), so the IR figures are estimates too. Power comes
+from simulation without delays, so glitch power is left out.
