@@ -275,12 +275,13 @@ module pcl #(
 
   for (genvar b = 0; b < BANKS; b++) begin : g_grid
     pcl_grid_bank u_grid_bank (
-      .clk   (clk_core),
-      .ce    (bank_ce[b]),
-      .we    (bank_we[b]),
-      .addr  (bank_addr[b]),
-      .wdata (bank_wdata[b]),
-      .rdata (bank_rdata[b])
+      .clk     (clk_core),
+      .scan_en (scan_en),
+      .ce      (bank_ce[b]),
+      .we      (bank_we[b]),
+      .addr    (bank_addr[b]),
+      .wdata   (bank_wdata[b]),
+      .rdata   (bank_rdata[b])
     );
   end
 
@@ -366,6 +367,7 @@ module pcl #(
   for (genvar k = 0; k < 4; k++) begin : g_record
     pcl_record_bank u_record_bank (
       .clk          (clk_core),
+      .scan_en      (scan_en),
       .read_enable  (rb_read_enable),
       .read_addr    (rb_read_addr),
       .read_data    (rb_read_data[64*k +: 64]),

@@ -180,7 +180,24 @@ module pcl_record
   assign issue_hit_last  = write_valid && (write_label == issue_label);
 
   assign rb_read_enable = issue_valid && !issue_first;
-  assign rb_read_addr   = issue_label;
+
+  // The read address pins cost power on every toggle, so they change only on
+  // edges that read: between reads they keep the last read's address.
+  logic [5:0] read_addr_last;
+  logic       read_addr_clk;
+
+  pcl_clock_gate u_cg_read_addr (
+    .clk         (unit_clk),
+    .enable      (rst || rb_read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_addr_clk)
+  );
+
+  always_ff @(posedge read_addr_clk) begin
+    read_addr_last <= rst ? 6'd0 : issue_label;
+  end
+
+  assign rb_read_addr = rb_read_enable ? issue_label : read_addr_last;
 
   // ===========================================================================
   // Data stage
