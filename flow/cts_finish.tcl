@@ -3,12 +3,12 @@
 # Macro clocks, port budgets and repair after the tree
 # ==============================================================================
 
-global macro_clock_pins
+global macro_clock_gates
 
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
-# Macro clock pins on the register tree
+# Macro clock gates on the register tree
 # ------------------------------------------------------------------------------
 
 # Nets of the tree that clock registers directly, below no clock gate. Only
@@ -53,29 +53,28 @@ proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Each macro gets a buffer of its own, a copy of the nearest leaf buffer of
-# its clock, placed at the macro's clock pin and fed MACRO_CLOCK_LEAD levels
-# above that leaf, so the macro is clocked that many buffers ahead of the
-# registers around it. The SRAMs need 50 ps of hold on every input, and the
-# earlier clock gives part of it from setup slack that their inputs have to
-# spare.
+# Each macro clock gate is placed at its macro's clock pin and fed
+# MACRO_CLOCK_LEAD levels above the nearest leaf buffer of its clock, in
+# place of that many buffers, so the macro is clocked about that many buffer
+# delays ahead of the registers around it. The SRAMs need 50 ps of hold on
+# every input, and the earlier clock gives part of it from setup slack that
+# their inputs have to spare. The gate is sized up to MACRO_CLOCK_GATE: the
+# clock pin loads it with 25 fF, which takes the netlist's ICGx1 190 ps at
+# the slow corner.
+set gate_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
+if {$gate_master eq "NULL"} { error "cts_finish: no master $::env(MACRO_CLOCK_GATE)" }
 set leaves_of [dict create]
-set macro_net [dict create]
-set copies 0
-foreach entry $macro_clock_pins {
-  lassign $entry inst_name pin_name net_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  if {[dict exists $macro_net $inst_name]} {
-    $iterm connect [dict get $macro_net $inst_name]
-    continue
-  }
+foreach entry $macro_clock_gates {
+  lassign $entry gate_name clock_pin net_name macro_name macro_pin
+  set gate   [$block findInst $gate_name]
+  set iterm  [$gate findITerm $clock_pin]
   if {![dict exists $leaves_of $net_name]} {
     dict set leaves_of $net_name [register_leaves [$block findNet $net_name]]
   }
   set leaves [dict get $leaves_of $net_name]
   if {![llength $leaves]} { error "cts_finish: clock net $net_name clocks no register" }
 
-  lassign [centre [$iterm getBBox]] pin_x pin_y
+  lassign [centre [[[$block findInst $macro_name] findITerm $macro_pin] getBBox]] pin_x pin_y
   set best ""
   foreach leaf $leaves {
     if {[driver_of $leaf] eq ""} continue
@@ -94,20 +93,13 @@ foreach entry $macro_clock_pins {
     if {$parent eq "" || ![regexp {^(BUF|INV)} [[$parent getMaster] getName]]} break
     set input_net [input_net $parent]
   }
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$copies"]
-  set output [odb::dbNet_create $block "clknet_macro_$copies"]
-  $output setSigType CLOCK
-  foreach pin [$buffer getITerms] {
-    if {[$pin isInputSignal]}  { $pin connect $input_net }
-    if {[$pin isOutputSignal]} { $pin connect $output }
-  }
-  $iterm connect $output
-  dict set macro_net $inst_name $output
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  incr copies
-  utl::report [format "cts_finish: %s on a copy of %s (%.1f um away), fed %d levels above it" $inst_name \
-    [$leaf_buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}] $level]
+  $gate swapMaster $gate_master
+  $iterm connect $input_net
+  $gate setLocation [expr {$pin_x - [[$gate getMaster] getWidth]}] $pin_y
+  $gate setPlacementStatus PLACED
+  utl::report [format "cts_finish: %s at %s/%s, fed from %s, %d levels above %s (%.1f um away)" $gate_name \
+    $macro_name $macro_pin [$input_net getName] $level [$leaf_buffer getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 global_connect
 detailed_placement
