@@ -15,11 +15,12 @@ LIB_DIR     := $(PLATFORM)/lib/NLDM
 
 .PHONY: checks check-stats check-stats-bad check-util check-util-bad check-clock check-clock-bad \
         check-xcheck check-xcheck-rtl check-xcheck-netlist check-xcheck-bad check-scan check-scan-bad \
-        check-power check-power-bad check-intent check-intent-bad checks-bad
+        check-power check-power-bad check-intent check-intent-bad check-macro-clock check-macro-clock-bad \
+        checks-bad
 
-checks: check-stats check-util check-clock check-xcheck check-scan check-power check-intent
+checks: check-stats check-util check-clock check-xcheck check-scan check-power check-intent check-macro-clock
 checks-bad: check-stats-bad check-util-bad check-clock-bad check-xcheck-bad check-scan-bad check-power-bad \
-            check-intent-bad
+            check-intent-bad check-macro-clock-bad
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -47,7 +48,7 @@ corner_libs = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.li
 OPENROAD_RUN = openroad -no_splash -threads 2 -exit
 
 # show_report LOG: the script's own lines, or the log's end when it stopped
-show_report = grep -E '^(layout|clock|power|PASS|FAIL|  (insertion|slew|earliest|latest|macro) )' $(1) \
+show_report = grep -E '^(layout|clock|power|PASS|FAIL|  (insertion|slew|earliest|latest|macro|senders|receivers) )' $(1) \
 	|| tail -20 $(1)
 
 # ------------------------------------------------------------------------------
@@ -137,13 +138,17 @@ check-clock: $(CLOCK_DEF)
 	$(call show_report,$(CHECKS)/clock/fast.log); \
 	exit $$failed
 
-check-clock-bad:
+check-clock-bad: $(CLOCK_DEF)
 	mkdir -p $(CHECKS)/bad
 	if LEFS="$(CHECK_LEFS)" LIBS="$(call corner_libs,SS)" DEF=$(CHECK_CASES)/layout_bad.def \
 	     SDC=$(CHECK_CASES)/layout_bad.sdc RC_TCL=$(PLATFORM)/setRC.tcl CORNER=slow \
 	     $(OPENROAD_RUN) scripts/clock_report.tcl > $(CHECKS)/bad/clock.log 2>&1; then \
 	  cat $(CHECKS)/bad/clock.log; echo "clock_report passed a clock with no tree"; exit 1; fi
 	grep -E '^FAIL  clock_tree_clk +- +no buffer' $(CHECKS)/bad/clock.log
+	if $(CLOCK_ENV) LIBS="$(call corner_libs,SS)" CORNER=slow MAX_GATE_UM=0.5 $(OPENROAD_RUN) scripts/clock_report.tcl \
+	     > $(CHECKS)/bad/clock_gate.log 2>&1; then \
+	  cat $(CHECKS)/bad/clock_gate.log; echo "clock_report passed macro clock gates 0.5 um away"; exit 1; fi
+	grep -E '^FAIL  macro_clock_gate +[0-9.]+  um from g_grid\[0\]' $(CHECKS)/bad/clock_gate.log
 
 # ------------------------------------------------------------------------------
 # Unknown control outputs
@@ -230,6 +235,42 @@ check-intent-bad:
 	if $(call intent_run,$(CHECKS)/bad/intent.f,intent_bad_tb,$(CHECKS)/bad/intent.log,idle); then \
 	  echo "the intent checks passed a lane gate held open"; exit 1; fi
 	grep -m1 'lane 0 unit clock enabled while the lane is idle' $(CHECKS)/bad/intent.log
+
+# ------------------------------------------------------------------------------
+# Macro clocks
+# ------------------------------------------------------------------------------
+
+MACRO_CLOCK       := $(CHECKS)/macro_clock
+MACRO_CLOCK_BAD   := $(CHECKS)/bad/macro_clock
+MACRO_CLOCK_FILES  = $(RTL_FILES) $(wildcard tb/models/*.sv) $(STDCELL_V)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                     tb/pcl_tb.sv tb/pcl_macro_clock_tb.sv
+
+# A run passes only with the bench's verdict and a clean summary line for
+# each of the twelve macro clock pins, because a mismatch found after the
+# verdict is printed can no longer change it.
+macro_clock_clean = [ $$(grep -cE '^macro clock .*: [0-9]+ pulses of [0-9]+ edges .*, 0 extra, 0 lost$$' $(1)) -eq 12 ]
+
+check-macro-clock:
+	$(call file_list,$(MACRO_CLOCK)/rtl.f,$(MACRO_CLOCK_FILES))
+	@failed=0; for test in $(INTENT_TESTS); do \
+	  log=$(MACRO_CLOCK)/$$test.log; \
+	  if $(call intent_run,$(MACRO_CLOCK)/rtl.f,pcl_macro_clock_tb,$$log,$$test) && $(call macro_clock_clean,$$log); then \
+	    echo "PASS  macro clock $$test"; \
+	  else failed=1; echo "FAIL  macro clock $$test"; grep -m3 -iE 'mismatch|fail|error' $$log; fi; \
+	  grep '^macro clock ' $$log; \
+	done; [ $$failed -eq 0 ]
+
+check-macro-clock-bad:
+	$(call file_list,$(MACRO_CLOCK_BAD)/extra.f,$(MACRO_CLOCK_FILES) $(CHECK_CASES)/macro_clock_bad_tb.sv)
+	if $(call intent_run,$(MACRO_CLOCK_BAD)/extra.f,macro_clock_bad_tb,$(MACRO_CLOCK_BAD)/extra.log,idle); then \
+	  echo "the macro clock checks passed a grid bank gate held open"; exit 1; fi
+	grep -m1 'g_grid\[1\] clk pulsed on an edge without an access' $(MACRO_CLOCK_BAD)/extra.log
+	grep -E '^macro clock g_grid\[1\] clk: .*, [1-9][0-9]* extra, 0 lost$$' $(MACRO_CLOCK_BAD)/extra.log
+	$(call file_list,$(MACRO_CLOCK_BAD)/lost.f,$(MACRO_CLOCK_FILES) $(CHECK_CASES)/macro_clock_lost_tb.sv)
+	if $(call intent_run,$(MACRO_CLOCK_BAD)/lost.f,macro_clock_lost_tb,$(MACRO_CLOCK_BAD)/lost.log,idle); then \
+	  echo "the macro clock checks passed a record write gate held shut"; exit 1; fi
+	grep -m1 'g_record\[2\] wclk lost an access' $(MACRO_CLOCK_BAD)/lost.log
+	grep -E '^macro clock g_record\[2\] wclk: .*, 0 extra, 4 lost$$' $(MACRO_CLOCK_BAD)/lost.log
 
 # ------------------------------------------------------------------------------
 # Power ratios

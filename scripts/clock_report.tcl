@@ -24,6 +24,7 @@ set_propagated_clock [all_clocks]
 
 set corner      $::env(CORNER)
 set max_skew_pct [expr {[info exists ::env(MAX_SKEW_PCT)] ? $::env(MAX_SKEW_PCT) : 10.0}]
+set max_gate_um [expr {[info exists ::env(MAX_GATE_UM)] ? $::env(MAX_GATE_UM) : 10.0}]
 set block       [ord::get_db_block]
 set failures    0
 puts "layout    $::env(DEF), $corner corner, parasitics $parasitics"
@@ -55,6 +56,10 @@ proc walk_tree {net depth} {
       }
     }
   }
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 proc summary {values} {
@@ -134,6 +139,57 @@ foreach clock [all_clocks] {
   foreach pin $macros {
     set arrival [get_property $pin arrival_max_rise]
     puts [format "  macro      %-44s %7.1f ps, %+7.1f from the register mean" [get_full_name $pin] $arrival [expr {$arrival - $mean}]]
+  }
+
+  # each macro against the registers that drive its inputs and take its data
+  foreach inst [lsort -unique [lmap pin $macros { get_full_name [get_cells -of_objects $pin] }]] {
+    set inputs  [get_pins -of_objects [get_cells $inst] -filter "direction == input"]
+    set outputs [get_pins -of_objects [get_cells $inst] -filter "direction == output"]
+    set inputs  [lmap pin $inputs { expr {[llength [get_property $pin clocks]] ? [continue] : $pin} }]
+    set senders   [get_fanin -to $inputs -startpoints_only -flat]
+    set receivers [get_fanout -from $outputs -endpoints_only -flat]
+    foreach group {sender receiver} {
+      set ${group}_clocks {}
+      foreach pin [set ${group}s] {
+        if {[catch {get_cells -of_objects $pin} cell]} continue
+        foreach clock_pin [get_pins -of_objects $cell] {
+          if {[lsearch -exact $registers $clock_pin] >= 0} { lappend ${group}_clocks $clock_pin }
+        }
+      }
+      set ${group}_clocks [lsort -unique [set ${group}_clocks]]
+    }
+    foreach group {sender receiver} {
+      set pins [set ${group}_clocks]
+      if {![llength $pins]} {
+        puts "FAIL  [format %-20s macro_$group]       -  $inst: no $group register found on $name"
+        incr failures
+        continue
+      }
+      lassign [summary [lmap pin $pins { get_property $pin arrival_max_rise }]] low average high
+      puts [format "  %-9s  %-44s %4d registers  min %7.1f  mean %7.1f  max %7.1f ps" \
+        ${group}s $inst [llength $pins] $low $average $high]
+    }
+  }
+
+  # each macro clock pin's gate beside the pin
+  foreach pin $macros {
+    set iterm [sta::sta_to_db_pin $pin]
+    set gate  ""
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} { set gate [$load getInst] }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      puts "FAIL  [format %-20s macro_clock_gate]       -  [get_full_name $pin] is not driven by a clock gate"
+      incr failures
+      continue
+    }
+    lassign [centre [$iterm getBBox]] pin_x pin_y
+    lassign [centre [$gate getBBox]] gate_x gate_y
+    set distance [expr {(abs($pin_x - $gate_x) + abs($pin_y - $gate_y)) / double([$block getDbUnitsPerMicron])}]
+    set verdict [expr {$distance <= $max_gate_um ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} { incr failures }
+    puts [format "%s  %-20s %7.1f  um from %s to its gate %s, at most %g um" $verdict macro_clock_gate \
+      $distance [get_full_name $pin] [$gate getName] $max_gate_um]
   }
 
   set verdict [expr {$skew <= $limit ? "PASS" : "FAIL"}]
