@@ -324,11 +324,20 @@ $(POWER)/%.power: $(POWER)/%.pins.saif $(POWER)/%.unknown
 	$(POWER_ENV) SAIF=$< RUN=$* OUT=$@ $(OPENROAD_RUN) scripts/power_report.tcl > $(POWER)/power_$*.log 2>&1; \
 	  status=$$?; $(call show_report,$(POWER)/power_$*.log); exit $$status
 
-check-power: $(foreach test,$(POWER_TESTS),$(POWER)/$(test).unknown $(POWER)/$(test).power)
+# Share of the root clock's edges that reach each macro clock pin
+$(POWER)/%.edges: $(POWER)/%.power $(POWER)/%.pins.saif
+	$(PYTHON) scripts/power_ratios.py edges --power $< --saif $(POWER)/$*.pins.saif --scope $(POWER_SCOPE) \
+	  --test $* --out $@
+
+POWER_RELEASE := tests/cases/power_release1.txt
+
+check-power: $(foreach test,$(POWER_TESTS),$(POWER)/$(test).unknown $(POWER)/$(test).power $(POWER)/$(test).edges)
 	$(PYTHON) scripts/power_ratios.py ratios --full $(POWER)/workload.power --idle $(POWER)/idle.power \
 	  --quarter $(POWER)/quarter.power --netlist $(CHECK_NETLIST) $(addprefix --layout ,$(POWER_DEF)) \
 	  $(addprefix --spef ,$(POWER_SPEF)) $(foreach test,$(POWER_TESTS),--window $(POWER)/$(test).window) \
-	  $(foreach test,$(POWER_TESTS),--unknown $(POWER)/$(test).unknown) --record $(POWER)/record.txt
+	  $(foreach test,$(POWER_TESTS),--unknown $(POWER)/$(test).unknown) \
+	  $(foreach test,$(POWER_TESTS),--edges $(POWER)/$(test).edges) --release $(POWER_RELEASE) \
+	  --record $(POWER)/record.txt
 
 check-power-bad:
 	mkdir -p $(CHECKS)/bad
@@ -336,6 +345,17 @@ check-power-bad:
 	     --quarter $(CHECK_CASES)/power_quarter.txt > $(CHECKS)/bad/power.log; then \
 	  cat $(CHECKS)/bad/power.log; echo "power_ratios passed an idle run at a fifth of full load"; exit 1; fi
 	grep -E '^FAIL  power_idle_pct +20\.0 ' $(CHECKS)/bad/power.log
+	if $(PYTHON) scripts/power_ratios.py ratios --full $(CHECK_CASES)/power_full.txt \
+	     --idle $(CHECK_CASES)/power_idle_macro.txt --quarter $(CHECK_CASES)/power_quarter.txt \
+	     > $(CHECKS)/bad/power_idle_macro.log; then \
+	  cat $(CHECKS)/bad/power_idle_macro.log; echo "power_ratios passed idle macros above their leakage limit"; exit 1; fi
+	grep -E '^FAIL  power_idle_macro_mw +0\.400 .*at most 0\.275 mW' $(CHECKS)/bad/power_idle_macro.log
+	if $(PYTHON) scripts/power_ratios.py edges --power $(CHECK_CASES)/power_idle.txt \
+	     --saif $(CHECK_CASES)/power_edges_x.saif --scope bench/dut --test idle --out $(CHECKS)/bad/power_edges_x.edges \
+	     > $(CHECKS)/bad/power_edges_x.log; then \
+	  cat $(CHECKS)/bad/power_edges_x.log; echo "power_ratios counted the edges of an unknown macro clock"; exit 1; fi
+	grep -E '^FAIL  power_ratios edges: .*net clknet_record_write on .*/wclk is unknown for 10\.00%' \
+	  $(CHECKS)/bad/power_edges_x.log
 	$(PYTHON) scripts/power_ratios.py expose --netlist $(CHECK_CASES)/power_open.v $(LEF_ARGS) \
 	  --out $(CHECKS)/bad/power_open.v | grep -E '^activity  1 open cell outputs .*adder\[0\]/SN'
 	$(PYTHON) scripts/power_ratios.py pins --netlist $(CHECK_CASES)/power_open.v $(LEF_ARGS) \

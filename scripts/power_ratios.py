@@ -13,9 +13,11 @@ from collections import Counter, defaultdict
 
 from netlist_reader import Connectivity, ReadError, read_lef, read_netlist
 
-MAX_IDLE_PCT    = 15.0
-MAX_QUARTER_PCT = 40.0
-MIN_PIN_PCT     = 95.0
+MAX_IDLE_PCT          = 15.0
+MAX_QUARTER_PCT       = 40.0
+MIN_PIN_PCT           = 95.0
+MAX_IDLE_MACRO_FACTOR = 1.1
+MACRO_SUM_TOLERANCE   = 0.005
 
 FLOP       = re.compile(r"^(DFF|SDF)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -452,23 +454,152 @@ def pins(args):
 # ------------------------------------------------------------------------------
 
 def read_power(path):
-    values = {}
+    values = {"macros": {}, "clock_pins": []}
     with open(path) as text:
-        for line in text:
+        for number, line in enumerate(text, 1):
             words = line.split()
-            if len(words) == 2 and not words[0].startswith("#"):
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "macro" and len(words) == 7:
+                total, leakage, internal, switching = (float(word) for word in words[3:])
+                values["macros"][words[1]] = {"master": words[2], "total": total, "leakage": leakage,
+                                              "internal": internal, "switching": switching}
+            elif words[0] == "macro_clock" and len(words) == 5:
+                values["clock_pins"].append(tuple(words[1:]))
+            elif len(words) == 2 and words[0] not in ("macro", "macro_clock"):
                 values[words[0]] = float(words[1])
+            else:
+                raise Failure(f"{path} line {number} is not understood: {line.strip()}")
     if "std_cell_mw" not in values:
         raise Failure(f"{path} has no std_cell_mw")
     return values
 
 
+# The listed macros must add up to the timer's own macro total, so that a
+# macro of another master, which the report would not find, fails the check.
+def check_macros(path, values):
+    macros = values["macros"]
+    if not macros:
+        raise Failure(f"{path} lists no macro")
+    if "macro_mw" not in values or "macro_leakage_mw" not in values:
+        raise Failure(f"{path} has no macro_mw or no macro_leakage_mw")
+    listed = sum(macro["total"] for macro in macros.values())
+    if abs(listed - values["macro_mw"]) > MACRO_SUM_TOLERANCE * max(values["macro_mw"], listed):
+        raise Failure(f"{path}: the listed macros take {listed:.3f} mW of the {values['macro_mw']:.3f} mW "
+                      "that the timer gives all macros")
+    leakage = sum(macro["leakage"] for macro in macros.values())
+    if abs(leakage - values["macro_leakage_mw"]) > MACRO_SUM_TOLERANCE * max(leakage, values["macro_leakage_mw"]):
+        raise Failure(f"{path}: the listed macros leak {leakage:.3f} mW, not the {values['macro_leakage_mw']:.3f} mW "
+                      "of its macro_leakage_mw")
+
+
+def read_edges(path):
+    values = {"pins": {}}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "run" and len(words) == 2:
+                values["run"] = words[1]
+            elif words[0] == "clock" and len(words) == 3:
+                values["clock"] = (words[1], int(words[2]))
+            elif words[0] == "edges" and len(words) == 6:
+                values["pins"][(words[1], words[2])] = (words[3], int(words[4]), float(words[5]))
+            else:
+                raise Failure(f"{path} line {number} is not understood: {line.strip()}")
+    if "run" not in values or "clock" not in values or not values["pins"]:
+        raise Failure(f"{path} gives no run, no clock or no macro clock pin")
+    return values
+
+
+def read_release(path):
+    values = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if len(words) != 5 or words[0] not in RUNS:
+                raise Failure(f"{path} line {number} is not understood: {line.strip()}")
+            cells, macros, start, end = (float(word) for word in words[1:])
+            values[words[0]] = {"cells": cells, "macros": macros, "start": start, "end": end}
+    missing = [name for name in RUNS if name not in values]
+    if missing:
+        raise Failure(f"{path} has no figures for the {', '.join(missing)} run")
+    return values
+
+
+def read_window(path):
+    with open(path) as text:
+        start_ps, end_ns = text.read().split()
+    return int(start_ps) / 1000, float(end_ns) - 0.001
+
+
+# ------------------------------------------------------------------------------
+# Macro clock edges
+# ------------------------------------------------------------------------------
+
+# Each macro clock pin is compared with the port that its clock enters by.
+# SAIF counts both edges in TC, so the rising edges are half of it.
+def edges(args):
+    power = read_power(args.power)
+    if not power["clock_pins"]:
+        raise Failure(f"{args.power} lists no macro clock pin")
+    root = read_saif(args.saif)
+    duration = int(saif_field(root, "DURATION")[1])
+    scope = saif_scope(root, args.scope)
+    ports = saif_nets(scope)
+    instances = {unescape(child[1]): child for child in scope
+                 if isinstance(child, list) and child[:1] == ["INSTANCE"]}
+
+    def counts_of(counts, what):
+        if counts is None:
+            raise Failure(f"{args.saif}: no activity for {what}")
+        if "TX" not in counts:
+            raise Failure(f"{args.saif}: {what} gives no TX, so its edges cannot be trusted")
+        if unknown_time(counts):
+            raise Failure(f"{args.saif}: {what} is unknown for {100.0 * unknown_time(counts) / duration:.2f}% "
+                          "of the window, so its edges cannot be counted")
+        return counts["TC"]
+
+    roots = sorted({pin[3] for pin in power["clock_pins"]})
+    if len(roots) != 1:
+        raise Failure(f"{args.power}: the macro clocks enter by {', '.join(roots)}, one port expected")
+    root_toggles = counts_of(ports.get(roots[0]), f"the clock port {roots[0]}")
+    if root_toggles == 0:
+        raise Failure(f"{args.saif}: the clock port {roots[0]} never toggles")
+
+    lines = [f"run       {args.test}", f"clock     {roots[0]} {root_toggles // 2}"]
+    print(f"edges     {args.test}: {roots[0]} has {root_toggles // 2} rising edges in {duration / 1000:.1f} ns")
+    for instance, pin, net, _ in power["clock_pins"]:
+        node = instances.get(instance)
+        pins = saif_nets(node) if node is not None else {}
+        toggles = counts_of(pins.get(pin), f"net {net} on {instance}/{pin}")
+        if toggles > root_toggles:
+            raise Failure(f"{args.saif}: net {net} on {instance}/{pin} toggles {toggles} times, "
+                          f"more than its clock port {roots[0]} ({root_toggles})")
+        share = 100.0 * toggles / root_toggles
+        lines.append(f"edges     {instance} {pin} {net} {toggles // 2} {share:.2f}")
+        print(f"edges     {instance}/{pin} on {net}: {toggles // 2} rising edges, {share:.1f}%")
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    return 0
+
+
+# ------------------------------------------------------------------------------
+# Ratios
+# ------------------------------------------------------------------------------
+
 def ratios(args):
     full = read_power(args.full)
     idle = read_power(args.idle)
     quarter = read_power(args.quarter)
+    windows = {"workload": full, "idle": idle, "quarter": quarter}
     if full["std_cell_mw"] <= 0:
         raise Failure("full-load standard-cell power is not positive")
+    for path, values in ((args.full, full), (args.idle, idle), (args.quarter, quarter)):
+        check_macros(path, values)
 
     unknown = {}
     for path in args.unknown or []:
@@ -479,12 +610,40 @@ def ratios(args):
         raise Failure(f"no unknown share for the {', '.join(missing)} run{'s' if len(missing) > 1 else ''}, "
                       "so the record would be incomplete")
 
-    lines = [f"{'run':10s} {'cells mW':>9s} {'clock mW':>9s} {'macros mW':>10s} {'window ns':>10s}"
+    clock_edges = {}
+    for path in args.edges or []:
+        values = read_edges(path)
+        clock_edges[values["run"]] = values
+    missing = [name for name in RUNS if name not in clock_edges]
+    if (args.edges or args.record) and missing:
+        raise Failure(f"no macro clock edges for the {', '.join(missing)} run{'s' if len(missing) > 1 else ''}")
+    for name, values in clock_edges.items():
+        listed = {instance for instance, _ in values["pins"]}
+        if name in windows and listed != set(windows[name]["macros"]):
+            raise Failure(f"the macro clock edges of the {name} run name other macros than its power report")
+    if args.record and not args.release:
+        raise Failure("no release figures to compare with, so the record would be incomplete")
+
+    window_of = {path.rsplit("/", 1)[-1].removesuffix(".window"): read_window(path) for path in args.window or []}
+
+    def block_mw(values):
+        return values["std_cell_mw"] + values["macro_mw"]
+
+    lines = [f"{'run':10s} {'cells mW':>9s} {'clock mW':>9s} {'macros mW':>10s} {'block mW':>9s} {'window ns':>10s}"
              + (f" {'unknown %':>10s}" if unknown else "")]
-    for name, values in (("workload", full), ("idle", idle), ("quarter", quarter)):
+    for name, values in windows.items():
         lines.append(f"{name:10s} {values['std_cell_mw']:9.3f} {values.get('clock_mw', 0):9.3f} "
-                     f"{values.get('macro_mw', 0):10.3f} {values.get('window_ns', 0):10.1f}"
+                     f"{values['macro_mw']:10.3f} {block_mw(values):9.3f} {values.get('window_ns', 0):10.1f}"
                      + (f" {unknown[name]['share']:10.2f}" if unknown else ""))
+
+    # Macros with the share of clock edges on each clock pin
+    width = max(len(instance) for values in windows.values() for instance in values["macros"])
+    for name, values in windows.items():
+        shares = clock_edges[name]["pins"] if name in clock_edges else {}
+        for instance, macro in sorted(values["macros"].items()):
+            pins = sorted((pin, share) for (owner, pin), (_, _, share) in shares.items() if owner == instance)
+            lines.append(f"macro     {name:9s} {instance:{width}s} {macro['master']:18s} {macro['total']:7.3f} mW"
+                         + "".join(f"  {pin} {share:5.1f}%" for pin, share in pins))
 
     failed = False
     for name, values, limit in (("idle", idle, args.max_idle_pct), ("quarter", quarter, args.max_quarter_pct)):
@@ -493,6 +652,43 @@ def ratios(args):
         failed |= not ok
         lines.append(f"{'PASS' if ok else 'FAIL'}  {'power_' + name + '_pct':20s} {share:7.1f}  standard-cell power of the {name} "
                      f"window over the workload's, at most {limit:g}%")
+
+    # The leakage comes from the idle report itself, so the limit follows the
+    # macros' Liberty views and the corner.
+    idle_macro_mw = sum(macro["total"] for macro in idle["macros"].values())
+    idle_leakage_mw = sum(macro["leakage"] for macro in idle["macros"].values())
+    limit = args.max_idle_macro_factor * idle_leakage_mw
+    ok = idle_macro_mw <= limit
+    failed |= not ok
+    lines.append(f"{'PASS' if ok else 'FAIL'}  {'power_idle_macro_mw':20s} {idle_macro_mw:7.3f}  power of the "
+                 f"{len(idle['macros'])} macros in the idle window, at most {limit:.3f} mW "
+                 f"({args.max_idle_macro_factor:g} times their leakage of {idle_leakage_mw:.3f} mW)")
+
+    for name, values in (("idle", idle), ("quarter", quarter)):
+        share = 100.0 * block_mw(values) / block_mw(full)
+        lines.append(f"INFO  {'block_' + name + '_pct':20s} {share:7.1f}  block power (cells and macros) of the "
+                     f"{name} window over the workload's, no limit")
+
+    if args.release:
+        release = read_release(args.release)
+        lines.append("release   run W4 of release 1.0 against this run")
+        lines.append(f"{'release':9s} {'run':9s} {'cells mW':>16s}  {'macros mW':>18s}  {'block mW':>18s}  "
+                     f"{'change':>7s}  window ns")
+        for name, values in windows.items():
+            before = release[name]
+            before_block = before["cells"] + before["macros"]
+            window = window_of.get(name)
+            if window is None:
+                seen = "not given for this run"
+            elif abs(window[0] - before["start"]) < 0.05 and abs(window[1] - before["end"]) < 0.05:
+                seen = "same"
+            else:
+                seen = f"now {window[0]:,.1f} to {window[1]:,.1f}"
+            lines.append(f"{'release':9s} {name:9s} {before['cells']:6.3f} -> {values['std_cell_mw']:6.3f}  "
+                         f"{before['macros']:7.3f} -> {values['macro_mw']:7.3f}  "
+                         f"{before_block:7.3f} -> {block_mw(values):7.3f}  "
+                         f"{100.0 * (block_mw(values) / before_block - 1):+6.1f}%  "
+                         f"{before['start']:,.1f} to {before['end']:,.1f}, {seen}")
     print("\n".join(lines))
 
     if args.record:
@@ -503,11 +699,8 @@ def ratios(args):
                 if path:
                     digest = hashlib.sha256(open(path, "rb").read()).hexdigest()[:12]
                     record.write(f"{kind:9s} {path} (sha256 {digest})\n")
-            for path in args.window or []:
-                with open(path) as text:
-                    start_ps, end_ns = text.read().split()
-                name = path.rsplit("/", 1)[-1].removesuffix(".window")
-                record.write(f"window    {name} {int(start_ps) / 1000:.3f} to {float(end_ns) - 0.001:.3f} ns\n")
+            for name, (start, end) in window_of.items():
+                record.write(f"window    {name} {start:.3f} to {end:.3f} ns\n")
             record.write("\n".join(lines) + "\n")
             for name in RUNS:
                 values = unknown[name]
@@ -518,6 +711,11 @@ def ratios(args):
                 for register, bits, window_share in values["registers"][:8]:
                     record.write(f"unknown   {name} register {register} ({bits} bits, "
                                  f"{window_share:.1f}% of the window)\n")
+            for name in RUNS:
+                clock, rising = clock_edges[name]["clock"]
+                record.write(f"edges     {name} {clock} {rising} rising edges\n")
+                for (instance, pin), (net, count, share) in sorted(clock_edges[name]["pins"].items()):
+                    record.write(f"edges     {name} {instance}/{pin} on {net} {count} ({share:.2f}%)\n")
     return 1 if failed else 0
 
 
@@ -555,23 +753,34 @@ def main():
     command.add_argument("--test", help="run named in the unknown-time file")
     command.add_argument("--unknown", help="file for the unknown pin time by source, unit and register")
 
+    command = commands.add_parser("edges", help="share of clock edges that reach each macro clock pin")
+    command.add_argument("--power", required=True, help="power report of the window, with its macro clock pins")
+    command.add_argument("--saif", required=True, help="pin activity of the window, from pins")
+    command.add_argument("--scope", required=True, help="instance path of the design in the SAIF, divided by /")
+    command.add_argument("--test", choices=RUNS, required=True)
+    command.add_argument("--out", required=True)
+
     command = commands.add_parser("ratios", help="idle and quarter-rate power over full load")
     command.add_argument("--full", required=True)
     command.add_argument("--idle", required=True)
     command.add_argument("--quarter", required=True)
     command.add_argument("--max-idle-pct", type=float, default=MAX_IDLE_PCT)
     command.add_argument("--max-quarter-pct", type=float, default=MAX_QUARTER_PCT)
+    command.add_argument("--max-idle-macro-factor", type=float, default=MAX_IDLE_MACRO_FACTOR,
+                         help="idle macro power over the macros' leakage")
     command.add_argument("--netlist", help="netlist named in the record")
     command.add_argument("--layout", help="layout named in the record")
     command.add_argument("--spef", help="parasitics named in the record")
     command.add_argument("--window", action="append", help="window file named in the record")
     command.add_argument("--unknown", action="append", help="unknown-time file of a run, from pins")
+    command.add_argument("--edges", action="append", help="macro clock edge file of a run, from edges")
+    command.add_argument("--release", help="power and windows of the last release, for comparison")
     command.add_argument("--record", help="file for the table and the netlist's name")
 
     args = parser.parse_args()
     try:
         return {"window": window, "match": match, "expose": expose, "pins": pins,
-                "ratios": ratios}[args.command](args)
+                "edges": edges, "ratios": ratios}[args.command](args)
     except (OSError, ReadError, Failure, KeyError, ValueError) as error:
         print(f"FAIL  power_ratios {args.command}: {error}")
         return 2

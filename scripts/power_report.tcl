@@ -78,10 +78,64 @@ puts "power     $::env(RUN): $source, parasitics $parasitics, window [format %.1
 puts [format "power     cells %.3f mW (clock network %.3f, leakage %.3f), macros %.3f mW" \
   $cell_mw $clock_mw $leak_mw $macro_mw]
 
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set macros [get_cells -filter "ref_name =~ fakeram* || ref_name =~ fakeregfile*"]
+if {[llength $macros] == 0} {
+  error "power_report: $source has no fakeram or fakeregfile instance"
+}
+
+# Names are written without the timer's escapes, as the netlist reader and
+# the SAIF reader give them.
+set macro_lines {}
+set clock_lines {}
+set macro_leak_mw 0.0
+foreach macro $macros {
+  set name [string map {\\ {}} [get_full_name $macro]]
+  set master [get_property $macro ref_name]
+  lassign [sta::instance_power $macro [sta::cmd_scene]] internal switching leakage total
+  set macro_leak_mw [expr {$macro_leak_mw + $leakage * 1e3}]
+  lappend macro_lines [format "macro       %s %s %.6f %.6f %.6f %.6f" $name $master \
+    [expr {$total * 1e3}] [expr {$leakage * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}]]
+  puts [format "power     macro %s %s %.3f mW (internal %.3f, switching %.3f, leakage %.3f)" $name $master \
+    [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
+
+  # Clock pins and the port their clock enters by
+  set clock_pins 0
+  foreach pin [get_pins -of_objects $macro] {
+    if {![get_property $pin is_clock]} { continue }
+    set pin_name [get_property $pin lib_pin_name]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+      error "power_report: $name/$pin_name is reached by [llength $clocks] clocks, one expected"
+    }
+    set sources [get_property [lindex $clocks 0] sources]
+    if {[llength $sources] != 1} {
+      error "power_report: clock [get_full_name [lindex $clocks 0]] of $name/$pin_name has [llength $sources] sources"
+    }
+    set net [string map {\\ {}} [get_full_name [get_nets -of_objects $pin]]]
+    set root [get_full_name [lindex $sources 0]]
+    lappend clock_lines "macro_clock $name $pin_name $net $root"
+    puts "power     macro $name/$pin_name on net $net, clock [get_full_name [lindex $clocks 0]] from $root"
+    incr clock_pins
+  }
+  if {$clock_pins == 0} {
+    error "power_report: $name ($master) has no clock pin in its Liberty view"
+  }
+}
+puts [format "power     %d macros, leakage %.3f mW" [llength $macros] $macro_leak_mw]
+
 set out [open $::env(OUT) w]
 puts $out "std_cell_mw $cell_mw"
 puts $out "clock_mw    $clock_mw"
 puts $out "leakage_mw  $leak_mw"
 puts $out "macro_mw    $macro_mw"
 puts $out "window_ns   $window_ns"
+puts $out "macro_leakage_mw $macro_leak_mw"
+puts $out "# macro instance master total_mw leakage_mw internal_mw switching_mw"
+puts $out [join $macro_lines "\n"]
+puts $out "# macro_clock instance pin net root_port"
+puts $out [join $clock_lines "\n"]
 close $out
