@@ -87,6 +87,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 5
 export HOLD_SLACK_MARGIN      = 5
 
+# The ECO on the routed design repairs every path below these slacks in ps on
+# extracted wires. Without it the gated-macro netlist routed at +37.6 ps of
+# setup and +4.9 ps of hold (sign-off); an aim of 55 ps ended at +49.3 ps by
+# the flow's own timing, and 65 ps at +56.5 ps by sign-off.
+export ECO_SETUP_AIM          = 65
+export ECO_HOLD_AIM           = 8
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
