@@ -16,7 +16,8 @@ changes, and the area, pin and timing budgets. A second reading of the plan
 followed. Each fault of the two reviews was shown with a concrete failing
 case, and each has a fix in the specification and a named test or run.
 Closure of the block on its layout, sign-off and power runs found the faults
-of section 4, each with the run or check that showed it. The tests are the
+of section 4, each with the run or check that showed it, and the gating of
+the SRAM clocks in release 1.1 found those of section 5. The tests are the
 runs of the top-level testbench (``+test=NAME``), and the runs are those of
 PCL Runs, section 1.
 
@@ -223,3 +224,51 @@ The faults found in closure are listed below.
      - minor
      - None, since the drain stays within its limit with 369 cycles to spare.
      - ``workload``, 2,231 cycles of drain against 2,600
+
+5. Macro clock gating
+=====================
+
+Release 1.1 gates the clock pins of the eight SRAM macros (PCL Architecture
+Plan, section 11.1). The faults found while making that change are listed
+below. Runs R5 and W5 are those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - Both SRAM Liberty views charge 1.345 pJ on every clock edge whatever the enables do. With free macro clocks the eight macros took 28.48 mW in every window of run W4, so the idle block drew 29.07 mW, 87.5% of its full load of 33.23 mW.
+     - serious
+     - A ``pcl_clock_gate`` in front of every macro clock pin, enabled by the macro's own chip, read or write enable, which come from registers one stage earlier.
+     - ``make check-macro-clock`` on all twelve bench runs, run W5
+   * - G2
+     - The netlist's ``ICGx1`` drove the 25 fF macro clock pin in 190 ps with a slew of 357 ps at SS. After the tree the grid banks were clocked 80 ps after the register mean, and hold repair strung eight buffers on each address bit.
+     - serious
+     - Each macro gate is sized up to ``ICGx5`` at its clock pin and fed four buffer levels above the nearest register leaf (section 13.7 of the plan).
+     - clock report of runs R5 and R6
+   * - G3
+     - The record read address followed the label of every update, also of a first update, which writes without reading, so the address pins of the record macros toggled without a read.
+     - minor
+     - Between reads the address is held at the last read's address by a register that loads on reads.
+     - macro switching power in run W5
+   * - G4
+     - The routed design with the gated macros reached +37.6 ps of setup at SS and +4.9 ps of hold at FF by sign-off, below the +50.2 and +7.3 ps of release 1.0. The worst setup path crosses a reprojection multiplier between two stage gates whose clock branches end 60 ps apart, and touches no macro.
+     - serious
+     - The ECO stage repairs the routed design to 65 ps of setup and 8 ps of hold on extracted wires.
+     - setup and hold of runs R5 and R6
+   * - G5
+     - With the clock stopped the behavioural models keep the last read data, where the free clock made it unknown on an edge without a read. A later change that used read data more than one edge after its read would no longer fail in simulation.
+     - minor
+     - None. Every reader takes the data at the edge after its read (plan, section 11.1); the plan states the rule.
+     - none
+   * - G6
+     - The power check of release 1.0 left the macros out, so the idle block power of G1 showed in no check.
+     - minor
+     - The power check lists each macro's power and the share of clock edges that pass its gate, reports the block's power and ratios, and limits the idle macro power to 1.1 times the macros' leakage.
+     - ``make check-power``, run W5
+

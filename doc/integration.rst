@@ -90,8 +90,9 @@ chosen for the block's own load. Where the top level feeds the block from a
 grid of its own instead, the grid must reach the same sites. The block's M8
 straps are placed so that each row lies midway between a VDD and a VSS
 strap. A site off the rows can sit 2.7 um from the nearest M8 strap of its
-rail, and its current then runs along the thin M9 first. In run R3 the busiest bump carried 13.0 mA (VSS at
-201.56, 75.6 um) and the quietest 1.8 mA.
+rail, and its current then runs along the thin M9 first. In run R5 the
+busiest VDD bump carried 5.9 mA (212.36, 48.6 um) and the quietest 2.3 mA,
+from the sign-off's current file of that rail.
 
 4.3 Drop budget
 ---------------
@@ -100,33 +101,36 @@ The static drop inside the block, from the feed sites to any cell or macro
 pin, is at most 3% of the supply on each rail at the workload's power. The
 top level's drop up to the feed sites adds to it, so the top level must hold
 its own share within the chip's budget less these 3% (for a chip budget of
-5%, 2% or 14 mV). In run R3 the block dropped 12.0 mV (1.72%) on VDD, at the
-record macro ``g_record[2]`` (216.94, 74.4 um), and 11.5 mV (1.64%) on VSS,
-at ``g_record[3]`` (216.94, 42.0 um), for 40.1 mW of workload power.
+5%, 2% or 14 mV). In run R5 the block dropped 5.55 mV (0.79%) on VDD, at the
+record macro ``g_record[2]`` (216.94, 74.4 um), and 5.39 mV (0.77%) on VSS,
+at ``g_record[3]`` (216.94, 42.0 um), for 29.1 mW of workload power. Run R3
+of release 1.0 dropped 1.72% and 1.64% at the same places, when the record
+macros counted 4.70 mW each.
 
 4.4 SRAM power in the analysis
 ------------------------------
 
-The specification states the power of each SRAM for IR analysis. The
-analysis takes each macro's power from its Liberty view over the workload
-and adds a fixed power to each grid bank. Both Liberty views put 1.345 pJ on
-every edge of every clock pin, which is 2.29 mW a clock pin at 850 MHz
-whether or not the macro is accessed. The table below gives the figures of
-run R3.
+The specification states the power of each SRAM for IR analysis: 4 mW for a
+grid bank and 2 mW for a record macro. The analysis takes each macro's power
+from its Liberty view over the workload and adds a fixed power to every
+macro. Both Liberty views put 1.345 pJ on every edge of every clock pin,
+2.29 mW a clock pin at 850 MHz, and 0.129 mW of leakage. Each macro clock
+is gated (PCL Architecture Plan, section 11.1), so a macro that is not
+accessed counts only its leakage. The fixed power is therefore the stated
+power less that leakage, and every macro counts at least its stated power,
+and more while its clock runs. The table below gives the figures of run R5.
 
-=================== ===== ========= ============ ========= ==========
-Macro               Count Stated    Liberty      Added     Counted
-=================== ===== ========= ============ ========= ==========
-``fakeram_256x128``   4   4 mW      2.42 mW      1.72 mW   4.14 mW
-``fakeregfile_64x64`` 4   2 mW      4.70 mW      0         4.70 mW
-=================== ===== ========= ============ ========= ==========
+=================== ===== ========= ================ ========= ================
+Macro               Count Stated    Liberty          Added     Counted
+=================== ===== ========= ================ ========= ================
+``fakeram_256x128``   4   4 mW      0.163-0.222 mW   3.87 mW   4.03-4.09 mW
+``fakeregfile_64x64`` 4   2 mW      0.143 mW         1.87 mW   2.01 mW
+=================== ===== ========= ================ ========= ================
 
-A record macro has two clock pins (read and write), so its Liberty power
-alone is more than the stated 2 mW, and the analysis cannot count less than
-the Liberty view gives. The four record macros are therefore counted 10.8 mW
-above the specification in total, and the drop near them is pessimistic.
-Earlier runs added the stated power on top of the Liberty power of every SRAM
-(about 6.5 mW a macro), and none counted the stated power alone.
+In the workload the grid banks take 1.5% to 4.0% of the clock edges and the
+record macros 0.3% of each clock's edges. Release 1.0 ran every macro clock
+freely and counted a grid bank at 4.14 mW and a record macro at its Liberty
+power of 4.70 mW, 2.7 mW above the stated figure.
 
 5. Clocks and resets
 ====================

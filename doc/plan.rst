@@ -492,20 +492,21 @@ port, so the port drives one flop.
 Clock gating works at two levels. Each unit has one ``ICGx1_ASAP7_75t_R``
 clock gate at its root, and its clock feeds every other gate and flop of the
 unit. Its enable is high whenever any flop of the unit could change: the
-sending unit's registered valid or request, any valid or busy state inside,
-a pending start, flush or pass, read data in flight, and the reset. An idle
-unit therefore stops its whole clock subtree. Behind the unit gate, a
-pipeline stage is gated by the valid bit one stage earlier, a buffer entry or
-table row by its write enable, and a register by its write strobe. Only the
-reset flops, the synchronizers, the input unit and the frame controller run on
-the free clock. All gates are instantiated through ``pcl_clock_gate``, and at
-least 90% of the flops must sit behind one. Operands are isolated at their
-registers. Every multiplier and adder of a lane takes its operands from
-registers that load only when the stage behind them holds a kept point, so an
-idle lane or a dropped point leaves every operand still. AND gates in front of
-the multipliers would add cells and delay without removing any switching, so
-none are used. The test enable of every clock gate is ``scan_en``, so shift
-reaches every flop.
+sending unit's registered valid or request, any valid or busy state inside, a
+pending start, flush or pass, read data in flight, and the reset. An idle unit
+therefore stops its whole clock subtree. Behind the unit gate, a pipeline
+stage is gated by the valid bit one stage earlier, a buffer entry or table row
+by its write enable, and a register by its write strobe. Only the reset flops,
+the synchronizers, the input unit and the frame controller run on the free
+clock. Every SRAM clock pin has a gate of its own (section 11.1). All gates
+are instantiated through ``pcl_clock_gate``, and at least 90% of the flops
+must sit behind one. Operands are isolated at their registers. Every
+multiplier and adder of a lane takes its operands from registers that load
+only when the stage behind them holds a kept point, so an idle lane or a
+dropped point leaves every operand still. AND gates in front of the
+multipliers would add cells and delay without removing any switching, so none
+are used. The test enable of every clock gate is ``scan_en``, so shift reaches
+every flop.
 
 The power targets are ratios of standard-cell power at the typical corner,
 from testbench activity on the final netlist, with the macros left out. Full
@@ -515,6 +516,12 @@ rate every line arrives at the full rate and is followed by an idle gap three
 times as long, so the input averages a quarter of the full rate, as it does
 when the four camera pairs share the block. Idle must stay at or below 15% of
 full load and quarter rate at or below 40%.
+
+The SRAM macros are gated at their clock pins (section 11.1). In the idle
+window the eight macros together must draw no more than their Liberty
+leakage and a tenth more, 1.14 mW. The power of the whole block, cells and
+macros, and its idle and quarter-rate ratios are reported for each window
+without a limit.
 
 11. Memories
 ============
@@ -534,6 +541,47 @@ start with unknown contents, as the macros do. A write replaces the whole word.
 Read data is unknown after a write, after a cycle with the macro disabled,
 and for a read of the record bank at the address written in the same cycle,
 so the RTL never depends on it.
+
+11.1 Macro clock gates
+----------------------
+
+Both Liberty views charge 1.345 pJ on every rising edge of every clock pin,
+whatever the enables do, and 0.129 mW of leakage. Every macro clock pin
+therefore has its own ``pcl_clock_gate`` in the macro's wrapper, with
+``scan_en`` as its test enable, so that a macro takes clock edges only when it
+is accessed. The gates and their enables are listed below.
+
+=============================== ============ ============================= =====================
+Gate                            Clock pin    Enable                        Source of the enable
+=============================== ============ ============================= =====================
+``g_grid[b].u_cg_clock``        ``clk``      ``bank_ce[b]``                ``request_valid`` of bank ``b``
+``g_record[k].u_cg_read``       ``rclk``     ``rb_read_enable``            issue stage of the record unit
+``g_record[k].u_cg_write``      ``wclk``     ``rb_write_enable``           ``write_valid`` of the record unit
+=============================== ============ ============================= =====================
+
+Each enable is the macro's own chip, read or write enable at that edge, and
+is formed from registers one stage earlier, as the enables of the other gates
+are. A grid bank's request register loads only when its owner selects the
+bank, so its address, data and write enable stay still between accesses. The
+record unit's write address and data come from the write-stage registers,
+which load only on a write. Its read address would follow each new label of
+an update without a read, so between reads it is held at the last read's
+address by a register that loads on reads.
+
+Read data is used exactly one edge after the read that produced it: by the
+grid port's return register, which serves the write-back buffer and the
+labeler's scan, and by the record unit's data stage, which feeds the
+read-merge-write, its bypass and the output register. At that edge the macro
+either takes a new access, and its output changes only after the edge, or its
+clock is stopped. In both Liberty views the read data pins have timing arcs
+from the rising clock edge alone, and the behavioural models change them only
+on a rising clock edge, so with the clock stopped the read data holds.
+Without the gate the models made the data unknown on an edge with the macro
+disabled, and the RTL never relied on it. The gate therefore removes no
+behaviour that the design uses.
+
+In shift mode every gate is open, so the macros take each shift edge as
+before.
 
 12. Test
 ========
@@ -580,19 +628,19 @@ the row grid with its pins on M4 tracks, and both grids repeat every
 of the core.
 
 The rows alternate between N and FS and are cut under every macro and its
-halo. Placement aims at a density of 0.62. Scan flops, tap cells, buffers and
-hold repair then raise the utilization above the starting figure, as the
-figures of run R3 below show.
+halo. Placement aims at a density of 0.62. Scan flops, tap cells, buffers,
+hold repair and the ECO then raise the utilization above the starting
+figure, as the figures of run R5 below show.
 
 =================================== ==========================
-Figure (run R3)                     Value
+Figure (run R5)                     Value
 =================================== ==========================
-synthesized cells                   45,385, 7,307 um2
+synthesized cells                   45,350, 7,310 um2
 cells and macros over the core      52.9%
 placed design over the core         57.9%
-final design over the core          60.0%
-standard cells in the final netlist 52,821
-flops, all scan flops               12,394
+final design over the core          61.2%
+standard cells in the final netlist 56,164
+flops, all scan flops               12,400
 =================================== ==========================
 
 13.2 Placement of units and macros
@@ -694,7 +742,7 @@ among the register port pins. With the two supply pins the block has 242 pins.
 
 M7 tracks lie at x = 0.016 + 0.064n um in die coordinates. The tracks with n a
 multiple of 3 belong to the top level, and each is covered by a routing
-obstruction of 0.032 um over the full height of the die. Run R3 keeps 1,215 of
+obstruction of 0.032 um over the full height of the die. Run R5 keeps 1,215 of
 the 3,645 tracks. M7 supply shapes are single wires of minimum width on tracks
 3k+1 and 3k+2, which leaves 0.032 um to the reserved tracks. Wider M7 would
 need the wide-metal spacing of 0.072 um and would reach a reserved track. The
@@ -780,34 +828,34 @@ The limit is 3% of the 0.7 V supply, 21 mV on each rail. The drop analysis
 loads each cell with its power over the workload window at the typical
 corner, and each SRAM with the power of its Liberty view plus the figure that
 the limits add for its master. Both SRAM views put 1.345 pJ on every clock
-edge, which is 2.29 mW for each clock pin at 850 MHz, and 0.13 mW of leakage.
-The resulting macro loads, as run R3 counts them, are listed below.
+edge, which is 2.29 mW for each clock pin at 850 MHz, and 0.129 mW of
+leakage. The clocks are gated (section 11.1), so the limits add each macro's
+stated power less its leakage. The resulting macro loads, as run R5 counts
+them, are listed below.
 
-===================== =========== ========== ========= ========= =========
-Macro                 Clock pins  Liberty    Added     Counted   Stated
-===================== =========== ========== ========= ========= =========
-``fakeram_256x128``   1           2.42 mW    1.72 mW   4.14 mW   4 mW
-``fakeregfile_64x64`` 2           4.70 mW    none      4.70 mW   2 mW
-===================== =========== ========== ========= ========= =========
+===================== =========== ================ ========= ============== =========
+Macro                 Clock pins  Liberty          Added     Counted        Stated
+===================== =========== ================ ========= ============== =========
+``fakeram_256x128``   1           0.163-0.222 mW   3.87 mW   4.03-4.09 mW   4 mW
+``fakeregfile_64x64`` 2           0.143 mW         1.87 mW   2.01 mW        2 mW
+===================== =========== ================ ========= ============== =========
 
-A grid bank is thus counted at its stated power with its leakage on top. A
-record macro is counted above its stated power, because its Liberty power
-alone exceeds it and cannot be lowered. In run R3 the eight macros are
-counted at 35.4 mW and the cells draw 4.72 mW, 40.1 mW in all, so each rail
-carries 57 mA, or 5.7 mA for each of its ten feed points. That allows about
-3.7 ohm between an average feed point and the cells it serves. The four
-record macros alone draw 18.8 mW (26.9 mA) within 31 x 60 um at the east
-edge. The feed points nearest
-them are VSS at x = 201.56 um on both VSS rows and VDD at x = 212.36 um on
-both VDD rows. If those two points of a rail fed the record macros alone,
-each would carry 13.4 mA, which allows about 1.6 ohm. The farthest cells
+Every macro is thus counted at its stated power or slightly above. In run R5
+the eight macros are counted at 24.3 mW and the cells draw 4.8 mW, 29.1 mW
+in all, so each rail carries 42 mA, or 4.2 mA for each of its ten feed
+points. That allows about 5 ohm between an average feed point and the cells
+it serves. The four record macros draw 8.1 mW (11.5 mA) within 31 x 60 um
+at the east edge. The feed points nearest them are VSS at x = 201.56 um on
+both VSS rows and VDD at x = 212.36 um on both VDD rows. The farthest cells
 from a feed point of their own rail lie at the die's edges, up to 48.6 um
 away in y (VDD at the south edge) and 39.6 um in x (VDD at the west edge).
 
-The worst static drop of run R3 is 1.72% (12.0 mV) on VDD, at record macro 2,
-and 1.64% (11.5 mV) on VSS, at record macro 3. Static drop of one level adds
-to that of the level above, so the top level's own grid must stay within the
-chip's budget less the 3% of the block.
+The worst static drop of run R5 is 0.79% (5.55 mV) on VDD, at record macro
+2, and 0.77% (5.39 mV) on VSS, at record macro 3. Run R3 of release 1.0,
+which counted each record macro at 4.70 mW, dropped 1.72% and 1.64% at the
+same places. Static drop of one level adds to that of the level above, so
+the top level's own grid must stay within the chip's budget less the 3% of
+the block.
 
 13.7 Clock tree
 ---------------
@@ -818,44 +866,49 @@ a skew bound of 30 ps. The clock gates are branch points of the ``clk_core``
 tree, and the tree builder balances the branches below them against the free
 ones.
 
-The twelve clock pins of the eight SRAMs (one on each grid bank, a read and a
-write clock on each record macro) are taken off the clock net before the
-tree is built, since the tree builder would otherwise give them a tree of
-their own, clocked well before the registers. After the tree, each macro gets
-a buffer of its own, a copy of the nearest leaf buffer that clocks registers
-directly rather than through a clock gate. The copy is placed at the macro's
-clock pin and fed from the net four buffer levels above that leaf, and both
-clock pins of a record macro hang on one copy. The macros are therefore
-clocked ahead of the registers around them, which covers most of the 50 ps
-of input hold that the SRAM views ask for at the fast corner. A read through
-one record macro and the write back into it see the same clock, so the
-record loop loses nothing.
+Each of the twelve SRAM clock pins (one on each grid bank, a read and a
+write clock on each record macro) is driven by its own clock gate (section
+11.1). The gates are taken off the clock net before the tree is built, since
+the tree builder would otherwise give them a tree of their own, clocked well
+before the registers. After the tree, each gate is placed at its macro's
+clock pin, sized up from the netlist's ``ICGx1`` to ``ICGx5``, and fed from
+the net four buffer levels above the nearest leaf buffer that clocks
+registers directly rather than through a clock gate. The gate takes the
+place of those four buffers, so the macro is clocked ahead of the registers
+around it, which covers most of the 50 ps of input hold that the SRAM views
+ask for at the fast corner. The clock pin loads the gate with 25 fF, which
+the ``ICGx1`` drove in 190 ps at the slow corner. The read and write gates of
+a record macro hang on the same net, so a read through one record macro and
+the write back into it see the same clock.
 
-The trees of run R3 are summarized below, at the slow corner with extracted
+The trees of run R5 are summarized below, at the slow corner with extracted
 parasitics.
 
 =============================== ====================== ======================
-Figure (run R3)                 ``clk_core``           ``clk_cfg``
+Figure (run R5)                 ``clk_core``           ``clk_cfg``
 =============================== ====================== ======================
-register clock pins             12,306                 88
+register clock pins             12,312                 88
 SRAM clock pins                 12                     0
-buffers and inverters           1,493                  11
-clock gates                     444                    2
-levels, at most                 10                     5
-insertion delay, min, mean, max 335.7, 350.3, 368.5 ps 152.5, 158.4, 159.7 ps
-skew at the registers           32.8 ps                7.3 ps
-largest slew at a register      37.2 ps                23.2 ps
+buffers and inverters           1,484                  19
+clock gates                     457                    2
+levels, at most                 12                     6
+insertion delay, min, mean, max 343.7, 357.0, 383.6 ps 159.4, 161.0, 163.2 ps
+skew at the registers           39.9 ps                3.8 ps
+largest slew at a register      37.1 ps                25.2 ps
 =============================== ====================== ======================
 
-The grid banks are clocked 76 to 82 ps and the record macros 68 to 73 ps
-ahead of the mean of the registers. At the fast corner, where the SRAMs need
-their input hold, they are clocked 31 to 38 ps ahead, against a register insertion delay
-of 197 ps on average and a skew of 25.8 ps (run R3).
+The SRAM clock pins are clocked 23 to 32 ps ahead of the mean of the
+registers at the slow corner. At the fast corner, where the SRAMs need their
+input hold, they are clocked within 12 ps of the register mean of 205.5 ps,
+at a skew of 27.1 ps. The registers that drive a macro's inputs and those
+that take its read data have mean arrivals within 9 ps of the register mean
+at either corner. Each gate stands 2.8 to 7.4 um from its clock pin, and
+``make check-clock`` fails a gate more than 10 um away (run R5).
 
 The constraints count port delays from the registers' mean clock arrival, so
 they are read again once the tree exists and before it is repaired. Hold is
 repaired to 5 ps after the tree and after global route, and the ECO stage
-repairs what extraction still shows below 0 ps. The scan chains are stitched
+repairs what extraction still shows below 65 ps of setup or 8 ps of hold. The scan chains are stitched
 in bands of 40 rows with the flops of one clock gate next to each other, so
 that a shift path seldom crosses between branches.
 
@@ -864,7 +917,7 @@ that a shift path seldom crosses between branches.
 
 Signals and clocks are routed on M2 to M7, and M8 and M9 carry only the
 supply. The routing obstructions of the kept M7 tracks stay in the routed
-database. Run R3 has 370,486 um of signal wire and 553,902 vias, with no
+database. Run R5 has 368,690 um of signal wire and 567,543 vias, with no
 router violation and no DRC marker beyond those of a stock block. The
 busiest area is the strip south of the grid banks, where the buses of the
 labeler and the grid port turn north into the pin channels, and the mouth of
@@ -951,3 +1004,9 @@ unit clock gates. Every later change to the design is made on the layout and
 its scripts, or as an ECO with its own sign-off configuration, so that the
 frozen RTL and scripts rebuild the signed database. From the freeze on,
 coverage of 90% of lines and branches is held in continuous integration.
+
+Release 1.1 changes the frozen RTL once, because run W4 showed the free SRAM
+clocks drawing 28.48 mW in every window. Commit ``d5213d6`` adds the macro
+clock gates of section 11.1 and holds the record read address between reads.
+No other module changed, and release 1.0 stays buildable at its tag
+``v1.0``.

@@ -28,13 +28,15 @@ R3    5273355   full sign-off  +50.2 ps   0         +7.3 ps    0          0     
 W3    cd58cbc   power check    n/a        n/a       n/a        n/a        n/a    n/a         power-3
 R4    3ae8174   release run    +50.2 ps   0         +7.3 ps    0          0      15,592      release-1
 W4    3ae8174   power check    n/a        n/a       n/a        n/a        n/a    n/a         power-4
+R5    184dd62   full sign-off  +56.5 ps   0         +13.2 ps   0          0      15,898      signoff-5
+W5    184dd62   power check    n/a        n/a       n/a        n/a        n/a    n/a         power-5
 ===== ========= ============== ========== ========= ========== ========== ====== =========== ==========
 
 Area is the standard-cell and macro area, without fill and taps, and the core
 is 26,211 um2 in every run. The pictures of the routed layout
 (``pcl_layout.png``) and of the global-route congestion over the bank field
-(``pcl_congestion.png``) come from run R3, reduced by ``make pictures``.
-``signoff.csv`` holds the figures of run R3, written by the sign-off command.
+(``pcl_congestion.png``) come from run R5, reduced by ``make pictures``.
+``signoff.csv`` holds the figures of run R5, written by the sign-off command.
 DRC counts the markers of rules that stock blocks do not break.
 
 2. Figures that rest on estimates
@@ -42,9 +44,11 @@ DRC counts the markers of rules that stock blocks do not break.
 
 The two SRAM macros have a typical timing view only, so every path through
 them is timed with a 10% derate on that view and is an estimate. Their power
-comes from their Liberty views, with 1.72 mW added to each grid bank so that
-it counts the 4 mW that the specification states for IR analysis. A record
-macro counts its Liberty power of 4.70 mW against the 2 mW stated, so the IR
-figures are estimates, pessimistic near the record macros. Runs R1 and R2
-added the stated power on top of the Liberty power of every SRAM. Power comes
-from simulation without delays, so glitch power is left out.
+comes from their Liberty views with a fixed power added to each macro. From
+run R5 on, every macro clock is gated and each macro gets its stated power
+less its Liberty leakage, 3.87 mW for a grid bank and 1.87 mW for a record
+macro, so every macro counts at least its stated 4 or 2 mW. Runs R3 and R4
+added 1.72 mW to each grid bank alone and counted each record macro at its
+Liberty power of 4.70 mW, and runs R1 and R2 added the stated power on top of
+the Liberty power of every SRAM. Power comes from simulation without delays,
+so glitch power is left out.

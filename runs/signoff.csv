@@ -7,16 +7,16 @@ pcl,bench_quarter_end_ns,104632
 pcl,bench_quarter_start_ns,836.136
 pcl,bench_workload_end_ns,40844.8
 pcl,bench_workload_start_ns,386.316
-pcl,cell_area_um2,9037.59
+pcl,cell_area_um2,9344.03
 pcl,core_area_um2,26211.3
 pcl,die_area_um2,27713.7
 pcl,excepted_endpoints,2892
 pcl,exceptions,10
-pcl,hold_slack_ns,0.007326
+pcl,hold_slack_ns,0.013235
 pcl,max_delays_ns,1.176
 pcl,period_ns,1.176
-pcl,power_mw,40.0831
-pcl,setup_slack_ns,0.050163
-pcl,synth_cells,45385
-pcl,timed_endpoints,52318
-pcl,wire_length_um,370486
+pcl,power_mw,29.0907
+pcl,setup_slack_ns,0.056515
+pcl,synth_cells,45350
+pcl,timed_endpoints,52368
+pcl,wire_length_um,368690
