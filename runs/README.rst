@@ -30,6 +30,7 @@ R4    3ae8174   release run    +50.2 ps   0         +7.3 ps    0          0     
 W4    3ae8174   power check    n/a        n/a       n/a        n/a        n/a    n/a         power-4
 R5    184dd62   full sign-off  +56.5 ps   0         +13.2 ps   0          0      15,898      signoff-5
 W5    184dd62   power check    n/a        n/a       n/a        n/a        n/a    n/a         power-5
+R6    04f429a   release run    +56.5 ps   0         +13.2 ps   0          0      15,898      release-2
 ===== ========= ============== ========== ========= ========== ========== ====== =========== ==========
 
 Area is the standard-cell and macro area, without fill and taps, and the core
