@@ -272,3 +272,25 @@ below. Runs R5 and W5 are those of release 1.1.
      - The power check lists each macro's power and the share of clock edges that pass its gate, reports the block's power and ratios, and limits the idle macro power to 1.1 times the macros' leakage.
      - ``make check-power``, run W5
 
+6. Dense frames
+===============
+
+Release 1.2 measures binning on frames whose pixels are mostly kept and on
+surfaces that recede in range (``make check-frames``, PCL Runs, record of
+the frame runs). The faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - A dense frame (99.7% of its 64,000 pixels binned, objects from 3 to 60 m) ran at 0.7540 pixels per lane per cycle against the 0.9 of the specification. Each cell position of the write-back buffer had one write port for all entries, owned by the lowest lane, so a lane on the same position of another word waited. Range noise spreads one surface over neighbouring range rows, so the lanes were often on one position of two words; 7,973 of the frame's 10,442 lost input cycles were such waits.
+     - serious
+     - Each lane has its own write port on every cell position (plan, section 4.6). Lanes on different words no longer wait for each other; lanes on one cell of one word still share the lower lane's write.
+     - ``make check-frames``: dense 0.9286, drain 2,248 cycles
+

@@ -191,8 +191,12 @@ cells of one row, and cell ``col mod 8`` occupies bits ``16k + 15`` to
 
 The write-back buffer holds 16 grid words and is fully associative. Every
 entry compares both lanes' words and updates its own cells in place, so
-consecutive points in one word never wait. Two updates of one cell in one
-cycle add 2 and take the larger height. The lanes' tags are also compared
+consecutive points in one word never wait. Each lane has its own write port
+on every cell position of the buffer, shared by the 16 entries, so the lanes
+update cells in one cycle whether their words are the same or not. Two
+updates of one cell of one word in one cycle share the lower lane's port,
+add 2 and take the larger height. The fill of a word merges through the
+first lane's ports. The lanes' tags are also compared
 with each other, so a word that both lanes miss gets one entry. A miss
 allocates the oldest entry with its cells zeroed and the new tag, writes the
 old word back if it is dirty, and reads the word from its bank. The read data

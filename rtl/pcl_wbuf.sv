@@ -125,33 +125,25 @@ module pcl_wbuf
   // Lanes against each other
   // ---------------------------------------------------------------------------
 
-  // Each cell position has one write a cycle. The lowest lane on a position
-  // owns it, lanes on the same cell of its word merge into it (adding their
-  // counts, taking the largest height), and lanes on other words wait a cycle.
+  // Each lane has its own write port on every cell position, so lanes on
+  // different words never wait for each other. Lanes on the same cell of one
+  // word share one write: the lowest of them leads and writes, adding the
+  // others' counts and taking the largest height, and the others go with it.
   logic [LANES-1:0]                   lead;
-  logic [LANES-1:0]                   column_conflict;
   logic [LANES-1:0][COUNT_WIDTH-1:0]  merged_count;
   logic [LANES-1:0][9:0]              merged_height;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      logic owner_found;
-      owner_found           = 1'b0;
-      lead[lane]            = 1'b1;
-      column_conflict[lane] = 1'b0;
-      merged_count[lane]    = COUNT_WIDTH'(1);
-      merged_height[lane]   = look_height[lane];
+      lead[lane]          = 1'b1;
+      merged_count[lane]  = COUNT_WIDTH'(1);
+      merged_height[lane] = look_height[lane];
       for (int other = 0; other < LANES; other++) begin
-        if (other != lane && look_valid[other] && look_cell[other] == look_cell[lane]) begin
+        if (other != lane && look_valid[other] && look_cell[other] == look_cell[lane]
+            && look_tag[other] == look_tag[lane]) begin
           if (other < lane) begin
-            if (!owner_found) begin
-              column_conflict[lane] = look_tag[other] != look_tag[lane];
-            end
-            owner_found = 1'b1;
-            if (look_tag[other] == look_tag[lane]) begin
-              lead[lane] = 1'b0;
-            end
-          end else if (look_tag[other] == look_tag[lane]) begin
+            lead[lane] = 1'b0;
+          end else begin
             merged_count[lane] = merged_count[lane] + COUNT_WIDTH'(1);
             if (look_height[other] > merged_height[lane]) begin
               merged_height[lane] = look_height[other];
@@ -222,7 +214,7 @@ module pcl_wbuf
                    & (~fill_next | |(hit[lane] & fill_next_entry));
     assign miss_go = missing[lane] & alloc_go & (look_tag[lane] == alloc_tag);
 
-    assign look_go[lane]    = look_valid[lane] & (hit_go | miss_go) & ~column_conflict[lane] & ~walking;
+    assign look_go[lane]    = look_valid[lane] & (hit_go | miss_go) & ~walking;
     assign look_entry[lane] = look_hit[lane] ? hit[lane] : victim;
   end
 
@@ -307,66 +299,96 @@ module pcl_wbuf
   // Entry storage and column update
   // ---------------------------------------------------------------------------
 
-  // Every cell position has one write port shared by all entries. A cell
-  // written since its entry was allocated is marked, and an unmarked cell reads
-  // as zero, so allocation never writes the cells themselves.
-  cell_t [ENTRIES-1:0][CELLS-1:0] cells;
-  logic  [ENTRIES-1:0][CELLS-1:0] marked;
-  logic  [ENTRIES-1:0][CELLS-1:0] write;
-  cell_t [CELLS-1:0]              column_new;
+  // Every cell position has one write port for each lane, shared by all
+  // entries. A lane's port reads the old cell of the lane's entry, adds the
+  // lane's update and writes it back. The fill merges through the first
+  // lane's port: in a fill cycle every update is to the filling entry, so
+  // each port adds the fill data, and the first port writes the positions
+  // that no lane updates. A cell written since its entry was allocated is
+  // marked, and an unmarked cell reads as zero, so allocation never writes
+  // the cells themselves.
+  cell_t [ENTRIES-1:0][CELLS-1:0]            cells;
+  logic  [ENTRIES-1:0][CELLS-1:0]            marked;
+  logic  [ENTRIES-1:0][CELLS-1:0]            write;
+  logic  [LANES-1:0][CELLS-1:0]              lane_use;
+  logic  [LANES-1:0][CELLS-1:0]              port_use;
+  logic  [LANES-1:0][CELLS-1:0][ENTRIES-1:0] port_entry;
+  cell_t [LANES-1:0][CELLS-1:0]              column_new;
 
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_port
+    for (genvar position = 0; position < CELLS; position++) begin : g_position
+      assign lane_use[lane][position] = update_valid[lane] & update_cell[lane][position];
+      if (lane == 0) begin : g_fill_port
+        assign port_use[lane][position]   = lane_use[lane][position] | update_fill;
+        assign port_entry[lane][position] = lane_use[lane][position] ? update_entry[lane] : update_fill_entry;
+      end else begin : g_lane_port
+        assign port_use[lane][position]   = lane_use[lane][position];
+        assign port_entry[lane][position] = update_entry[lane];
+      end
+    end
+  end
+
+  // A later lane's port writes over the first port, which then carries
+  // only the fill of the same cell.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_write
     for (genvar position = 0; position < CELLS; position++) begin : g_cell
       always_comb begin
-        write[entry][position] = update_fill & update_fill_entry[entry];
+        write[entry][position] = 1'b0;
         for (int lane = 0; lane < LANES; lane++) begin
           write[entry][position] = write[entry][position]
-                             | (update_valid[lane] & update_cell[lane][position] & update_entry[lane][entry]);
+                                 | (port_use[lane][position] & port_entry[lane][position][entry]);
         end
       end
     end
   end
 
-  for (genvar position = 0; position < CELLS; position++) begin : g_column
-    cell_t                  column_old;
-    cell_t                  column_fill;
-    logic [COUNT_WIDTH-1:0] column_count;
-    logic [9:0]             column_height;
-    logic [7:0]             count_sum;
-    logic [9:0]             height_max;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_column_lane
+    for (genvar position = 0; position < CELLS; position++) begin : g_column
+      cell_t                  column_old;
+      cell_t                  column_fill;
+      logic [COUNT_WIDTH-1:0] column_count;
+      logic [9:0]             column_height;
+      logic [7:0]             count_sum;
+      logic [9:0]             height_max;
 
-    always_comb begin
-      column_old = '0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        column_old = column_old | (cells[entry][position] & {16{write[entry][position] & marked[entry][position]}});
+      always_comb begin
+        column_old = '0;
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          column_old = column_old
+                     | (cells[entry][position] & {16{port_entry[lane][position][entry] & marked[entry][position]}});
+        end
       end
+
+      assign column_count  = update_count[lane]  & {COUNT_WIDTH{lane_use[lane][position]}};
+      assign column_height = update_height[lane] & {10{lane_use[lane][position]}};
+      assign column_fill   = fill_data[16*position +: 16];
+      assign count_sum     = 8'(column_old.count) + 8'(column_fill.count) + 8'(column_count);
+
+      always_comb begin
+        height_max = column_old.height;
+        if (column_fill.height > height_max) begin
+          height_max = column_fill.height;
+        end
+        if (column_height > height_max) begin
+          height_max = column_height;
+        end
+      end
+
+      assign column_new[lane][position].count  = (count_sum > 8'd63) ? 6'd63 : count_sum[5:0];
+      assign column_new[lane][position].height = height_max;
     end
-
-    always_comb begin
-      column_count  = '0;
-      column_height = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        column_count  = column_count  | (update_count[lane]  & {COUNT_WIDTH{update_valid[lane] & update_cell[lane][position]}});
-        column_height = column_height | (update_height[lane] & {10{update_valid[lane] & update_cell[lane][position]}});
-      end
-    end
-
-    assign column_fill = fill_data[16*position +: 16];
-    assign count_sum   = 8'(column_old.count) + 8'(column_fill.count) + 8'(column_count);
-
-    always_comb begin
-      height_max = column_old.height;
-      if (column_fill.height > height_max) begin
-        height_max = column_fill.height;
-      end
-      if (column_height > height_max) begin
-        height_max = column_height;
-      end
-    end
-
-    assign column_new[position].count  = (count_sum > 8'd63) ? 6'd63 : count_sum[5:0];
-    assign column_new[position].height = height_max;
   end
+
+  // The new value of a cell: the last lane's port that writes it, else the
+  // first port
+  function automatic cell_t cell_new(input int entry, input int position);
+    cell_new = column_new[0][position];
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (lane_use[lane][position] && update_entry[lane][entry]) begin
+        cell_new = column_new[lane][position];
+      end
+    end
+  endfunction
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry_store
     logic             clk_mark;
@@ -384,7 +406,7 @@ module pcl_wbuf
       );
 
       always_ff @(posedge clk_cell) begin
-        value <= column_new[position];
+        value <= cell_new(entry, position);
       end
 
       assign cells[entry][position] = value;
@@ -463,7 +485,7 @@ module pcl_wbuf
                           | (cells[entry][position] & {16{victim[entry] & marked[entry][position]}});
       end
       if (write[victim_index][position]) begin
-        victim_word[position] = column_new[position];
+        victim_word[position] = cell_new(int'(victim_index), position);
       end
     end
   end
