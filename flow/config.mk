@@ -79,6 +79,7 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_finish.tcl
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export MACRO_CLOCK_LEAD       = 4
 export MACRO_CLOCK_GATE       = ICGx5_ASAP7_75t_L
+export MACRO_CLOCK_TAP        = BUFx8_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Hold is repaired to 5 ps, which leaves about 5 ps at the fast corner on

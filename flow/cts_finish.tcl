@@ -61,9 +61,20 @@ proc centre {box} {
 # their inputs have to spare. The gate is sized up to MACRO_CLOCK_GATE: the
 # clock pin loads it with 25 fF, which takes the netlist's ICGx1 190 ps at
 # the slow corner.
+#
+# The net so found belongs to the register tree, and the gate stands at the
+# macro, 40 to 130 um from that net's driver. Wired straight to the gate, the
+# net carried those wires too: in release 1.1 the 57 registers below the net
+# that fed the four grid gates were clocked 19 ps after the register mean and
+# set the skew. So each macro's gates hang on a tap buffer of their own,
+# MACRO_CLOCK_TAP, placed at the driver of that net, which then carries one
+# buffer input more and the long wire goes to the tap's output.
 set gate_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
 if {$gate_master eq "NULL"} { error "cts_finish: no master $::env(MACRO_CLOCK_GATE)" }
+set tap_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_TAP)]
+if {$tap_master eq "NULL"} { error "cts_finish: no master $::env(MACRO_CLOCK_TAP)" }
 set leaves_of [dict create]
+set taps [dict create]
 foreach entry $macro_clock_gates {
   lassign $entry gate_name clock_pin net_name macro_name macro_pin
   set gate   [$block findInst $gate_name]
@@ -93,12 +104,28 @@ foreach entry $macro_clock_gates {
     if {$parent eq "" || ![regexp {^(BUF|INV)} [[$parent getMaster] getName]]} break
     set input_net [input_net $parent]
   }
+  # One tap for each macro and feeding net, at the net's driver
+  set tap_key "$macro_name $input_net"
+  if {![dict exists $taps $tap_key]} {
+    set index    [dict size $taps]
+    set tap      [odb::dbInst_create $block $tap_master "macro_clock_tap_$index"]
+    set tap_net  [odb::dbNet_create $block "macro_clock_tap_net_$index"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $input_net
+    [$tap findITerm Y] connect $tap_net
+    set feeder [driver_of $input_net]
+    if {$feeder eq ""} { error "cts_finish: clock net [$input_net getName] has no driver" }
+    $tap setLocation {*}[$feeder getLocation]
+    $tap setPlacementStatus PLACED
+    dict set taps $tap_key $tap_net
+  }
+  set tap_net [dict get $taps $tap_key]
   $gate swapMaster $gate_master
-  $iterm connect $input_net
+  $iterm connect $tap_net
   $gate setLocation [expr {$pin_x - [[$gate getMaster] getWidth]}] $pin_y
   $gate setPlacementStatus PLACED
-  utl::report [format "cts_finish: %s at %s/%s, fed from %s, %d levels above %s (%.1f um away)" $gate_name \
-    $macro_name $macro_pin [$input_net getName] $level [$leaf_buffer getName] \
+  utl::report [format "cts_finish: %s at %s/%s, fed by tap %s from %s, %d levels above %s (%.1f um away)" $gate_name \
+    $macro_name $macro_pin [$tap_net getName] [$input_net getName] $level [$leaf_buffer getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 global_connect
