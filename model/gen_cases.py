@@ -965,12 +965,13 @@ def scene_image(rng, width, height, objects=8, noise=0.01):
     return image
 
 
-def scene_config(case, width, height, camera_ids):
+def scene_config(case, width, height, camera_ids, settings=None):
     cameras = {}
     for camera_id in camera_ids:
         cameras[camera_id] = dict(SCENE_CAMERA, cx=width // 2 + 6 * camera_id,
                                   cy=height // 2 - 2 * camera_id, h0=1500 + 50 * camera_id)
-    case.configure(dict(SCENE_SETTINGS, width=width, height=height), cameras)
+    case.configure(dict(SCENE_SETTINGS, width=width, height=height, **(settings or {})), cameras)
+    return cameras
 
 
 def case_workload():
@@ -1032,6 +1033,125 @@ def case_idle():
 
 
 # -----------------------------------------------------------------------------
+# Dense and receding frames at the workload's camera
+# -----------------------------------------------------------------------------
+
+FRAME_WIDTH = 320
+FRAME_HEIGHT = 200
+DENSE_NEAR_MM = 3000
+DENSE_FAR_MM = 60000
+DENSE_MIN_BINNED = 0.9
+WALL_OFFSET_MM = 4000
+WALL_HEIGHT_MM = 3000
+WALL_FAR_MM = 60000
+
+
+def split_tiles(rng, u0, v0, width, height, smallest=10):
+    """Rectangles that cover the given one, split at random."""
+    area = width * height
+    if area < 400 or (area < 6000 and rng.random() < 0.35):
+        return [(u0, v0, width, height)]
+    if width >= height and width >= 2 * smallest:
+        cut = rng.randrange(smallest, width - smallest + 1)
+        return (split_tiles(rng, u0, v0, cut, height, smallest)
+                + split_tiles(rng, u0 + cut, v0, width - cut, height, smallest))
+    if height >= 2 * smallest:
+        cut = rng.randrange(smallest, height - smallest + 1)
+        return (split_tiles(rng, u0, v0, width, cut, smallest)
+                + split_tiles(rng, u0, v0 + cut, width, height - cut, smallest))
+    return [(u0, v0, width, height)]
+
+
+def farthest_binned(camera, settings, tile):
+    """Range in mm up to which every pixel of the tile lies inside the grid and the height band."""
+    u0, v0, width, height = tile
+    focal = camera["fb"] / camera["base"]
+    cell = 1 << settings["shift"]
+    limits = [DENSE_FAR_MM, 128 * cell]
+    du = max(abs(u0 - camera["cx"]), abs(u0 + width - 1 - camera["cx"]))
+    if du:
+        limits.append(32 * cell * focal / du)
+    below = v0 + height - 1 - camera["cy"]
+    above = camera["cy"] - v0
+    if below > 0:
+        limits.append((camera["h0"] - settings["ground"]) * focal / below)
+    if above > 0:
+        limits.append((settings["overhead"] - camera["h0"]) * focal / above)
+    return 0.9 * min(limits)
+
+
+def dense_image(rng, camera, settings, noise=0.01):
+    """Facing objects from 3 to 60 m that tile the whole image, with speckle."""
+    image = Image(FRAME_WIDTH, FRAME_HEIGHT)
+    scale = 16 * camera["fb"]
+    for tile in split_tiles(rng, 0, 0, FRAME_WIDTH, FRAME_HEIGHT):
+        far = max(DENSE_NEAR_MM, farthest_binned(camera, settings, tile))
+        z = rng.uniform(DENSE_NEAR_MM, far)
+        # Two steps of disparity noise must keep the far edge in range.
+        d = max(int(scale / z), -(-scale // int(far)) + 2)
+        u0, v0, width, height = tile
+        for v in range(v0, v0 + height):
+            for u in range(u0, u0 + width):
+                image.set(u, v, d + rng.randrange(-2, 3), rng.randrange(8, 16))
+    for (u, v) in sorted(image.pixels):
+        if rng.random() < noise:
+            image.set(u, v, rng.randrange(1, 4096), rng.randrange(16))
+    return image
+
+
+def add_walls(rng, image, camera):
+    """Walls on both sides of the road, kept where they are nearer than the scene."""
+    focal = camera["fb"] / camera["base"]
+    nearest = -(-16 * camera["fb"] // WALL_FAR_MM)
+    for v in range(image.height):
+        for u in range(image.width):
+            du = u - camera["cx"]
+            d = round(16 * camera["base"] * abs(du) / WALL_OFFSET_MM)
+            if d < nearest:
+                continue
+            y = (v - camera["cy"]) * 16 * camera["fb"] / d / focal
+            if not camera["h0"] - WALL_HEIGHT_MM <= y <= camera["h0"]:
+                continue
+            if d > image.pixels.get((u, v), (0, 0))[0]:
+                image.set(u, v, d, rng.randrange(8, 16))
+    return image
+
+
+def case_dense():
+    case = Case("dense", "64,000-pixel frame of objects from 3 to 60 m, output unstalled")
+    rng = random.Random(16)
+    cameras = scene_config(case, FRAME_WIDTH, FRAME_HEIGHT, (0,))
+    settings = dict(SCENE_SETTINGS)
+    image = dense_image(rng, cameras[0], settings)
+    log = case.frame(image, flags_first=BEAT_WORKLOAD_FIRST, flags_last=BEAT_WORKLOAD_LAST)
+    assert log["binned"] >= DENSE_MIN_BINNED * log["pixels"], log
+    case.sync(extra=0)
+    case.notes.append("%d descriptors, %d of %d pixels binned"
+                      % (log["sent"], log["binned"], log["pixels"]))
+    return finish(case)
+
+
+def receding_case(name, shift):
+    case = Case(name, "Workload road with walls receding to 60 m, %d mm cells, output unstalled"
+                % (1 << shift))
+    cameras = scene_config(case, FRAME_WIDTH, FRAME_HEIGHT, (0,), {"shift": shift})
+    image = scene_image(random.Random(1), FRAME_WIDTH, FRAME_HEIGHT, objects=10)
+    add_walls(random.Random(17), image, cameras[0])
+    log = case.frame(image)
+    case.sync(extra=0)
+    case.notes.append("%d descriptors, %d points binned" % (log["sent"], log["binned"]))
+    return finish(case)
+
+
+def case_receding9():
+    return receding_case("receding9", 9)
+
+
+def case_receding8():
+    return receding_case("receding8", 8)
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 
@@ -1048,6 +1168,9 @@ CASES = {
     "cameras": case_cameras,
     "stall": case_stall,
     "reset": case_reset,
+    "dense": case_dense,
+    "receding9": case_receding9,
+    "receding8": case_receding8,
 }
 
 

@@ -16,11 +16,12 @@ LIB_DIR     := $(PLATFORM)/lib/NLDM
 .PHONY: checks check-stats check-stats-bad check-util check-util-bad check-clock check-clock-bad \
         check-xcheck check-xcheck-rtl check-xcheck-netlist check-xcheck-bad check-scan check-scan-bad \
         check-power check-power-bad check-intent check-intent-bad check-macro-clock check-macro-clock-bad \
-        checks-bad
+        check-frames check-frames-bad checks-bad
 
-checks: check-stats check-util check-clock check-xcheck check-scan check-power check-intent check-macro-clock
+checks: check-stats check-util check-clock check-xcheck check-scan check-power check-intent check-macro-clock \
+        check-frames
 checks-bad: check-stats-bad check-util-bad check-clock-bad check-xcheck-bad check-scan-bad check-power-bad \
-            check-intent-bad check-macro-clock-bad
+            check-intent-bad check-macro-clock-bad check-frames-bad
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -271,6 +272,45 @@ check-macro-clock-bad:
 	  echo "the macro clock checks passed a record write gate held shut"; exit 1; fi
 	grep -m1 'g_record\[2\] wclk lost an access' $(MACRO_CLOCK_BAD)/lost.log
 	grep -E '^macro clock g_record\[2\] wclk: .*, 0 extra, 4 lost$$' $(MACRO_CLOCK_BAD)/lost.log
+
+# ------------------------------------------------------------------------------
+# Binning on dense and receding frames
+# ------------------------------------------------------------------------------
+
+FRAMES       := $(CHECKS)/frames
+FRAMES_BAD   := $(FRAMES)/bad
+FRAME_TESTS  := dense receding9 receding8
+FRAME_FILES   = $(RTL_FILES) $(wildcard tb/models/*.sv) $(STDCELL_V)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                tb/pcl_tb.sv tb/pcl_frame_trace.sv
+FRAME_SLOW   := $(CHECK_CASES)/frames_dense_slow.log
+
+# The dense frame is held to the rate and drain limits. The receding frames
+# are reported with their bank bound and, below the rate, their limiting stage.
+check-frames:
+	$(call file_list,$(FRAMES)/rtl.f,$(FRAME_FILES))
+	@for test in $(FRAME_TESTS); do \
+	  $(call simulate,$(FRAMES)/rtl.f,pcl_frame_trace_tb,$(FRAMES)/$$test.log,+test=$$test +period_ns=1.176) \
+	    || echo "the simulator stopped with an error in case $$test"; \
+	done
+	$(PYTHON) scripts/frame_report.py --held dense $(foreach test,$(FRAME_TESTS),$(test)=$(FRAMES)/$(test).log) \
+	  --out $(FRAMES)/report.txt
+
+# The saved trace of a slow dense frame fails the rate and the bench's
+# verdict, the same trace fails a drain limit just below its drain, and
+# without a bank line it fails as incomplete.
+check-frames-bad:
+	mkdir -p $(FRAMES_BAD)
+	if $(PYTHON) scripts/frame_report.py --held dense dense=$(FRAME_SLOW) > $(FRAMES_BAD)/slow.log; then \
+	  cat $(FRAMES_BAD)/slow.log; echo "frame_report passed a dense frame at 0.7540 pixels per lane per cycle"; exit 1; fi
+	grep -E '^FAIL  dense_rate +0\.7540 ' $(FRAMES_BAD)/slow.log
+	grep -E '^FAIL  dense_bench +FAIL ' $(FRAMES_BAD)/slow.log
+	if $(PYTHON) scripts/frame_report.py --held dense --max-drain 2249 dense=$(FRAME_SLOW) > $(FRAMES_BAD)/drain.log; then \
+	  cat $(FRAMES_BAD)/drain.log; echo "frame_report passed a drain of 2250 cycles against 2249"; exit 1; fi
+	grep -E '^FAIL  dense_drain_cycles +2250 ' $(FRAMES_BAD)/drain.log
+	grep -v ' bank 2 ' $(FRAME_SLOW) > $(FRAMES_BAD)/no_bank.trace
+	if $(PYTHON) scripts/frame_report.py --held dense dense=$(FRAMES_BAD)/no_bank.trace > $(FRAMES_BAD)/no_bank.log; then \
+	  cat $(FRAMES_BAD)/no_bank.log; echo "frame_report passed a trace without its bank 2 line"; exit 1; fi
+	grep -E '^FAIL  dense_trace .*no trace bank 2 line' $(FRAMES_BAD)/no_bank.log
 
 # ------------------------------------------------------------------------------
 # Power ratios
