@@ -49,7 +49,7 @@ corner_libs = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_$(1)_nldm_211120.li
 OPENROAD_RUN = openroad -no_splash -threads 2 -exit
 
 # show_report LOG: the script's own lines, or the log's end when it stopped
-show_report = grep -E '^(layout|clock|power|PASS|FAIL|  (insertion|slew|earliest|latest|macro|senders|receivers) )' $(1) \
+show_report = grep -E '^(layout|clock|power|PASS|FAIL|  (insertion|slew|earliest|latest|macro|senders|receivers|paths) )' $(1) \
 	|| tail -20 $(1)
 
 # ------------------------------------------------------------------------------

@@ -10,6 +10,8 @@
 foreach lef $::env(LEFS) { read_lef $lef }
 foreach lib $::env(LIBS) { read_liberty $lib }
 read_def $::env(DEF)
+# The port budgets count from the registers' mean arrival on the built tree.
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
@@ -196,6 +198,56 @@ foreach clock [all_clocks] {
   if {$verdict eq "FAIL"} { incr failures }
   puts [format "%s  %-20s %7.1f  ps of skew at the registers, %s corner, at most %.1f ps (%g%% of the period)" \
     $verdict clock_skew_$name $skew $corner $limit $max_skew_pct]
+}
+
+# ------------------------------------------------------------------------------
+# Skew on the worst setup paths
+# ------------------------------------------------------------------------------
+
+# The 100 worst setup paths of every group, and on each path between two
+# flip-flops the capture flop's clock arrival less the launch flop's, both
+# late. A negative skew takes from the path's setup slack. Paths into a
+# clock gate's enable are left out, since the gate sits above its flops in
+# the tree by design.
+if {$corner eq "slow"} {
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+    lappend ends [list [get_property $end slack] $end]
+  }
+  set ends [lrange [lsort -real -index 0 $ends] 0 99]
+  set skews {}
+  foreach entry $ends {
+    lassign $entry slack end
+    set clock_pins {}
+    foreach point [list [get_property $end startpoint] [get_property $end endpoint]] {
+      if {[catch {get_cells -of_objects $point} cell] || ![llength $cell]} break
+      if {[string match ICG* [get_property $cell ref_name]]} break
+      set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {![llength $clock_pin]} break
+      lappend clock_pins $clock_pin
+    }
+    if {[llength $clock_pins] != 2} continue
+    lassign $clock_pins launch capture
+    set launch_at  [get_property $launch arrival_max_rise]
+    set capture_at [get_property $capture arrival_max_rise]
+    lappend skews [list [expr {$capture_at - $launch_at}] $slack $launch_at $capture_at \
+      [get_full_name [get_cells -of_objects $launch]] [get_full_name [get_cells -of_objects $capture]]]
+  }
+  if {![llength $ends] || ![llength $skews]} {
+    puts "FAIL  [format %-20s path_skew]       -  no register-to-register path among the worst setup paths"
+    incr failures
+  } else {
+    set most_negative [lindex [lsort -real -index 0 $skews] 0]
+    set largest [lindex [lsort -real -decreasing -command {apply {{a b} {
+      expr {abs([lindex $a 0]) < abs([lindex $b 0]) ? -1 : abs([lindex $a 0]) > abs([lindex $b 0]) ? 1 : 0}}}} $skews] 0]
+    puts [format "  paths      %d worst setup paths, slack %.1f to %.1f ps, %d between flip-flops" [llength $ends] \
+      [lindex $ends 0 0] [lindex $ends end 0] [llength $skews]]
+    foreach {label entry} [list "largest skew" $largest "most negative" $most_negative] {
+      lassign $entry skew slack launch_at capture_at launch capture
+      puts [format "  paths      %-13s %+7.1f ps (launch %.1f, capture %.1f ps, slack %.1f ps): %s -> %s" \
+        $label $skew $launch_at $capture_at $slack $launch $capture]
+    }
+  }
 }
 
 if {[llength [all_clocks]] == 0} {
