@@ -89,11 +89,14 @@ export SETUP_SLACK_MARGIN     = 5
 export HOLD_SLACK_MARGIN      = 5
 
 # The ECO on the routed design repairs every path below these slacks in ps on
-# extracted wires. Without it the gated-macro netlist routed at +37.6 ps of
-# setup and +4.9 ps of hold (sign-off); an aim of 55 ps ended at +49.3 ps by
-# the flow's own timing, and 65 ps at +56.5 ps by sign-off.
-export ECO_SETUP_AIM          = 65
-export ECO_HOLD_AIM           = 8
+# extracted wires, and its hold repair aims 2 ps above the hold aim. Sign-off
+# has read setup about 6 ps better and hold about 2 ps worse than the flow.
+# The hold repair's cost rises steeply with its aim: on one routed layout of
+# this netlist it added 148, 495 and 1,040 buffers for 2, 6 and 10 ps, and
+# 1,152 of release 1.1's 1,560 ECO cells were hold buffers at 10 ps. These
+# aims keep release 1.0's margins at sign-off (+50.2 ps setup, +7.3 ps hold).
+export ECO_SETUP_AIM          = 55
+export ECO_HOLD_AIM           = 5
 
 # ------------------------------------------------------------------------------
 # Routing
