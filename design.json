@@ -15,6 +15,7 @@
     "rtl/pcl_record.sv",
     "rtl/pcl_desc_out.sv",
     "rtl/pcl_frame_ctrl.sv",
+    "rtl/pcl_revision.sv",
     "rtl/pcl_regs.sv",
     "rtl/pcl_cfg_port.sv",
     "rtl/pcl.sv"

@@ -161,3 +161,37 @@ resets, scan       50% of clock    50% of clock    own clock
 
 Every input was driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with
 5 fF. No path runs combinationally from an input port to an output port.
+
+7. Revision field
+=================
+
+Bits 7 to 0 of the ``ID`` register are the block's revision, ``0x01`` in this
+release. Each bit is read from a tie cell of its own, and a tie cell of the
+other value stands open beside it, so that a metal-only change can set any
+revision without moving a cell. The sixteen cells are the instances below,
+each under ``u_regs.u_revision.`` (bit 3's low tie is
+``u_regs.u_revision.g_bit[3].u_tie_lo``).
+
+===== ================================================= =======================
+Bit   Read in this release                              Open beside it
+===== ================================================= =======================
+0     ``g_bit[0].u_tie_hi`` (``TIEHIx1_ASAP7_75t_R``)   ``g_bit[0].u_tie_lo``
+1-7   ``g_bit[n].u_tie_lo`` (``TIELOx1_ASAP7_75t_R``)   ``g_bit[n].u_tie_hi``
+===== ================================================= =======================
+
+Each pair abuts in one row, the low tie west of the high tie, next to the
+read logic of its bit, so that the two output pins (``L`` and ``H``, on M1)
+stand 0.162 um apart. Both cells and their nets are under dont_touch from
+the floorplan on, and the pairs are fixed in place after global placement,
+so no later step moves, merges or removes them. ``make check-revision``
+lists each pair with its places and the register bit that it reaches. It
+fails where a tie is missing, not under dont_touch or not fixed, where the
+ties of a pair stand more than 2 um apart, or where the value traced from
+the layout is not the expected one.
+
+To change bit n, its net is taken off the used tie and put on the open one
+beside it, and only the vias and wires of that net are routed again. In the
+database the dont_touch of both ties and both nets is lifted for the change
+and set again after it. The ``REVISION`` value in ``pcl_regs`` and the
+expected value of the check change with it, so that the RTL, the testbench
+and the layout stay equal.

@@ -237,7 +237,9 @@ port reset changes no register.
 ========== =============== ====== ======== ====================================
 Address    Name            Access Reset    Fields
 ========== =============== ====== ======== ====================================
-0x000      ``ID``          RO     constant 31:0 ``0x50434C01``
+0x000      ``ID``          RO     constant 31:8 ``0x50434C`` (``PCL``), 7:0
+                                           ``REVISION``, metal-programmable,
+                                           0x01 in this release
 0x001      ``STATUS``      RO     0        0 ``configured``
 0x002      ``COMMIT``      WO     0        any write copies staged to active,
                                            reads 0
@@ -268,6 +270,9 @@ Address    Name            Access Reset    Fields
 
 ``FRAMES`` and ``LAST`` take their new values two core cycles after the
 trailer's last beat is taken. The active settings cannot be read.
+``ID.REVISION`` is set in the metal layers alone, so that a later revision
+of the block can change it without new base layers (PCL Integration Notes,
+section 7).
 
 5. Errors and status
 ====================

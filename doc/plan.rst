@@ -237,7 +237,8 @@ Camera set ``n`` (0 to 3) occupies addresses ``0x020 + 8n`` to ``0x024 + 8n``.
 ========== ============== ====== ============================================
 Address    Name           Access Fields
 ========== ============== ====== ============================================
-0x000      ``ID``         RO     31:0 ``0x50434C01``
+0x000      ``ID``         RO     31:8 ``0x50434C`` (``PCL``); 7:0 ``REVISION``,
+                                 0x01, one tie cell a bit (section 13.10)
 0x001      ``STATUS``     RO     0 ``configured``
 0x002      ``COMMIT``     WO     any write copies staged to active, reads 0
 0x003      ``DROPPED``    RW     15:0 beats outside a frame, saturating;
@@ -955,6 +956,19 @@ File              Content
 In the abstract, M7 is blocked in strips between the kept tracks, each ending
 one spacing from the edge of a top-level wire on a kept track. The script that
 writes it fails if any M7 blockage reaches a kept track.
+
+13.10 Revision ties
+-------------------
+
+Bits 7 to 0 of ``ID`` are the block's revision, ``0x01`` in this release.
+``pcl_revision`` gives every bit a ``TIEHIx1`` and a ``TIELOx1`` and reads
+the one of the bit's value, so that the bit is a net from a tie cell to the
+read logic and the open cell beside it offers the other value. Synthesis
+keeps all sixteen cells, the layout keeps them and their nets from the
+floorplan on and, after global placement, places each pair abutting in one
+row next to its bit's read logic and fixes it. A metal-only change sets any
+revision by moving a bit's net from one cell of its pair to the other
+(PCL Integration Notes, section 7).
 
 14. Budgets
 ===========

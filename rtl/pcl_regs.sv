@@ -67,7 +67,20 @@ module pcl_regs
   localparam logic [2:0]  FIELD_PLANE_XY = 3'd3;
   localparam logic [2:0]  FIELD_PLANE_Z  = 3'd4;
 
-  localparam logic [31:0] ID_VALUE       = 32'h5043_4C01;
+  localparam logic [23:0] ID_NAME        = 24'h50434C;
+  localparam logic [7:0]  REVISION       = 8'h01;
+
+  // ===========================================================================
+  // Revision
+  // ===========================================================================
+
+  logic [7:0] revision;
+
+  pcl_revision #(
+    .REVISION (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
 
   // ===========================================================================
   // Write strobes
@@ -447,7 +460,7 @@ module pcl_regs
       endcase
     end else begin
       case (acc_addr)
-        ADDR_ID:        acc_rdata        = ID_VALUE;
+        ADDR_ID:        acc_rdata        = {ID_NAME, revision};
         ADDR_STATUS:    acc_rdata[0]     = configured;
         ADDR_DROPPED:   acc_rdata[15:0]  = dropped;
         ADDR_FRAMES:    acc_rdata[15:0]  = frames;
