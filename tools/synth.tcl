@@ -35,6 +35,12 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Clock gates whose enable is constant would otherwise be removed.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# Nothing reads the open tie of a revision bit, so it would otherwise be
+# removed.
+set revision_ties [get_cells -hierarchical -filter "ref_name =~ TIE*" u_regs.u_revision.*]
+if {[llength $revision_ties] != 16} { error "synth: [llength $revision_ties] revision tie cells, not 16" }
+set_dont_touch $revision_ties
+
 # ------------------------------------------------------------------------------
 # Build
 # ------------------------------------------------------------------------------
