@@ -45,6 +45,7 @@ export DIE_AREA  = 0 0 233.28 118.8
 # The pins are placed by their own script right after the rows and tracks
 # are made, so the flow's pin placement step only copies the database.
 export FOOTPRINT_TCL      = $(PROJECT_DIR)/flow/pins.tcl
+export PRE_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/revision_ties.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export MACRO_PLACE_HALO   = 2 2
 export MACRO_ROWS_HALO_X  = 2
@@ -63,6 +64,7 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/reserve_m7.tcl
 
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(PROJECT_DIR)/flow/revision_ties.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree

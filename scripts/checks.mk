@@ -16,12 +16,12 @@ LIB_DIR     := $(PLATFORM)/lib/NLDM
 .PHONY: checks check-stats check-stats-bad check-util check-util-bad check-clock check-clock-bad \
         check-xcheck check-xcheck-rtl check-xcheck-netlist check-xcheck-bad check-scan check-scan-bad \
         check-power check-power-bad check-intent check-intent-bad check-macro-clock check-macro-clock-bad \
-        check-frames check-frames-bad checks-bad
+        check-frames check-frames-bad check-revision check-revision-bad checks-bad
 
 checks: check-stats check-util check-clock check-xcheck check-scan check-power check-intent check-macro-clock \
-        check-frames
+        check-frames check-revision
 checks-bad: check-stats-bad check-util-bad check-clock-bad check-xcheck-bad check-scan-bad check-power-bad \
-            check-intent-bad check-macro-clock-bad check-frames-bad
+            check-intent-bad check-macro-clock-bad check-frames-bad check-revision-bad
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -71,6 +71,9 @@ $(CHECKS)/cells/SL/%.v: $(STDCELL_V)/%.v
 	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
 GATE_MODELS = $(CELL_MODELS) $(FLAVOUR_MODELS) $(wildcard tb/models/*.sv)
+
+# Kit cells that the RTL instantiates: clock gates and revision ties
+RTL_CELL_MODELS := $(STDCELL_V)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(STDCELL_V)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 # file_list OUT,FILES
 file_list = mkdir -p $(dir $(1)) && printf '%s\n' $(2) > $(1)
@@ -159,7 +162,7 @@ check-xcheck: check-xcheck-rtl check-xcheck-netlist
 
 check-xcheck-rtl:
 	$(call file_list,$(CHECKS)/xcheck/rtl.f,$(RTL_FILES) $(wildcard tb/models/*.sv) \
-	  $(STDCELL_V)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/pcl_xcheck_tb.sv)
+	  $(RTL_CELL_MODELS) tb/pcl_xcheck_tb.sv)
 	$(call simulate,$(CHECKS)/xcheck/rtl.f,pcl_xcheck_tb,$(CHECKS)/xcheck/rtl.log,); status=$$?; \
 	  grep -v '^\s*$$' $(CHECKS)/xcheck/rtl.log | tail -12; \
 	  [ $$status -eq 0 ] && grep -q '^PASS  xcheck' $(CHECKS)/xcheck/rtl.log
@@ -218,7 +221,7 @@ check-scan-bad: $(FLAVOUR_MODELS)
 
 INTENT       := $(CHECKS)/intent
 INTENT_TESTS := workload idle quarter numerics merge wbuf errors regs midframe cameras stall reset
-INTENT_FILES  = $(RTL_FILES) $(wildcard tb/models/*.sv) $(STDCELL_V)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+INTENT_FILES  = $(RTL_FILES) $(wildcard tb/models/*.sv) $(RTL_CELL_MODELS) \
                 tb/pcl_tb.sv tb/pcl_intent_tb.sv
 
 # intent_run FILE_LIST,TOP,LOG,TEST: one run of the bench with the checks
@@ -243,7 +246,7 @@ check-intent-bad:
 
 MACRO_CLOCK       := $(CHECKS)/macro_clock
 MACRO_CLOCK_BAD   := $(CHECKS)/bad/macro_clock
-MACRO_CLOCK_FILES  = $(RTL_FILES) $(wildcard tb/models/*.sv) $(STDCELL_V)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+MACRO_CLOCK_FILES  = $(RTL_FILES) $(wildcard tb/models/*.sv) $(RTL_CELL_MODELS) \
                      tb/pcl_tb.sv tb/pcl_macro_clock_tb.sv
 
 # A run passes only with the bench's verdict and a clean summary line for
@@ -280,7 +283,7 @@ check-macro-clock-bad:
 FRAMES       := $(CHECKS)/frames
 FRAMES_BAD   := $(FRAMES)/bad
 FRAME_TESTS  := dense receding9 receding8
-FRAME_FILES   = $(RTL_FILES) $(wildcard tb/models/*.sv) $(STDCELL_V)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+FRAME_FILES   = $(RTL_FILES) $(wildcard tb/models/*.sv) $(RTL_CELL_MODELS) \
                 tb/pcl_tb.sv tb/pcl_frame_trace.sv
 FRAME_SLOW   := $(CHECK_CASES)/frames_dense_slow.log
 
@@ -419,5 +422,36 @@ check-power-bad:
 	  --saif $(CHECK_CASES)/power_register.saif --scope bench/dut --out $(CHECKS)/bad/power_register.saif \
 	  --test register --unknown $(CHECKS)/bad/power_register.unknown | grep -E '^unknown   by unit u_unit 25\.71$$'
 	grep -E '^register  u_unit\.state +1 +60\.0$$' $(CHECKS)/bad/power_register.unknown
+
+# ------------------------------------------------------------------------------
+# Revision tie pairs
+# ------------------------------------------------------------------------------
+
+# Keeps and fixed places are read from the flow's database, the final one
+# once routing has written it.
+REVISION_ODB ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/3_place.odb)
+
+check-revision check-revision-bad: THREADS = 2
+check-revision: $(REVISION_ODB)
+	mkdir -p $(CHECKS)/revision
+	ODB=$(abspath $<) $(PNR_RUN) scripts/revision_report.tcl > $(CHECKS)/revision/report.log 2>&1; \
+	  status=$$?; grep -E '^(revision|bit|  [0-7]|note|PASS|FAIL) ' $(CHECKS)/revision/report.log \
+	  || tail -20 $(CHECKS)/revision/report.log; exit $$status
+
+# The report must fail on a copy of the layout in which one bit's logic no
+# longer reads its tie, one pair is parted, one bit is moved to its other
+# tie, and ties are freed, removed or unfixed.
+check-revision-bad: $(REVISION_ODB)
+	mkdir -p $(CHECKS)/bad
+	ODB=$(abspath $<) BAD_ODB=$(abspath $(CHECKS))/bad/revision.odb $(PNR_RUN) $(CHECK_CASES)/revision_bad.tcl \
+	  > $(CHECKS)/bad/revision_faults.log 2>&1 || { tail -20 $(CHECKS)/bad/revision_faults.log; exit 1; }
+	if ODB=$(abspath $(CHECKS))/bad/revision.odb $(PNR_RUN) scripts/revision_report.tcl > $(CHECKS)/bad/revision.log 2>&1; then \
+	  cat $(CHECKS)/bad/revision.log; echo "revision_report passed broken revision ties"; exit 1; fi
+	grep -E '^FAIL  revision_open +g_bit\[1\]: 0 ties have a load' $(CHECKS)/bad/revision.log
+	grep -E '^FAIL  revision_pair +g_bit\[2\] ties 10\.162 um apart' $(CHECKS)/bad/revision.log
+	grep -E '^FAIL  revision_keep +u_regs\.u_revision\.g_bit\[5\]\.u_tie_lo is not dont_touch' $(CHECKS)/bad/revision.log
+	grep -E '^FAIL  revision_tie +u_revision\.g_bit\[6\]\.u_tie_hi is missing' $(CHECKS)/bad/revision.log
+	grep -E '^FAIL  revision_fixed +u_regs\.u_revision\.g_bit\[7\]\.u_tie_lo is PLACED' $(CHECKS)/bad/revision.log
+	grep -E '^FAIL  revision_value +bits 1 not traced to the read data, 0x09 from the others' $(CHECKS)/bad/revision.log
 
 .DEFAULT_GOAL := $(CHECKS_OUTER_GOAL)
