@@ -34,7 +34,7 @@ SLOW_CELL_LIBS := $(foreach vt,$(VTS),$(foreach group,AO_$(vt)VT_SS_nldm_211120.
 
 include tools/tools.mk
 
-.PHONY: all synth place cts grt route eco finish pictures views check-abstract-fault equivalence ci ci-bench check-place-fault check-floorplan check-floorplan-fault early signoff clean-flow FORCE
+.PHONY: all synth place cts grt route eco finish pictures views handoff check-abstract-fault equivalence ci ci-bench check-place-fault check-floorplan check-floorplan-fault early signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: finish views check-floorplan
@@ -212,13 +212,27 @@ pictures: $(FLOW_WORK)/routed.png $(FLOW_WORK)/grt_congestion.png
 # Each corner's timing model and parasitics are written in a session of their
 # own, from the constraints less their port drivers.
 VIEWS     := $(FLOW_WORK)/views
-VIEW_LIST := pcl.gds pcl.lef pcl.v pcl_func.sdc pcl_shift.sdc pcl_ss.lib pcl_ff.lib pcl_ss.spef pcl_ff.spef
+VIEW_LIST := pcl.gds pcl.gds.gz pcl.lef pcl.v pcl_func.sdc pcl_shift.sdc pcl_ss.lib pcl_ff.lib pcl_ss.spef pcl_ff.spef
+
+# The views that the top level takes are committed under views/, and the
+# sign-off compares each with the one just built ([[rebuilt]]).
+HANDOFF_LIST := pcl.gds.gz pcl.lef pcl.v pcl_func.sdc pcl_shift.sdc pcl_ss.lib pcl_ff.lib
 
 views: $(addprefix $(VIEWS)/,$(VIEW_LIST))
 
-$(VIEWS)/pcl.gds: $(FLOW_RESULTS)/6_final.gds
+# The stream writer dates every structure with the time of the run; the
+# hand-off copy has fixed dates, so that two builds of one layout are equal.
+$(VIEWS)/pcl.gds: $(FLOW_RESULTS)/6_final.gds scripts/gds_dates.py
 	mkdir -p $(VIEWS)
-	cp $< $@
+	$(PYTHON) scripts/gds_dates.py $< $@
+
+$(VIEWS)/pcl.gds.gz: $(VIEWS)/pcl.gds
+	gzip -n -9 -c $< > $@
+
+# Copy the built hand-off views into views/ for a commit.
+handoff: $(addprefix $(VIEWS)/,$(HANDOFF_LIST))
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(HANDOFF_LIST)) views/
 
 $(VIEWS)/pcl.v: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
