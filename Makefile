@@ -53,7 +53,8 @@ endef
 
 SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
 PLACE_INPUTS := $(FLOW_SDC) flow/config.mk tools/tools.mk \
-                $(addprefix flow/,pins.tcl floorplan.tcl macros.tcl scan_swap.tcl pdn.tcl reserve_m7.tcl scan_stitch.tcl revision_ties.tcl write_def.tcl)
+                $(addprefix flow/,pins.tcl floorplan.tcl macros.tcl scan_swap.tcl pdn.tcl reserve_m7.tcl scan_stitch.tcl revision_ties.tcl \
+                  spares.tcl global_place.tcl write_def.tcl)
 
 $(STAMPS)/synth.sum: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),LANES=$(LANES) VTS=$(VTS))

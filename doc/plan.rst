@@ -970,6 +970,83 @@ row next to its bit's read logic and fixes it. A metal-only change sets any
 revision by moving a bit's net from one cell of its pair to the other
 (PCL Integration Notes, section 7).
 
+13.11 Spare cells
+-----------------
+
+Spare cells stand in clusters across the standard-cell area, so that a late
+fix can be made in the metal layers alone. Each cluster holds the cells
+listed below. The library has no 2:1 multiplexer, so an ``AO22x1`` with one
+of the cluster's inverters on its select stands in for one. Every size is one
+that synthesis and repair may use, outside the dont-use list. The inverters
+and buffers are LVT like the repair's buffers, and the rest are RVT like most
+of the synthesized logic.
+
+========= ========================= ======= =====
+Kind      Cell                      Cluster Block
+========= ========================= ======= =====
+inverter  ``INVx2_ASAP7_75t_L``     3       93
+buffer    ``BUFx2_ASAP7_75t_L``     2       62
+NAND2     ``NAND2x1_ASAP7_75t_R``   2       62
+NOR2      ``NOR2x1_ASAP7_75t_R``    2       62
+AOI21     ``AOI21x1_ASAP7_75t_R``   2       62
+OAI21     ``OAI21x1_ASAP7_75t_R``   2       62
+XOR2      ``XOR2x2_ASAP7_75t_R``    1       31
+2:1 mux   ``AO22x1_ASAP7_75t_R``    2       62
+flop      ``DFFHQNx1_ASAP7_75t_R``  2       62
+tie low   ``TIELOx1_ASAP7_75t_R``   1       31
+========= ========================= ======= =====
+
+The 558 spare cells are 0.9% of the 60,422 standard cells of the final
+netlist. A cluster fills two rows over 4.37 um.
+
+The clusters are placed right after global placement, once the scan chains
+are stitched. They are planned on a grid of 7 columns by 4 rows over the core
+(32.7 x 28.6 um), the coarsest grid on which every point of the core lies
+within 22 um of a grid point. Each cluster takes the free box of two rows
+nearest to its grid point, clear of the macros, their halos and the tap
+cells. Where a macro pushes clusters off their points, further clusters are
+placed at the logic cell farthest from any cluster, until every logic cell
+lies within 22 um of a cluster centre. The 3 um left to the limit of 25 um
+covers the cells that legalization and repair move or add. The grid points
+that fall on the grid banks move into the pin channels or south of the banks,
+and three clusters are added along the output strip at the east edge, 31 in
+all.
+
+Every input of a cluster, the flops' clock and data pins included, is tied to
+the cluster's own tie cell, and every output is open. A fix frees a spare by
+cutting its pins from the tie net in metal. The cells are placed fixed on
+legal sites, and they and their tie nets are marked dont_touch when they are
+made, so neither legalization nor any later repair, the ECO stage included,
+moves, resizes or removes them. The flops are plain ``DFFHQNx1`` rather than
+scan flops and are made after the chains are stitched. Their clock pins are
+on no clock net, so the tree builder never reaches them and is not stopped by
+their dont_touch mark.
+
+The gated-flop share of ``make check-stats`` leaves out the spare flops whose
+clocks are tied and reports their count apart, since they hold no state of
+the design. A spare flop that a fix clocks counts like any other flop. The
+placement report and the floorplan and scan checks leave the same flops out
+of the unclocked pins and the chains.
+
+``make check-spares`` holds the final layout and netlist to the list of
+spares written when they were placed. It fails when a spare is missing,
+resized, moved or no longer fixed, when an input is off its cluster's tie
+net, when an output drives a net, when a spare pin is on a clock, scan or
+functional net, and when a logic cell lies more than 25 um from the nearest
+cluster centre, measured between cell centres. The figures of the first
+layout with spares, built from commit ``b19a7e9`` with these scripts, are
+listed below, with area and leakage from the typical Liberty views.
+
+=================================== =================
+Figure                              Value
+=================================== =================
+clusters                            31
+spare cells, tie cells              558, 31
+largest distance to a cluster       21.8 um
+area of spare and tie cells         67.8 um2
+leakage at TT, inputs tied low      0.23 uW
+=================================== =================
+
 14. Budgets
 ===========
 

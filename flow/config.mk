@@ -63,7 +63,7 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/reserve_m7.tcl
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.62
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place.tcl
 export PRE_RESIZE_TCL        = $(PROJECT_DIR)/flow/revision_ties.tcl
 
 # ------------------------------------------------------------------------------

@@ -67,13 +67,27 @@ section "Area" { report_design_area }
 # Timing
 # ------------------------------------------------------------------------------
 
+# Spare flops keep their clock pins tied low, so the timer lists them as
+# unclocked. They are left out of that warning, and the spare report checks
+# their ties.
+proc unclocked_registers {} {
+  with_output_to_variable text { check_setup -verbose -no_clock }
+  set pins [lsearch -all -inline -regexp [split $text \n] {^\s+\S}]
+  set pins [lsearch -all -inline -not -regexp $pins {^\s+spare_c\d+_dff_\d+/CLK$}]
+  if {[llength $pins]} { puts "Warning: There are [llength $pins] unclocked register/latch pins.\n[join $pins \n]" }
+}
+
 section "Setup" { report_worst_slack -max -digits 1; report_tns -digits 1 }
 section "Hold"  { report_worst_slack -min -digits 1 }
 section "Worst setup paths" { report_checks -path_delay max -group_path_count 5 -format end -digits 1 }
 section "Worst setup path"  { report_checks -path_delay max -fields {slew cap fanout} -digits 1 }
 section "Worst hold path"   { report_checks -path_delay min -digits 1 }
 section "Electrical" { report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 }
-section "Unconstrained" { check_setup -verbose }
+section "Unconstrained" {
+  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints -loops \
+    -generated_clocks -clock_gating
+  unclocked_registers
+}
 
 # ------------------------------------------------------------------------------
 # Macros and supplies

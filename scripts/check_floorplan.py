@@ -506,7 +506,15 @@ class Checker:
                     return None
             return None
 
-        flops = [name for name in layout.components if kind(name).startswith(("SDF", "DFF"))]
+        # Spare flops with their clocks tied hold no state of the design and
+        # stay out of the chains.
+        def idle_spare(name):
+            net = net_of.get((name, "CLK"))
+            return bool(re.match(r"spare_c\d+_", name)) and net in drivers and drivers[net][0] != "PIN" \
+                and kind(drivers[net][0]).startswith("TIE")
+
+        flops = [name for name in layout.components
+                 if kind(name).startswith(("SDF", "DFF")) and not idle_spare(name)]
         plain = [name for name in flops if not kind(name).startswith("SDFH")]
         if plain:
             problems.append(f"{len(plain)} flops are no scan flops, such as {plain[0]}")

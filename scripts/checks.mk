@@ -16,12 +16,12 @@ LIB_DIR     := $(PLATFORM)/lib/NLDM
 .PHONY: checks check-stats check-stats-bad check-util check-util-bad check-clock check-clock-bad \
         check-xcheck check-xcheck-rtl check-xcheck-netlist check-xcheck-bad check-scan check-scan-bad \
         check-power check-power-bad check-intent check-intent-bad check-macro-clock check-macro-clock-bad \
-        check-frames check-frames-bad check-revision check-revision-bad checks-bad
+        check-frames check-frames-bad check-revision check-revision-bad check-spares check-spares-bad checks-bad
 
 checks: check-stats check-util check-clock check-xcheck check-scan check-power check-intent check-macro-clock \
-        check-frames check-revision
+        check-frames check-revision check-spares
 checks-bad: check-stats-bad check-util-bad check-clock-bad check-xcheck-bad check-scan-bad check-power-bad \
-            check-intent-bad check-macro-clock-bad check-frames-bad check-revision-bad
+            check-intent-bad check-macro-clock-bad check-frames-bad check-revision-bad check-spares-bad
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -91,6 +91,42 @@ check-stats-bad:
 	  cat $(CHECKS)/bad/stats.log; echo "netlist_stats passed a netlist with 1 of 4 flops gated"; exit 1; fi
 	grep -E '^FAIL  gated_flops_pct +25\.0 ' $(CHECKS)/bad/stats.log
 	grep -E '^FAIL  slvt_cells_pct +66\.7 ' $(CHECKS)/bad/stats.log
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The layout is held to the list that the placement step wrote with the
+# spares, and the final netlist is read along with the final layout.
+SPARE_LIST  := $(FLOW_RESULTS)/spares.tsv
+SPARE_BAD   := $(CHECKS)/bad/spares
+SPARE_CHECK  = $(PYTHON) scripts/spare_report.py $(LEF_ARGS)
+
+check-spares:
+	$(SPARE_CHECK) --def $(CHECK_DEF) --list $(SPARE_LIST) $(addprefix --lib ,$(call corner_libs,TT)) \
+	  $(if $(filter $(FINAL_DEF),$(CHECK_DEF)),--netlist $(FINAL_NETLIST))
+
+# The hand-made case holds a fault of every kind. The copy of the layout has
+# one spare moved by a site and another removed.
+check-spares-bad:
+	mkdir -p $(SPARE_BAD)
+	if $(SPARE_CHECK) --def $(CHECK_CASES)/spares_bad.def --list $(CHECK_CASES)/spares_bad.tsv > $(SPARE_BAD)/case.log; then \
+	  cat $(SPARE_BAD)/case.log; echo "spare_report passed spares that were moved, resized, removed and used"; exit 1; fi
+	grep -E '^FAIL  spares_present +6  .* missing spare_c01_inv_1$$' $(SPARE_BAD)/case.log
+	grep -E '^FAIL  spares_unsized +1  .* spare_c01_nor2_1 is NOR2x2_ASAP7_75t_R$$' $(SPARE_BAD)/case.log
+	grep -E '^FAIL  spares_fixed +1  .* spare_c00_inv_1 is FIXED at \(10\.500, 10\.000\) N$$' $(SPARE_BAD)/case.log
+	grep -E '^FAIL  spares_tied +2  .* spare_c00_nand2_1/B on state, spare_c00_dff_1/CLK on clknet_leaf$$' $(SPARE_BAD)/case.log
+	grep -E '^FAIL  spares_open +1  .* spare_c00_nand2_1/Y drives patched$$' $(SPARE_BAD)/case.log
+	grep -E '^FAIL  spares_apart +3  .* spare_c00_dff_1/CLK on clock net clknet_leaf$$' $(SPARE_BAD)/case.log
+	grep -E '^FAIL  spare_reach_um +39\.6  from u_far ' $(SPARE_BAD)/case.log
+	awk '$$2 == "spare_c00_inv_1" { $$7 += 54 } $$2 != "spare_c00_inv_2"' $(CHECK_DEF) > $(SPARE_BAD)/layout.def
+	if $(SPARE_CHECK) --def $(SPARE_BAD)/layout.def --list $(SPARE_LIST) > $(SPARE_BAD)/layout.log; then \
+	  cat $(SPARE_BAD)/layout.log; echo "spare_report passed a layout with a spare moved and one removed"; exit 1; fi
+	grep -E '^FAIL  spares_present +[0-9]+  .* missing spare_c00_inv_2$$' $(SPARE_BAD)/layout.log
+	grep -E '^FAIL  spares_fixed +1  .* spare_c00_inv_1 is FIXED at ' $(SPARE_BAD)/layout.log
+	if $(PYTHON) scripts/netlist_stats.py $(CHECK_CASES)/stats_spares.v $(LEF_ARGS) > $(SPARE_BAD)/stats.log; then \
+	  cat $(SPARE_BAD)/stats.log; echo "netlist_stats passed a clocked spare flop outside a clock gate"; exit 1; fi
+	grep -E '^FAIL  gated_flops_pct +66\.7  2 of 3 flops .* not counting 1 idle spare flops$$' $(SPARE_BAD)/stats.log
 
 # ------------------------------------------------------------------------------
 # Utilization

@@ -15,6 +15,8 @@ MIN_GATED_PCT = 90.0
 MAX_SLVT_PCT  = 32.0
 
 FLOP       = re.compile(r"^(DFF|SDF)")
+SPARE      = re.compile(r"^spare_c\d+_")
+TIE_CELL   = re.compile(r"^TIE(LO|HI)x")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_R$")
 PASS_CELL  = re.compile(r"^(BUF|HB|INV|CKINV)")
 FLAVOUR    = re.compile(r"_ASAP7_75t_(SL|L|R|SRAM)$")
@@ -96,7 +98,17 @@ def main():
     # Gated flops
     # --------------------------------------------------------------------------
 
-    flops = [instance for instance in logic if FLOP.match(instance.master)]
+    # A spare flop whose clock is tied is no register of the design and is
+    # counted apart. Once an ECO clocks it, it counts like any other flop.
+    def tied_clock(flop):
+        driver = connect.driver_of(connect.pin_net(flop, "CLK")) if "CLK" in flop.pins else None
+        return driver is not None and (driver[0] == "constant" or
+                                       (driver[0] != "port" and TIE_CELL.match(driver[0].master)))
+
+    spares = [instance for instance in logic if SPARE.match(instance.name)]
+    spare_flops = [instance for instance in spares if FLOP.match(instance.master) and tied_clock(instance)]
+    apart = set(spare_flops)
+    flops = [instance for instance in logic if FLOP.match(instance.master) and instance not in apart]
     gates = [instance for instance in logic if CLOCK_GATE.match(instance.master)]
     origins = Counter()
     ungated = Counter()
@@ -116,6 +128,8 @@ def main():
           f"{origins['port']} on a clock port, {origins['logic'] + origins['constant']} on other logic")
     for (group, kind, where), count in ungated.most_common(args.list):
         print(f"          ungated {count:5d}  {group}  ({kind} {where})")
+    print(f"spares    {len(spares)} spare and tie cells, {len(spare_flops)} spare flops with a tied clock "
+          f"counted apart from the flops")
 
     if unknown:
         verdict("gated_flops_pct", False, "-", f"clock of {len(unknown)} flops not traced: {'; '.join(unknown[:3])}")
@@ -124,7 +138,8 @@ def main():
     else:
         share = 100.0 * gated / len(flops)
         verdict("gated_flops_pct", share >= args.min_gated_pct, f"{share:.1f}",
-                f"{gated} of {len(flops)} flops behind clock gates, at least {args.min_gated_pct:g}%")
+                f"{gated} of {len(flops)} flops behind clock gates, at least {args.min_gated_pct:g}%, "
+                f"not counting {len(spare_flops)} idle spare flops")
 
     # --------------------------------------------------------------------------
     # Threshold voltage mix

@@ -15,6 +15,7 @@ from netlist_reader import Connectivity, ReadError, read_lef, read_netlist
 SCAN_FLOP  = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^DFF")
 CLOCK_GATE = re.compile(r"^ICG")
+SPARE      = re.compile(r"^spare_c\d+_")
 BUFFER     = re.compile(r"^(BUF|HB)")
 INVERTER   = re.compile(r"^(INV|CKINV)")
 FLUSH      = [0, 0, 1, 1]
@@ -73,10 +74,19 @@ def describe(driver):
     return f"{source} {pin}" if isinstance(source, str) else f"{source.name}.{pin} ({source.master})"
 
 
+# Spare flops with their clocks tied hold no state of the design and stay out
+# of the chains.
+def idle_spare(connect, instance):
+    driver = connect.driver_of(connect.pin_net(instance, "CLK"))
+    return bool(SPARE.match(instance.name)) and driver is not None and driver[0] not in ("port", "constant") \
+        and driver[0].master.startswith("TIE")
+
+
 def trace(netlist, connect, chain_count, scan_enable):
     problems = []
     scan_flops = [instance for instance in netlist.instances if SCAN_FLOP.match(instance.master)]
-    plain = [instance.name for instance in netlist.instances if PLAIN_FLOP.match(instance.master)]
+    plain = [instance.name for instance in netlist.instances
+             if PLAIN_FLOP.match(instance.master) and not idle_spare(connect, instance)]
     if plain:
         problems.append(f"{len(plain)} flops have no scan twin, such as {plain[0]}")
 
