@@ -16,12 +16,14 @@ LIB_DIR     := $(PLATFORM)/lib/NLDM
 .PHONY: checks check-stats check-stats-bad check-util check-util-bad check-clock check-clock-bad \
         check-xcheck check-xcheck-rtl check-xcheck-netlist check-xcheck-bad check-scan check-scan-bad \
         check-power check-power-bad check-intent check-intent-bad check-macro-clock check-macro-clock-bad \
-        check-frames check-frames-bad check-revision check-revision-bad check-spares check-spares-bad checks-bad
+        check-frames check-frames-bad check-revision check-revision-bad check-spares check-spares-bad \
+        check-cfg-reset check-cfg-reset-bad checks-bad
 
 checks: check-stats check-util check-clock check-xcheck check-scan check-power check-intent check-macro-clock \
-        check-frames check-revision check-spares
+        check-frames check-revision check-spares check-cfg-reset
 checks-bad: check-stats-bad check-util-bad check-clock-bad check-xcheck-bad check-scan-bad check-power-bad \
-            check-intent-bad check-macro-clock-bad check-frames-bad check-revision-bad check-spares-bad
+            check-intent-bad check-macro-clock-bad check-frames-bad check-revision-bad check-spares-bad \
+            check-cfg-reset-bad
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -311,6 +313,31 @@ check-macro-clock-bad:
 	  echo "the macro clock checks passed a record write gate held shut"; exit 1; fi
 	grep -m1 'g_record\[2\] wclk lost an access' $(MACRO_CLOCK_BAD)/lost.log
 	grep -E '^macro clock g_record\[2\] wclk: .*, 0 extra, 4 lost$$' $(MACRO_CLOCK_BAD)/lost.log
+
+# ------------------------------------------------------------------------------
+# Register port reset
+# ------------------------------------------------------------------------------
+
+CFG_RESET       := $(CHECKS)/cfg_reset
+CFG_RESET_BAD   := $(CHECKS)/bad/cfg_reset
+CFG_RESET_BENCH  = $(wildcard tb/models/*.sv) $(RTL_CELL_MODELS) tb/pcl_cfg_reset_tb.sv
+
+check-cfg-reset:
+	$(call file_list,$(CFG_RESET)/rtl.f,$(RTL_FILES) $(CFG_RESET_BENCH))
+	$(call simulate,$(CFG_RESET)/rtl.f,pcl_cfg_reset_tb,$(CFG_RESET)/rtl.log,); status=$$?; \
+	  grep -E '^(PASS|FAIL)  cfg_reset' $(CFG_RESET)/rtl.log || tail -20 $(CFG_RESET)/rtl.log; \
+	  [ $$status -eq 0 ] && grep -qE '^PASS  cfg_reset [0-9]+ checks in [0-9]+ clk_cfg cycles$$' $(CFG_RESET)/rtl.log
+
+# The copy of the top level never asserts the register port's reset.
+check-cfg-reset-bad:
+	mkdir -p $(CFG_RESET_BAD)
+	sed "s/rst_cfg <= !rst_cfg_n;/rst_cfg <= 1'b0;/" rtl/pcl.sv > $(CFG_RESET_BAD)/pcl.sv
+	[ $$(grep -c "rst_cfg <= 1'b0;" $(CFG_RESET_BAD)/pcl.sv) -eq 1 ]
+	$(call file_list,$(CFG_RESET_BAD)/rtl.f,$(patsubst rtl/pcl.sv,$(CFG_RESET_BAD)/pcl.sv,$(RTL_FILES)) $(CFG_RESET_BENCH))
+	if $(call simulate,$(CFG_RESET_BAD)/rtl.f,pcl_cfg_reset_tb,$(CFG_RESET_BAD)/rtl.log,); then \
+	  cat $(CFG_RESET_BAD)/rtl.log; echo "the port reset checks passed a port reset that never asserts"; exit 1; fi
+	grep -m1 -E '^FAIL  cfg_reset ack_in_reset: cfg_ack is x after edge 1 with rst_cfg_n low' \
+	  $(CFG_RESET_BAD)/rtl.log
 
 # ------------------------------------------------------------------------------
 # Binning on dense and receding frames

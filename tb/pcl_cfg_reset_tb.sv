@@ -1,0 +1,538 @@
+// =============================================================================
+// pcl_cfg_reset_tb.sv
+// Register port reset during and around accesses
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module pcl_cfg_reset_tb;
+
+  localparam real CORE_PERIOD_NS = 1.176;
+  localparam real CFG_PERIOD_NS  = 5.0;
+  localparam int  POWER_UP_CYCLES = 8;
+  localparam int  ACCESS_LIMIT    = 40;
+  localparam int  QUIET_CYCLES    = 7;
+  localparam int  DRAIN_LIMIT     = 2600;
+  localparam int  CLEAR_LIMIT     = 400;
+  localparam int  REPORT_LIMIT    = 3;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID        = 12'h000;
+  localparam logic [11:0] ADDR_STATUS    = 12'h001;
+  localparam logic [11:0] ADDR_COMMIT    = 12'h002;
+  localparam logic [11:0] ADDR_DROPPED   = 12'h003;
+  localparam logic [11:0] ADDR_FRAMES    = 12'h004;
+  localparam logic [11:0] ADDR_LAST      = 12'h005;
+  localparam logic [11:0] ADDR_IMAGE     = 12'h010;
+  localparam logic [11:0] ADDR_DISPARITY = 12'h011;
+  localparam logic [11:0] ADDR_HEIGHT    = 12'h012;
+  localparam logic [11:0] ADDR_CLUSTER   = 12'h013;
+  localparam logic [11:0] ADDR_CELL      = 12'h014;
+  localparam logic [11:0] ADDR_FB1       = 12'h028;
+  localparam logic [11:0] ADDR_PLANE_Z3  = 12'h03C;
+
+  localparam logic [31:0] ID_VALUE = 32'h5043_4C01;
+
+  // One line of one beat, and every pixel below the confidence threshold
+  localparam logic [31:0] IMAGE_VALUE     = 32'h0001_0004;
+  localparam logic [31:0] DISPARITY_VALUE = 32'h000F_0FFF;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and design
+  // ---------------------------------------------------------------------------
+
+  logic clk_core = 1'b0;
+  logic clk_cfg  = 1'b0;
+
+  always #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
+  always #(CFG_PERIOD_NS / 2.0)  clk_cfg  = ~clk_cfg;
+
+  logic        rst_core_n    = 1'b0;
+  logic        rst_cfg_n     = 1'b0;
+  logic [63:0] s_axis_tdata  = '0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tready;
+  logic        s_axis_tuser  = 1'b0;
+  logic        s_axis_tlast  = 1'b0;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tuser;
+  logic        m_axis_tlast;
+  logic        cfg_req       = 1'b0;
+  logic        cfg_we        = 1'b0;
+  logic [11:0] cfg_addr      = '0;
+  logic [31:0] cfg_wdata     = '0;
+  logic        cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic [8:0]  scan_out;
+
+  pcl dut (
+    .clk_core      (clk_core),
+    .clk_cfg       (clk_cfg),
+    .rst_core_n    (rst_core_n),
+    .rst_cfg_n     (rst_cfg_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tid    (2'd0),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (1'b1),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .cfg_req       (cfg_req),
+    .cfg_we        (cfg_we),
+    .cfg_addr      (cfg_addr),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_ack       (cfg_ack),
+    .cfg_rdata     (cfg_rdata),
+    .scan_en       (1'b0),
+    .scan_in       (9'd0),
+    .scan_out      (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Failures
+  // ---------------------------------------------------------------------------
+
+  int failures       = 0;
+  int checks         = 0;
+  int scenario_start = 0;
+  int reported [string];
+
+  // The port checks run every cycle, so each kind of failure is printed a few
+  // times and then only counted.
+  function automatic void fail(input string name, input string text);
+    failures++;
+    if (!reported.exists(name))
+      reported[name] = 0;
+    reported[name]++;
+    if (reported[name] <= REPORT_LIMIT)
+      $display("FAIL  cfg_reset %s: %s at %0.3f ns", name, text, $realtime);
+  endfunction
+
+  function automatic void expect_equal(input string name, input string what,
+                                       input logic [31:0] got, input logic [31:0] want);
+    checks++;
+    if (got !== want)
+      fail(name, $sformatf("%s is 0x%08x, expected 0x%08x", what, got, want));
+  endfunction
+
+  task automatic scenario_begin();
+    scenario_start = failures;
+  endtask
+
+  task automatic scenario_end(input string name);
+    if (failures == scenario_start)
+      $display("PASS  cfg_reset %s", name);
+    else
+      $display("FAIL  cfg_reset %s: %0d failures", name, failures - scenario_start);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reset history
+  // ---------------------------------------------------------------------------
+
+  // Rising edges of clk_cfg with rst_cfg_n low in a row, and with it high
+  // since the last low one
+  int     reset_edges   = 0;
+  int     release_edges = 0;
+  longint cfg_cycles    = 0;
+
+  always @(posedge clk_cfg) begin
+    cfg_cycles <= cfg_cycles + 1;
+    if (!rst_cfg_n) begin
+      reset_edges   <= reset_edges + 1;
+      release_edges <= 0;
+    end else begin
+      reset_edges   <= 0;
+      release_edges <= release_edges + 1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register port monitor
+  // ---------------------------------------------------------------------------
+
+  // The master and the monitor share one process. Inputs change and outputs
+  // are read at the falling edge of clk_cfg.
+  logic        outstanding = 1'b0;
+  logic        acked       = 1'b0;
+  logic        acked_last  = 1'b0;
+  logic [31:0] held_rdata  = '0;
+  logic        rdata_known = 1'b0;
+  logic        rdata_free  = 1'b0;
+  logic        watch       = 1'b0;
+  int          last_reset_edges = 0;
+
+  task automatic tick();
+    @(negedge clk_cfg);
+    acked_last = acked;
+    acked      = cfg_ack === 1'b1;
+
+    if (reset_edges >= 1) begin
+      checks++;
+      if (cfg_ack !== 1'b0)
+        fail("ack_in_reset", $sformatf("cfg_ack is %b after edge %0d with rst_cfg_n low", cfg_ack, reset_edges));
+    end
+
+    // Both outputs are known from the second edge of the power-up reset on.
+    if (reset_edges >= 2)
+      watch = 1'b1;
+    if (watch) begin
+      checks++;
+      if ($isunknown(cfg_ack))
+        fail("ack_unknown", $sformatf("cfg_ack is %b", cfg_ack));
+      if ($isunknown(cfg_rdata))
+        fail("rdata_unknown", $sformatf("cfg_rdata is 0x%08x", cfg_rdata));
+    end
+
+    // At the first edge of a port reset the registered reset has not taken
+    // effect, so an acknowledge due there loads cfg_rdata while cfg_ack is
+    // held low. The interface leaves cfg_rdata open at that edge, and a reset
+    // of one edge may clear it at the next one.
+    rdata_free = reset_edges == 1;
+    if (reset_edges >= 2) begin
+      checks++;
+      if (cfg_rdata !== '0)
+        fail("rdata_cleared", $sformatf("cfg_rdata is 0x%08x after edge %0d with rst_cfg_n low, expected 0",
+                                        cfg_rdata, reset_edges));
+      held_rdata  = '0;
+      rdata_known = 1'b1;
+    end else if (reset_edges == 0 && release_edges == 1 && last_reset_edges == 1 && cfg_rdata === '0) begin
+      held_rdata = '0;
+    end
+
+    if (acked) begin
+      checks++;
+      if (acked_last)
+        fail("ack_pulse", "cfg_ack high for more than one clk_cfg cycle");
+      if (!outstanding)
+        fail("ack_spurious", "cfg_ack with no access outstanding");
+      if (release_edges <= QUIET_CYCLES)
+        fail("ack_early", $sformatf("cfg_ack %0d edges after the port reset, within the wait of %0d",
+                                    release_edges, QUIET_CYCLES));
+      held_rdata  = cfg_rdata;
+      rdata_known = 1'b1;
+    end else if (rdata_free) begin
+      held_rdata = cfg_rdata;
+    end else if (rdata_known && reset_edges < 2) begin
+      checks++;
+      if (cfg_rdata !== held_rdata)
+        fail("rdata_held", $sformatf("cfg_rdata changed to 0x%08x from 0x%08x without an acknowledge",
+                                     cfg_rdata, held_rdata));
+    end
+
+    if (reset_edges > 0)
+      last_reset_edges = reset_edges;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register port master
+  // ---------------------------------------------------------------------------
+
+  // One access, with an optional port reset asserted reset_at cycles after the
+  // access is presented and held low for reset_cycles edges. The master is
+  // reset with the port and drops an unacknowledged request, unless hold is
+  // set. A negative reset_at gives a plain access.
+  task automatic access(input logic we, input logic [11:0] addr, input logic [31:0] wdata,
+                        input int reset_at, input int reset_cycles, input logic hold,
+                        output logic done, output logic [31:0] data);
+    int   cycle;
+    logic reset_left;
+    logic withdraw;
+
+    done        = 1'b0;
+    data        = 'x;
+    cfg_req     = 1'b1;
+    cfg_we      = we;
+    cfg_addr    = addr;
+    cfg_wdata   = wdata;
+    outstanding = 1'b1;
+    reset_left  = reset_at >= 0;
+    withdraw    = 1'b0;
+    cycle       = 0;
+
+    while (outstanding || reset_left || !rst_cfg_n) begin
+      if (reset_left && cycle == reset_at) begin
+        rst_cfg_n  = 1'b0;
+        reset_left = 1'b0;
+        withdraw   = !hold;
+      end
+
+      tick();
+      cycle++;
+
+      if (outstanding && acked) begin
+        done        = 1'b1;
+        data        = cfg_rdata;
+        outstanding = 1'b0;
+        cfg_req     = 1'b0;
+      end
+
+      // The master is reset at the same edge as the port, so its request
+      // falls one cycle after rst_cfg_n.
+      if (withdraw) begin
+        withdraw    = 1'b0;
+        outstanding = 1'b0;
+        cfg_req     = 1'b0;
+      end
+
+      if (!rst_cfg_n && reset_edges >= reset_cycles)
+        rst_cfg_n = 1'b1;
+
+      if (outstanding && cycle > ACCESS_LIMIT + reset_cycles) begin
+        fail("no_ack", $sformatf("no acknowledge for the %s of 0x%03x within %0d cycles",
+                                 we ? "write" : "read", addr, cycle));
+        outstanding = 1'b0;
+        cfg_req     = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic read_check(input string name, input logic [11:0] addr, input logic [31:0] want);
+    logic        done;
+    logic [31:0] data;
+
+    access(1'b0, addr, '0, -1, 0, 1'b0, done, data);
+    if (done)
+      expect_equal(name, $sformatf("read of 0x%03x", addr), data, want);
+  endtask
+
+  task automatic write(input logic [11:0] addr, input logic [31:0] value);
+    logic        done;
+    logic [31:0] data;
+
+    access(1'b1, addr, value, -1, 0, 1'b0, done, data);
+  endtask
+
+  task automatic read(input logic [11:0] addr, output logic [31:0] value);
+    logic done;
+
+    access(1'b0, addr, '0, -1, 0, 1'b0, done, value);
+  endtask
+
+  // Port reset with the master idle
+  task automatic port_reset(input int cycles);
+    rst_cfg_n = 1'b0;
+    while (reset_edges < cycles)
+      tick();
+    rst_cfg_n = 1'b1;
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) tick();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Input and output streams
+  // ---------------------------------------------------------------------------
+
+  task automatic send_beat(input logic user, input logic last);
+    @(negedge clk_core);
+    s_axis_tdata  = '0;
+    s_axis_tuser  = user;
+    s_axis_tlast  = last;
+    s_axis_tvalid = 1'b1;
+    do @(posedge clk_core); while (s_axis_tready !== 1'b1);
+    @(negedge clk_core);
+    s_axis_tvalid = 1'b0;
+    s_axis_tuser  = 1'b0;
+    s_axis_tlast  = 1'b0;
+  endtask
+
+  int          trailer_beats = 0;
+  logic [63:0] trailer [4];
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && m_axis_tvalid === 1'b1 && m_axis_tuser === 1'b1) begin
+      if (trailer_beats < 4)
+        trailer[trailer_beats] <= m_axis_tdata;
+      trailer_beats <= trailer_beats + 1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------------------
+
+  logic [31:0] cluster     = '0;
+  int          sweep_point = 0;
+
+  // Staged registers and the values the port reset must leave in them
+  logic [11:0] kept_addr  [7] = '{ADDR_IMAGE, ADDR_DISPARITY, ADDR_HEIGHT, ADDR_CLUSTER, ADDR_CELL,
+                                   ADDR_FB1, ADDR_PLANE_Z3};
+  logic [31:0] kept_value [7] = '{IMAGE_VALUE, DISPARITY_VALUE, 32'hFF38_0BB8, 32'h0000_0010, 32'h0000_0003,
+                                   32'h0012_3456, 32'hF830_4000};
+
+  // A write of CLUSTER cut by a port reset, then reads of IMAGE and CLUSTER
+  // presented in the first cycle after the reset. IMAGE holds another value
+  // than the cut access would return, so a stale acknowledge shows as wrong
+  // read data.
+  task automatic cut_write(input int reset_at, input int reset_cycles);
+    logic        done;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] previous;
+
+    previous = cluster;
+    value    = 32'h0004_0000 | (sweep_point << 4) | reset_cycles;
+    sweep_point++;
+
+    access(1'b1, ADDR_CLUSTER, value, reset_at, reset_cycles, 1'b0, done, data);
+    if (done) begin
+      expect_equal("cut_write", "read data with the write's acknowledge", data, previous);
+      cluster = value;
+    end
+
+    read_check("cut_write", ADDR_IMAGE, IMAGE_VALUE);
+    read(ADDR_CLUSTER, data);
+    checks++;
+    if (done && data !== value)
+      fail("cut_write", $sformatf("CLUSTER is 0x%08x after an acknowledged write of 0x%08x", data, value));
+    else if (!done && data !== previous && data !== value)
+      fail("cut_write", $sformatf("CLUSTER is 0x%08x after a cut write of 0x%08x over 0x%08x",
+                                  data, value, previous));
+    cluster = data;
+  endtask
+
+  // A read of ID that the master holds through the port reset gets one
+  // acknowledge with its own data.
+  task automatic held_read(input int reset_at, input int reset_cycles);
+    logic        done;
+    logic [31:0] data;
+
+    access(1'b0, ADDR_ID, '0, reset_at, reset_cycles, 1'b1, done, data);
+    checks++;
+    if (!done)
+      fail("held_read", "the held read of ID was not acknowledged");
+    else
+      expect_equal("held_read", "read of ID held through the port reset", data, ID_VALUE);
+    read_check("held_read", ADDR_IMAGE, IMAGE_VALUE);
+  endtask
+
+  initial begin
+    int wait_cycles;
+
+    // Power-up reset of both domains
+    repeat (POWER_UP_CYCLES) tick();
+    rst_core_n = 1'b1;
+    rst_cfg_n  = 1'b1;
+
+    scenario_begin();
+    read_check("reads", ADDR_ID, ID_VALUE);
+    read_check("reads", ADDR_STATUS, 32'h0);
+    read_check("reads", ADDR_IMAGE, 32'h0);
+    scenario_end("reads after both resets");
+
+    wait_cycles = 0;
+    while (s_axis_tready !== 1'b1 && wait_cycles < CLEAR_LIMIT) begin
+      @(posedge clk_core);
+      wait_cycles++;
+    end
+    if (s_axis_tready !== 1'b1)
+      fail("clear", $sformatf("s_axis_tready still low %0d core cycles after the reset", CLEAR_LIMIT));
+
+    // Beats before the first commit are dropped and counted while the port
+    // is held in reset.
+    scenario_begin();
+    fork
+      port_reset(12);
+      begin
+        repeat (2) @(negedge clk_cfg);
+        repeat (5) send_beat(1'b0, 1'b0);
+      end
+    join
+    read_check("dropped", ADDR_DROPPED, 32'd5);
+    scenario_end("core counts beats during a port reset");
+
+    // Settings and status across a port reset with the port idle
+    scenario_begin();
+    foreach (kept_addr[i])
+      write(kept_addr[i], kept_value[i]);
+    write(ADDR_COMMIT, 32'h1);
+    read_check("kept", ADDR_STATUS, 32'h1);
+    port_reset(6);
+    idle(2 * QUIET_CYCLES);
+    foreach (kept_addr[i])
+      read_check("kept", kept_addr[i], kept_value[i]);
+    read_check("kept", ADDR_STATUS, 32'h1);
+    read_check("kept", ADDR_DROPPED, 32'd5);
+    read_check("kept", ADDR_ID, ID_VALUE);
+    cluster = kept_value[3];
+    scenario_end("registers kept through a port reset");
+
+    // A request presented and withdrawn while rst_cfg_n is low never crosses.
+    scenario_begin();
+    rst_cfg_n = 1'b0;
+    while (reset_edges < 2)
+      tick();
+    cfg_req     = 1'b1;
+    cfg_we      = 1'b1;
+    cfg_addr    = ADDR_CLUSTER;
+    cfg_wdata   = 32'h0007_FFFF;
+    outstanding = 1'b1;
+    while (reset_edges < 10)
+      tick();
+    cfg_req     = 1'b0;
+    outstanding = 1'b0;
+    while (reset_edges < 12)
+      tick();
+    rst_cfg_n = 1'b1;
+    idle(3 * QUIET_CYCLES);
+    read_check("in_reset", ADDR_CLUSTER, cluster);
+    scenario_end("request during a port reset not performed");
+
+    // Port reset at every cycle of an access, before and after the acknowledge
+    scenario_begin();
+    for (int reset_cycles = 1; reset_cycles <= 3; reset_cycles += 2)
+      for (int reset_at = 0; reset_at < 10; reset_at++)
+        cut_write(reset_at, reset_cycles);
+    scenario_end("write cut by a port reset at each cycle of the access");
+
+    scenario_begin();
+    for (int reset_cycles = 1; reset_cycles <= 3; reset_cycles += 2)
+      for (int reset_at = 0; reset_at < 10; reset_at++)
+        held_read(reset_at, reset_cycles);
+    scenario_end("read held through a port reset at each cycle of the access");
+
+    // A frame runs and its trailer leaves while the port is held in reset.
+    scenario_begin();
+    rst_cfg_n = 1'b0;
+    fork
+      send_beat(1'b1, 1'b1);
+      while (reset_edges < 2) tick();
+    join
+    while (trailer_beats < 4 && reset_edges < DRAIN_LIMIT * CORE_PERIOD_NS / CFG_PERIOD_NS + 2)
+      tick();
+    tick();
+    rst_cfg_n = 1'b1;
+    checks++;
+    if (trailer_beats != 4)
+      fail("frame", $sformatf("%0d trailer beats within %0d core cycles, expected 4", trailer_beats, DRAIN_LIMIT));
+    else begin
+      expect_equal("frame", "trailer beat 0 bits 26:16", {5'd0, trailer[0][26:16]}, 32'h0);
+      expect_equal("frame", "trailer beat 1 lines", {20'd0, trailer[1][27:16]}, 32'd1);
+      expect_equal("frame", "trailer beat 2 pixels", {8'd0, trailer[2][23:0]}, 32'd4);
+    end
+    read_check("frame", ADDR_FRAMES, 32'd1);
+    read_check("frame", ADDR_LAST, 32'h0);
+    read_check("frame", ADDR_IMAGE, IMAGE_VALUE);
+    scenario_end("frame completed during a port reset");
+
+    idle(4);
+    foreach (reported[name])
+      if (reported[name] > REPORT_LIMIT)
+        $display("FAIL  cfg_reset %s: %0d more not printed", name, reported[name] - REPORT_LIMIT);
+    if (failures == 0) begin
+      $display("PASS  cfg_reset %0d checks in %0d clk_cfg cycles", checks, cfg_cycles);
+    end else begin
+      $display("FAIL  cfg_reset %0d of %0d checks in %0d clk_cfg cycles", failures, checks, cfg_cycles);
+      $error("cfg_reset: %0d failures", failures);
+    end
+    $finish;
+  end
+
+endmodule
