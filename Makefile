@@ -207,6 +207,97 @@ pictures: $(FLOW_WORK)/routed.png $(FLOW_WORK)/grt_congestion.png
 	magick $(FLOW_WORK)/grt_congestion.png -resize 640x -colors 128 -strip runs/pcl_congestion.png
 
 # ------------------------------------------------------------------------------
+# Metal-only ECO
+# ------------------------------------------------------------------------------
+
+# An ECO is named by its folder in eco/ and builds under build/eco/NAME from
+# the signed database, which make brings up to date first. Its RTL patch
+# applies to a copy of rtl/ there, which synthesis reads in place of the
+# committed RTL.
+ECO_PATCH           ?= eco/drill/patch.tcl
+METAL_ECO_NAME      := $(notdir $(patsubst %/,%,$(dir $(ECO_PATCH))))
+METAL_ECO_WORK      := $(BUILD)/eco/$(METAL_ECO_NAME)
+METAL_ECO_VARIANT   := metal_eco
+METAL_ECO_RESULTS   := $(METAL_ECO_WORK)/results/asap7/pcl/$(METAL_ECO_VARIANT)
+METAL_ECO_RTL_PATCH := $(wildcard $(dir $(ECO_PATCH))rtl.patch)
+METAL_ECO_INPUTS    := $(ECO_PATCH) flow/metal_eco.tcl flow/config.mk $(FLOW_SDC) $(FLOW_RESULTS)/6_final.odb
+
+METAL_ECO_MAKE = $(PNR_MAKE) SYNTH_NETLIST_FILES=$(abspath $(FLOW_WORK)/synth/pcl.v) \
+	WORK_HOME=$(abspath $(METAL_ECO_WORK)) FLOW_VARIANT=$(METAL_ECO_VARIANT)
+
+.PHONY: metal-eco metal-eco-bad signoff-eco
+
+metal-eco: $(METAL_ECO_RESULTS)/6_final.gds $(METAL_ECO_WORK)/synth/pcl.v $(METAL_ECO_WORK)/design.json
+
+$(METAL_ECO_WORK)/metal_eco.sum: $(FLOW_RESULTS)/6_final.gds FORCE
+	$(call content_stamp,$(METAL_ECO_INPUTS),)
+
+# The patch is made on a copy of the signed database, and the flow's own final
+# report and GDS steps then run on the result in the ECO's variant.
+$(METAL_ECO_RESULTS)/6_final.gds: $(METAL_ECO_WORK)/metal_eco.sum
+	rm -rf $(METAL_ECO_WORK)/results $(METAL_ECO_WORK)/logs $(METAL_ECO_WORK)/reports $(METAL_ECO_WORK)/objects
+	mkdir -p $(METAL_ECO_RESULTS)
+	date +%s > $(METAL_ECO_WORK)/started
+	cp $(FLOW_RESULTS)/6_final.odb $(METAL_ECO_RESULTS)/6_0_base.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(METAL_ECO_RESULTS)/6_0_base.sdc
+	$(METAL_ECO_MAKE) RUN_SCRIPT=$(abspath flow/metal_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_REPORT=$(abspath $(METAL_ECO_WORK))/eco.rpt \
+	  ECO_SPEF=$(abspath $(METAL_ECO_WORK))/eco.spef run
+	cp $(METAL_ECO_RESULTS)/6_0_base.sdc $(METAL_ECO_RESULTS)/6_1_fill.sdc
+	cp $(METAL_ECO_RESULTS)/6_0_base.sdc $(METAL_ECO_RESULTS)/6_final.sdc
+	$(METAL_ECO_MAKE) do-6_report do-gds
+	echo "stage time     $$(( $$(date +%s) - $$(cat $(METAL_ECO_WORK)/started) )) s" | tee -a $(METAL_ECO_WORK)/eco.rpt
+
+$(METAL_ECO_RESULTS)/6_final.def: $(METAL_ECO_RESULTS)/6_final.gds
+
+$(METAL_ECO_WORK)/synth.sum: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS) $(METAL_ECO_RTL_PATCH),LANES=$(LANES) VTS=$(VTS))
+
+$(METAL_ECO_WORK)/synth/pcl.v: RTL_FILES := $(addprefix $(METAL_ECO_WORK)/,$(RTL_FILES))
+$(METAL_ECO_WORK)/synth/pcl.v: $(METAL_ECO_WORK)/synth.sum
+	rm -rf $(METAL_ECO_WORK)/rtl
+	cp -r rtl $(METAL_ECO_WORK)/rtl
+	$(if $(METAL_ECO_RTL_PATCH),patch -d $(METAL_ECO_WORK) -p1 --fuzz=0 --no-backup-if-mismatch < $(METAL_ECO_RTL_PATCH))
+	$(call synthesize,$@)
+
+# The ECO's design description names the patched copy of the RTL.
+$(METAL_ECO_WORK)/design.json: design.json
+	mkdir -p $(dir $@)
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["files"] = [sys.argv[3] + "/" + name for name in design["files"]]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@ $(METAL_ECO_WORK)
+
+# The stage must refuse a patch that names a missing cell or pin, connects a
+# pin that is already connected, makes a cell or leaves an input open.
+METAL_ECO_BAD := $(BUILD)/eco/bad
+
+# refuses CASE,PATCH LINES,MESSAGE
+define metal_eco_refuses
+	printf '$(2)\n' > $(METAL_ECO_BAD)/$(1).tcl
+	if $(METAL_ECO_MAKE) WORK_HOME=$(abspath $(METAL_ECO_BAD)) RUN_SCRIPT=$(abspath flow/metal_eco.tcl) \
+	     RUN_LOG_NAME_STEM=6_0_$(1) ECO_PATCH=$(abspath $(METAL_ECO_BAD))/$(1).tcl \
+	     ECO_REPORT=$(abspath $(METAL_ECO_BAD))/$(1).rpt ECO_SPEF=$(abspath $(METAL_ECO_BAD))/$(1).spef run \
+	     > $(METAL_ECO_BAD)/$(1).log 2>&1; then \
+	  echo "metal_eco passed the patch $(1).tcl"; exit 1; fi
+	grep -F '$(3)' $(METAL_ECO_BAD)/$(1).log
+endef
+
+metal-eco-bad: $(FLOW_RESULTS)/6_final.gds
+	rm -rf $(METAL_ECO_BAD)
+	mkdir -p $(METAL_ECO_BAD)/results/asap7/pcl/$(METAL_ECO_VARIANT)
+	cp $(FLOW_RESULTS)/6_final.odb $(METAL_ECO_BAD)/results/asap7/pcl/$(METAL_ECO_VARIANT)/6_0_base.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(METAL_ECO_BAD)/results/asap7/pcl/$(METAL_ECO_VARIANT)/6_0_base.sdc
+	$(call metal_eco_refuses,missing_cell,eco_disconnect u_regs.no_such_cell A,no cell u_regs.no_such_cell)
+	$(call metal_eco_refuses,missing_pin,eco_disconnect u_regs.u_cg_unit.u_icg Z,has no pin Z)
+	$(call metal_eco_refuses,connected,eco_net eco_extra\neco_connect u_regs.u_cg_unit.u_icg ENA eco_extra,is already on net)
+	$(call metal_eco_refuses,new_cell,eco_cell u_regs.eco_inverter INVx1_ASAP7_75t_R,eco_cell is not a patch command)
+	$(call metal_eco_refuses,open_input,eco_disconnect u_regs.u_cg_unit.u_icg ENA,u_regs.u_cg_unit.u_icg/ENA is left open)
+
+signoff-eco: metal-eco
+	signoff run signoff/pcl_$(METAL_ECO_NAME).toml --only frozen,equiv,rtl,structure,routing,drc,lvs,slack \
+	  --out $(METAL_ECO_WORK)/signoff -j 4
+
+# ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 

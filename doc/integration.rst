@@ -120,12 +120,12 @@ accessed counts only its leakage. The fixed power is therefore the stated
 power less that leakage, and every macro counts at least its stated power,
 and more while its clock runs. The table below gives the figures of run R5.
 
-=================== ===== ========= ================ ========= ================
-Macro               Count Stated    Liberty          Added     Counted
-=================== ===== ========= ================ ========= ================
-``fakeram_256x128``   4   4 mW      0.163-0.222 mW   3.87 mW   4.03-4.09 mW
-``fakeregfile_64x64`` 4   2 mW      0.143 mW         1.87 mW   2.01 mW
-=================== ===== ========= ================ ========= ================
+===================== ===== ========= ================ ========= ================
+Macro                 Count Stated    Liberty          Added     Counted
+===================== ===== ========= ================ ========= ================
+``fakeram_256x128``   4     4 mW      0.163-0.222 mW   3.87 mW   4.03-4.09 mW
+``fakeregfile_64x64`` 4     2 mW      0.143 mW         1.87 mW   2.01 mW
+===================== ===== ========= ================ ========= ================
 
 In the workload the grid banks take 1.5% to 4.0% of the clock edges and the
 record macros 0.3% of each clock's edges. Release 1.0 ran every macro clock
@@ -195,3 +195,147 @@ database the dont_touch of both ties and both nets is lifted for the change
 and set again after it. The ``REVISION`` value in ``pcl_regs`` and the
 expected value of the check change with it, so that the RTL, the testbench
 and the layout stay equal.
+
+8. Metal-only ECO
+=================
+
+8.1 Stage
+---------
+
+A late fix can be made in metal alone on the signed layout, so that the
+base layers, the pins, the outline and the LEF of the block stay as they
+were released. The change reconnects cells that the layout already holds:
+spare gates, and the ties of the revision field of the ``ID`` register. The
+top level then takes a new GDS, netlist and timing views, and keeps the LEF
+and its placement of the block. The committed RTL and scripts stay as they
+are, so that make rebuilds the signed database, and each ECO lives in a
+folder of its own under ``eco/``.
+
+The stage starts from ``6_final.odb`` of the main build. That database is
+the one whose DEF and GDS were signed off. It equals ``5_route.odb`` after a
+``global_connect``, since the flow inserts no metal fill, and unlike the
+final DEF it keeps the routing obstructions over the kept M7 tracks, so the
+router stays off them. Make brings the database up to date first, through
+the content stamps of the main flow, and the stage runs again whenever the
+database, the patch or the stage's script changes.
+
+The stage works on a copy of the database in the flow variant
+``metal_eco``, under ``build/eco/NAME/``, in these steps:
+
+1. The constraints are read again, and the parasitics extracted.
+2. An incremental global route is opened and the patch is applied.
+3. Every net that the patch touched loses its wires. The global route is
+   closed, which gives those nets new guides, and the router routes them.
+   The router keeps every other wire where it can.
+4. The database is written as ``6_1_fill.odb``, with the constraints of the
+   signed layout, and the parasitics are extracted again for the report.
+5. The flow's own ``do-6_report`` and ``do-gds`` steps write ``6_final.odb``,
+   the final DEF, netlist and parasitics, and the GDS.
+
+The stage fails when the router leaves a violation, when any cell differs
+from the start in master, place, orientation or placement status, and when
+the change adds a slew, capacitance or fanout violation or leaves a negative
+slack. Note that the router can also move the wires of neighbouring nets.
+ASAP7's technology LEF has no antenna rules, so the stage runs no antenna
+repair.
+
+8.2 Patch format
+----------------
+
+A patch (``eco/NAME/patch.tcl``) holds one command per line, as Tcl words.
+Blank lines and lines starting with ``#`` are skipped. Cell and net names
+are given as the final netlist prints them, with plain brackets
+(``u_regs.g_camera[0].u_cg_base.u_icg``). The commands are listed below.
+
+=============================== ==============================================
+Line                            Effect
+=============================== ==============================================
+``eco_net NET``                 creates the net ``NET``
+``eco_disconnect CELL PIN``     takes the pin off its net
+``eco_connect CELL PIN NET``    connects the free pin to the existing net
+=============================== ==============================================
+
+The stage stops at the first line that breaks one of these rules: the
+command is one of the three, with its number of words; the cell, pin and net
+exist, and a new net does not; the pin and net are not supply pins or nets;
+a pin is connected only when free and disconnected only when connected.
+After the last line, every input pin that was disconnected must be
+connected again, and every net that the patch touched must have exactly one
+driver and at least one load. A net left with no pin is removed. An output
+may be left open, such as that of the tie that a revision bit leaves. No
+line can make, remove, move or resize a cell. A cell or net under
+``dont_touch`` is released for its edit and held again after it.
+
+An RTL change that goes with the patch stands beside it as
+``eco/NAME/rtl.patch``, a unified diff against ``rtl/`` for ``patch -p1``.
+
+8.3 Make targets
+----------------
+
+The targets below take the patch as ``ECO_PATCH`` (default
+``eco/drill/patch.tcl``), and the ECO's name is that of its folder.
+
+========================================= =====================================
+Target                                    Result
+========================================= =====================================
+``make metal-eco ECO_PATCH=P``            the ECO's layout, synthesized netlist
+                                          and design description
+``make signoff-eco ECO_PATCH=P``          the sign-off run of the ECO's
+                                          configuration ``signoff/pcl_NAME.toml``
+``make metal-eco-bad``                    fails unless the stage refuses five
+                                          bad patches
+========================================= =====================================
+
+``make metal-eco`` writes the files below under ``build/eco/NAME/``.
+
+============================================ ===================================
+File                                         Content
+============================================ ===================================
+``eco.rpt``                                  cells and nets changed, nets
+                                             rerouted, slack before and after,
+                                             run time
+``results/asap7/pcl/metal_eco/6_final.*``    database, DEF, netlist, parasitics
+                                             and GDS after the ECO
+``reports/asap7/pcl/metal_eco/6_0_eco_*``    router violations, and the worst
+                                             paths through the changed pins
+``rtl/``                                     copy of ``rtl/`` with the RTL patch
+``synth/pcl.v``                              synthesized netlist of that copy
+``design.json``                              design description naming that copy
+============================================ ===================================
+
+The slack in ``eco.rpt`` is the worst setup slack at the slow corner and the
+worst hold slack at the fast corner, with parasitics extracted before and
+after the change, from the flow's constraints. These leave ``scan_en``
+free, so the figures can differ by a few picoseconds from those of the
+sign-off run, which holds the functional mode.
+
+8.4 Sign-off of an ECO
+----------------------
+
+Each ECO has its own sign-off configuration, ``signoff/pcl_NAME.toml``. It
+includes the locked limits of the block and repeats the modes, scan,
+macros, power and crossings of the main configuration. Its files are those
+of the ECO's build, its synthesized netlist is that of the patched RTL, and
+its design description names the patched RTL copy. Its ``[frozen]`` table
+starts from the final DEF of the main build and keeps the kinds below.
+
+================ =============================================================
+Kind             Held
+================ =============================================================
+``base_layers``  every cell, fill and tap, with its master and place
+``clock_tree``   the cells, places and sinks of the clock trees
+``ports``        the ports of the block
+``pins``         the pin shapes
+``outline``      the die and core
+================ =============================================================
+
+The drill's configuration is ``signoff/pcl_drill.toml``. The drill sets the
+revision to ``0x02`` and sets the line error flag of the frame results for a
+truncated frame too, with a spare NAND2 and a spare buffer. It is not
+released, and its run (run D1) covers the checks that a metal change can
+break, which ``make signoff-eco`` runs:
+
+.. code-block:: text
+
+   signoff run signoff/pcl_drill.toml --only frozen,equiv,rtl,structure,routing,drc,lvs,slack \
+     --out build/eco/drill/signoff -j 4
