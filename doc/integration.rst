@@ -10,24 +10,40 @@ PCL Integration Notes
 1. Hand-off views
 =================
 
-The block is delivered as one flat hard macro, ``pcl``. ``make views``
-builds every view below from the repository and the installed tools, into
-``build/flow/views/``, and each file there is a make target of its own
-(for example ``make build/flow/views/pcl.lef``).
+The block is delivered as one flat hard macro, ``pcl``. The views that the
+top level takes are committed under ``views/``, so that a top level can read
+them from the repository without building the block. ``make views`` builds
+every view below from the repository and the installed tools, into
+``build/flow/views/``, each file as a make target of its own (for example
+``make build/flow/views/pcl.lef``), and ``make handoff`` copies the committed
+ones into ``views/``.
 
-================== ==================== ================================================
-View               File                 Content
-================== ==================== ================================================
-GDS                ``pcl.gds``          layout with the cells and the eight SRAM abstracts merged
-LEF                ``pcl.lef``          abstract with pins, supply pins on M9 and obstructions, the kept M7 tracks open
-Liberty, SS        ``pcl_ss.lib``       timing model at 0.63 V, 100 C, from the routed block
-Liberty, FF        ``pcl_ff.lib``       timing model for hold at the fast corner
-netlist            ``pcl.v``            final Verilog netlist with scan stitched
-SPEF               ``pcl_ss.spef``,     parasitics of the routed block, one file per corner
-                   ``pcl_ff.spef``
-SDC                ``pcl_func.sdc``,    constraints of the ``func`` and ``shift`` modes, as signed off
+================== ==================== ========= =====================================================
+View               File                 Committed Content
+================== ==================== ========= =====================================================
+GDS                ``pcl.gds.gz``       yes       layout with the cells merged and the eight SRAMs as empty cells, dates fixed, compressed
+LEF                ``pcl.lef``          yes       abstract with pins, supply pins on M9 and obstructions, the kept M7 tracks open
+Liberty, SS        ``pcl_ss.lib``       yes       timing model at 0.63 V, 100 C, from the routed block
+Liberty, FF        ``pcl_ff.lib``       yes       timing model for hold at the fast corner
+netlist            ``pcl.v``            yes       final Verilog netlist with scan stitched, spare cells and revision ties
+SDC                ``pcl_func.sdc``,    yes       constraints of the ``func`` and ``shift`` modes, as signed off
                    ``pcl_shift.sdc``
-================== ==================== ================================================
+SPEF               ``pcl_ss.spef``,     no        parasitics of the routed block, one file per corner
+                   ``pcl_ff.spef``
+================== ==================== ========= =====================================================
+
+Every sign-off run compares each committed view with the one that it has
+just built (``[[rebuilt]]`` in ``signoff/pcl.toml``): the LEF, netlist, SDC
+and GDS must be equal byte for byte, and the Liberty figures may differ by
+1% or 0.5 ps. A committed view that no longer matches the design fails the
+sign-off, and ``make handoff`` followed by a commit renews it. The GDS
+stream writer dates every structure with the time of the run, so the
+hand-off GDS has its dates fixed (``scripts/gds_dates.py``) and is
+compressed without a time stamp; the flow's own ``6_final.gds`` keeps its
+dates and is not compared. The SPEF files are not committed and not
+compared: each is about 63 MB, the top level's timing of the block comes
+from its Liberty views, and a flat analysis across the top level reads them
+from ``make views``.
 
 The SRAM power that the drop analysis assumed is given in section 4.4.
 

@@ -82,3 +82,33 @@ scheme = "qualified"
 from   = ["u_cfg_port.read_data"]
 to     = ["u_cfg_port.cfg_rdata"]
 reason = "read data held on the clk_core side while the acknowledge is high; cfg_rdata loads it when the synchronized acknowledge is first seen"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# The views that the top level takes are committed under views/ (make
+# handoff), and each must equal the one just built. The SPEF files are not
+# committed, and the flow's own GDS keeps the stream writer's dates, so only
+# the date-fixed copy is compared.
+
+[[rebuilt]]
+committed = "views/pcl.gds.gz"
+built     = "build/flow/views/pcl.gds.gz"
+
+[[rebuilt]]
+committed = "views/pcl.lef"
+built     = "build/flow/views/pcl.lef"
+
+[[rebuilt]]
+committed = "views/pcl.v"
+built     = "build/flow/views/pcl.v"
+
+[[rebuilt]]
+committed = "views/pcl_*.lib"
+built     = "build/flow/views/pcl_*.lib"
+
+[[rebuilt]]
+committed = "views/pcl_*.sdc"
+built     = "build/flow/views/pcl_*.sdc"
+
