@@ -294,3 +294,29 @@ the frame runs). The faults found are listed below.
      - Each lane has its own write port on every cell position (plan, section 4.6). Lanes on different words no longer wait for each other; lanes on one cell of one word still share the lower lane's write.
      - ``make check-frames``: dense 0.9286, drain 2,248 cycles
 
+7. Review of release 1.1
+========================
+
+A review of release 1.1 found the faults below. D1 of section 6 is its
+first finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F2
+     - The README quoted a unit test of the write-back buffer (0.78 to 0.84 and 0.21 to 0.24 points per lane per cycle) that is not in the repository and names no run.
+     - minor
+     - The figures are replaced by those of the frame check, which the repository holds and runs.
+     - ``make check-frames``, run F1
+   * - F3
+     - Release 1.1 regained its setup margin by repairing the routed design to 65 ps, which added 1,560 cells, and named as cause two reprojection stage gates whose clock branches ended 60 ps apart. That figure was the launch register's late arrival against the capture register's early, derated arrival, and 35.7 ps of it is the common path's pessimism that the timer gives back: the path's launch-to-capture skew was -24 ps, of which about 12 ps is the 5% derate on its uncommon clock path, close to release 1.0's -29 ps on the same path. The path had lost its slack in its data path. What had grown was the skew at the registers, from 32.8 to 39.9 ps: each macro clock gate was wired from its macro, 40 to 130 um away, to a net of the register tree, and the 57 registers below the net that fed the four grid gates were clocked 19 ps after the register mean. Of the ECO's 1,560 cells, 1,152 were hold buffers for 12 endpoints, since the hold repair's cost rises steeply with its 10 ps aim.
+     - serious
+     - Each macro's gates hang on a tap buffer at the driver of their feeding net (plan, section 13.7). The ECO aims at 55 ps of setup and 7 ps of hold, which keep release 1.0's margins at sign-off. The clock check reports the skew on the 100 worst setup paths.
+     - ``make check-clock``, runs R7 and R8
+

@@ -117,11 +117,12 @@ The static drop inside the block, from the feed sites to any cell or macro
 pin, is at most 3% of the supply on each rail at the workload's power. The
 top level's drop up to the feed sites adds to it, so the top level must hold
 its own share within the chip's budget less these 3% (for a chip budget of
-5%, 2% or 14 mV). In run R5 the block dropped 5.55 mV (0.79%) on VDD, at the
-record macro ``g_record[2]`` (216.94, 74.4 um), and 5.39 mV (0.77%) on VSS,
-at ``g_record[3]`` (216.94, 42.0 um), for 29.1 mW of workload power. Run R3
-of release 1.0 dropped 1.72% and 1.64% at the same places, when the record
-macros counted 4.70 mW each.
+5%, 2% or 14 mV). In run R7 the block dropped 5.54 mV (0.79%) on VDD, at the
+record macro ``g_record[2]`` (216.94, 74.4 um), and 6.0 mV (0.86%) on VSS,
+at the clock root buffer ``clkbuf_1_0_0_clk_core`` (138.19, 47.52 um), for
+28.9 mW of workload power. Run R5 of release 1.1 dropped 0.79% and 0.77%,
+and run R3 of release 1.0 1.72% and 1.64%, when the record macros counted
+4.70 mW each.
 
 4.4 SRAM power in the analysis
 ------------------------------
@@ -134,7 +135,7 @@ macro. Both Liberty views put 1.345 pJ on every edge of every clock pin,
 is gated (PCL Architecture Plan, section 11.1), so a macro that is not
 accessed counts only its leakage. The fixed power is therefore the stated
 power less that leakage, and every macro counts at least its stated power,
-and more while its clock runs. The table below gives the figures of run R5.
+and more while its clock runs. The table below gives the figures of run R7.
 
 ===================== ===== ========= ================ ========= ================
 Macro                 Count Stated    Liberty          Added     Counted

@@ -600,6 +600,8 @@ buffer at its port. The scan flop has only an inverted output, so every flop
 inverts the shifted data. No chain ends on the first stage of a synchronizer.
 ``scan_en`` also drives the test enable of every clock gate, so that shift
 reaches every flop, and it is distributed by a buffer tree.
+The spare flops of section 13.11 are plain flops with their clocks tied,
+made after the chains are stitched, and belong to no chain.
 
 13. Physical design
 ===================
@@ -635,17 +637,18 @@ of the core.
 The rows alternate between N and FS and are cut under every macro and its
 halo. Placement aims at a density of 0.62. Scan flops, tap cells, buffers,
 hold repair and the ECO then raise the utilization above the starting
-figure, as the figures of run R5 below show.
+figure, as the figures of run R7 below show.
 
 =================================== ==========================
-Figure (run R5)                     Value
+Figure (run R7)                     Value
 =================================== ==========================
-synthesized cells                   45,350, 7,310 um2
-cells and macros over the core      52.9%
-placed design over the core         57.9%
-final design over the core          61.2%
-standard cells in the final netlist 56,164
+synthesized cells                   49,832, 7,831 um2
+cells and macros over the core      54.9%
+placed design over the core         60.2%
+final design over the core          63.0%
+standard cells in the final netlist 60,422
 flops, all scan flops               12,400
+spare flops, in no chain            62
 =================================== ==========================
 
 13.2 Placement of units and macros
@@ -709,6 +712,12 @@ between the two record rows           4.4 um    two halos
 A pin channel keeps 14 um of rows between the halos for the request and
 read registers of its two banks, whose 534 pins face it.
 
+Right after global placement, once the scan chains are stitched, the flow
+places 31 clusters of spare cells across the standard-cell area, so that no
+logic cell stands more than 25 um from one, and the eight revision tie pairs
+beside their read logic. Both are fixed in place from then on (sections
+13.10 and 13.11).
+
 13.3 Pins
 ---------
 
@@ -747,7 +756,7 @@ among the register port pins. With the two supply pins the block has 242 pins.
 
 M7 tracks lie at x = 0.016 + 0.064n um in die coordinates. The tracks with n a
 multiple of 3 belong to the top level, and each is covered by a routing
-obstruction of 0.032 um over the full height of the die. Run R5 keeps 1,215 of
+obstruction of 0.032 um over the full height of the die. Run R7 keeps 1,215 of
 the 3,645 tracks. M7 supply shapes are single wires of minimum width on tracks
 3k+1 and 3k+2, which leaves 0.032 um to the reserved tracks. Wider M7 would
 need the wide-metal spacing of 0.072 um and would reach a reserved track. The
@@ -835,7 +844,7 @@ corner, and each SRAM with the power of its Liberty view plus the figure that
 the limits add for its master. Both SRAM views put 1.345 pJ on every clock
 edge, which is 2.29 mW for each clock pin at 850 MHz, and 0.129 mW of
 leakage. The clocks are gated (section 11.1), so the limits add each macro's
-stated power less its leakage. The resulting macro loads, as run R5 counts
+stated power less its leakage. The resulting macro loads, as run R7 counts
 them, are listed below.
 
 ===================== =========== ================ ========= ============== =========
@@ -845,9 +854,9 @@ Macro                 Clock pins  Liberty          Added     Counted        Stat
 ``fakeregfile_64x64`` 2           0.143 mW         1.87 mW   2.01 mW        2 mW
 ===================== =========== ================ ========= ============== =========
 
-Every macro is thus counted at its stated power or slightly above. In run R5
-the eight macros are counted at 24.3 mW and the cells draw 4.8 mW, 29.1 mW
-in all, so each rail carries 42 mA, or 4.2 mA for each of its ten feed
+Every macro is thus counted at its stated power or slightly above. In run R7
+the eight macros are counted at 24.3 mW and the cells draw 4.6 mW, 28.9 mW
+in all, so each rail carries 41 mA, or 4.1 mA for each of its ten feed
 points. That allows about 5 ohm between an average feed point and the cells
 it serves. The four record macros draw 8.1 mW (11.5 mA) within 31 x 60 um
 at the east edge. The feed points nearest them are VSS at x = 201.56 um on
@@ -855,12 +864,14 @@ both VSS rows and VDD at x = 212.36 um on both VDD rows. The farthest cells
 from a feed point of their own rail lie at the die's edges, up to 48.6 um
 away in y (VDD at the south edge) and 39.6 um in x (VDD at the west edge).
 
-The worst static drop of run R5 is 0.79% (5.55 mV) on VDD, at record macro
-2, and 0.77% (5.39 mV) on VSS, at record macro 3. Run R3 of release 1.0,
-which counted each record macro at 4.70 mW, dropped 1.72% and 1.64% at the
-same places. Static drop of one level adds to that of the level above, so
-the top level's own grid must stay within the chip's budget less the 3% of
-the block.
+The worst static drop of run R7 is 0.79% (5.54 mV) on VDD, at record macro
+2, and 0.86% (6.0 mV) on VSS, at the clock root buffer
+``clkbuf_1_0_0_clk_core`` (138.19, 47.52 um) in the pin channel of banks 2
+and 3. Run R5 of release 1.1 dropped 0.79% and 0.77%, both at record macros,
+and run R3 of release 1.0, which counted each record macro at 4.70 mW, 1.72%
+and 1.64%. Static drop of one level adds to that of the level above, so the
+top level's own grid must stay within the chip's budget less the 3% of the
+block.
 
 13.7 Clock tree
 ---------------
@@ -886,34 +897,49 @@ the ``ICGx1`` drove in 190 ps at the slow corner. The read and write gates of
 a record macro hang on the same net, so a read through one record macro and
 the write back into it see the same clock.
 
-The trees of run R5 are summarized below, at the slow corner with extracted
+The gates stand 40 to 130 um from the driver of the net that feeds them.
+In release 1.1 they were wired to that net directly, which then carried
+those wires as well: the 57 registers below the net that fed the four grid
+gates were clocked 19 ps after the register mean and set the skew at the
+registers (40 ps). Each macro's gates now hang on a tap buffer of their own
+(``BUFx8``), placed at the driver of the feeding net, which adds one buffer
+input to the net and takes the long wire onto the tap's output.
+
+The tap adds a buffer's delay to the macros' clock, so the grid banks lost
+the lead that the gates alone gave them. At the fast corner, where the SRAMs
+need their input hold, the grid banks are clocked 5.7 to 17.9 ps after the
+register mean and the record macros 4.5 to 11.7 ps before it (run R7), and
+the hold repair covers the SRAM inputs. The routed design holds 5,247 hold
+buffers, against 5,655 in release 1.1.
+
+The trees of run R7 are summarized below, at the slow corner with extracted
 parasitics.
 
 =============================== ====================== ======================
-Figure (run R5)                 ``clk_core``           ``clk_cfg``
+Figure (run R7)                 ``clk_core``           ``clk_cfg``
 =============================== ====================== ======================
 register clock pins             12,312                 88
 SRAM clock pins                 12                     0
-buffers and inverters           1,484                  19
+buffers and inverters           1,156                  17
 clock gates                     457                    2
-levels, at most                 12                     6
-insertion delay, min, mean, max 343.7, 357.0, 383.6 ps 159.4, 161.0, 163.2 ps
-skew at the registers           39.9 ps                3.8 ps
-largest slew at a register      37.1 ps                25.2 ps
+levels, at most                 13                     7
+insertion delay, min, mean, max 335.5, 351.6, 372.0 ps 195.5, 202.1, 203.1 ps
+skew at the registers           36.5 ps                7.6 ps
+largest slew at a register      42.1 ps                24.5 ps
 =============================== ====================== ======================
 
-The SRAM clock pins are clocked 23 to 32 ps ahead of the mean of the
-registers at the slow corner. At the fast corner, where the SRAMs need their
-input hold, they are clocked within 12 ps of the register mean of 205.5 ps,
-at a skew of 27.1 ps. The registers that drive a macro's inputs and those
-that take its read data have mean arrivals within 9 ps of the register mean
-at either corner. Each gate stands 2.8 to 7.4 um from its clock pin, and
-``make check-clock`` fails a gate more than 10 um away (run R5).
+At the slow corner the grid banks are clocked 2.4 to 13.8 ps after the
+register mean of 351.6 ps and the record macros 9.5 to 20.5 ps before it.
+The registers that drive a macro's inputs and those that take its read data
+have mean arrivals within 8 ps of the register mean. Each gate stands 2.8 to
+3.7 um from its clock pin, and ``make check-clock`` fails a gate more than
+10 um away. Among the 100 worst setup paths, the largest difference between
+the capture and the launch flop's clock arrival is -18.8 ps (run R7).
 
 The constraints count port delays from the registers' mean clock arrival, so
 they are read again once the tree exists and before it is repaired. Hold is
 repaired to 5 ps after the tree and after global route, and the ECO stage
-repairs what extraction still shows below 65 ps of setup or 8 ps of hold. The scan chains are stitched
+repairs what extraction still shows below 55 ps of setup or 7 ps of hold. The scan chains are stitched
 in bands of 40 rows with the flops of one clock gate next to each other, so
 that a shift path seldom crosses between branches.
 
@@ -922,7 +948,7 @@ that a shift path seldom crosses between branches.
 
 Signals and clocks are routed on M2 to M7, and M8 and M9 carry only the
 supply. The routing obstructions of the kept M7 tracks stay in the routed
-database. Run R5 has 368,690 um of signal wire and 567,543 vias, with no
+database. Run R7 has 420,900 um of signal wire and 631,124 vias, with no
 router violation and no DRC marker beyond those of a stock block. The
 busiest area is the strip south of the grid banks, where the buses of the
 labeler and the grid port turn north into the pin channels, and the mouth of
@@ -942,7 +968,8 @@ every arc.
 ================= ============================================================
 File              Content
 ================= ============================================================
-``pcl.gds``       final layout, with the SRAMs as empty cells
+``pcl.gds``       final layout, with the SRAMs as empty cells, dates fixed
+``pcl.gds.gz``    the same, compressed
 ``pcl.lef``       abstract, every used layer blocked except the kept M7 tracks
 ``pcl.v``         final netlist without taps and fillers
 ``pcl_func.sdc``  functional constraints, as signed off
@@ -952,6 +979,10 @@ File              Content
 ``pcl_ss.spef``   parasitics for the slow corner
 ``pcl_ff.spef``   parasitics for the fast corner
 ================= ============================================================
+
+The compressed GDS, the abstract, the netlist, both timing models and both
+constraint files are committed under ``views/`` (``make handoff``), and
+every sign-off run compares them with the ones it has just built.
 
 In the abstract, M7 is blocked in strips between the kept tracks, each ending
 one spacing from the edge of a top-level wire on a kept track. The script that
@@ -1090,6 +1121,13 @@ Each lane takes one pixel per cycle, so two lanes take one beat every two
 cycles. Binning must sustain 0.9 pixels per lane per cycle over a 64,000-pixel
 frame, measured from the first beat taken to the last with
 ``s_axis_tvalid`` held high.
+
+Besides the workload frame, the project checks a dense frame, whose pixels
+are 99.7% binned, against the same rate and the 2,600-cycle drain, and
+reports two frames whose surfaces recede in range (``make check-frames``).
+The write-back buffer takes one allocation a cycle and none in the cycle
+before a fill merges, so a frame that misses a grid word every pixel or two
+falls below the rate whatever the banks can take.
 
 15. RTL freeze
 ==============

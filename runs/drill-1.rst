@@ -16,7 +16,9 @@ the revision tie pairs and the spare clusters, with the ECO stage, the patch
 and the drill's sign-off configuration beside it. ``make THREADS=4 finish``
 built the base layout, ``make THREADS=4 metal-eco`` ran the stage on it with
 ``eco/drill/patch.tcl``, and the drill's configuration was then signed off
-with the command below.
+with the command below. The base layout's final DEF is equal byte for byte
+to that of run R7, the recorded run of release 1.2, so the drill changed the
+released layout.
 
 .. code-block:: text
 
