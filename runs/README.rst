@@ -35,13 +35,15 @@ F1    2dd5e68   frame check    n/a        n/a       n/a        n/a        n/a   
 D1    1397ea1   metal ECO      +59.9 ps   0         +13.1 ps   n/a        0      16,381      drill-1
 R7    54227ac   full sign-off  +59.9 ps   0         +13.1 ps   0          0      16,381      signoff-7
 W6    54227ac   power check    n/a        n/a       n/a        n/a        n/a    n/a         power-6
+R8    0fac209   release run    +59.9 ps   0         +13.1 ps   0          0      16,381      release-3
 ===== ========= ============== ========== ========= ========== ========== ====== =========== ==========
 
 Area is the standard-cell and macro area, without fill and taps, and the core
 is 26,211 um2 in every run. The pictures of the routed layout
 (``pcl_layout.png``) and of the global-route congestion over the bank field
 (``pcl_congestion.png``) come from run R7, reduced by ``make pictures``.
-``signoff.csv`` holds the figures of run R7, written by the sign-off command.
+``signoff.csv`` holds the figures of run R7, written by the sign-off command,
+and run R8 wrote it again with the same content.
 Run D1 changed only metal on the layout of R7, whose base it built again
 from ``1397ea1`` to the same DEF.
 DRC counts the markers of rules that stock blocks do not break.
