@@ -36,6 +36,8 @@ D1    1397ea1   metal ECO      +59.9 ps   0         +13.1 ps   n/a        0     
 R7    54227ac   full sign-off  +59.9 ps   0         +13.1 ps   0          0      16,381      signoff-7
 W6    54227ac   power check    n/a        n/a       n/a        n/a        n/a    n/a         power-6
 R8    0fac209   release run    +59.9 ps   0         +13.1 ps   0          0      16,381      release-3
+B1    3ae8174,  rebuild        n/a        n/a       n/a        n/a        n/a    n/a         rebuild-1
+      04f429a
 ===== ========= ============== ========== ========= ========== ========== ====== =========== ==========
 
 Area is the standard-cell and macro area, without fill and taps, and the core
