@@ -14,7 +14,8 @@ FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/pcl/base
 FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/pcl/base
 STAMPS       := $(FLOW_WORK)/stamps
 
-FLOW_SDC  := constraints/pcl_func.sdc
+FLOW_SDC   := constraints/pcl_func.sdc
+LAYOUT_SDC := constraints/pcl_layout.sdc
 PLATFORM  := $(FLOW_HOME)/platforms/asap7
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -52,7 +53,7 @@ define content_stamp
 endef
 
 SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
-PLACE_INPUTS := $(FLOW_SDC) flow/config.mk tools/tools.mk \
+PLACE_INPUTS := $(FLOW_SDC) $(LAYOUT_SDC) flow/config.mk tools/tools.mk \
                 $(addprefix flow/,pins.tcl floorplan.tcl macros.tcl scan_swap.tcl pdn.tcl reserve_m7.tcl scan_stitch.tcl revision_ties.tcl \
                   spares.tcl global_place.tcl write_def.tcl)
 
@@ -83,7 +84,7 @@ $(FLOW_WORK)/placed.def: $(STAMPS)/place.sum
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_WORK)/synth/pcl.v $(FLOW_RESULTS)/1_2_yosys.v
-	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	echo 'source $(abspath $(LAYOUT_SDC))' > $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(PNR_MAKE) SYNTH_NETLIST_FILES=$(abspath $(FLOW_WORK)/synth/pcl.v) place
 	ODB=$(abspath $(FLOW_RESULTS))/3_place.odb DEF=$(abspath $@) $(PNR_RUN) flow/write_def.tcl
 
@@ -146,10 +147,10 @@ early: $(FLOW_WORK)/placed.def
 # when that database or the content of its own scripts changes.
 FLOW_MAKE = $(PNR_MAKE) SYNTH_NETLIST_FILES=$(abspath $(FLOW_WORK)/synth/pcl.v)
 
-CTS_INPUTS    := flow/config.mk tools/tools.mk $(FLOW_SDC) flow/cts_prepare.tcl flow/cts_finish.tcl
+CTS_INPUTS    := flow/config.mk tools/tools.mk $(FLOW_SDC) $(LAYOUT_SDC) flow/cts_prepare.tcl flow/cts_finish.tcl
 GRT_INPUTS    := flow/config.mk
 ROUTE_INPUTS  := flow/config.mk
-ECO_INPUTS    := flow/config.mk $(FLOW_SDC) flow/eco.tcl
+ECO_INPUTS    := flow/config.mk $(FLOW_SDC) $(LAYOUT_SDC) flow/eco.tcl
 FINISH_INPUTS := flow/config.mk flow/final_rc.tcl
 
 $(STAMPS)/%.sum: FORCE
@@ -220,7 +221,7 @@ METAL_ECO_WORK      := $(BUILD)/eco/$(METAL_ECO_NAME)
 METAL_ECO_VARIANT   := metal_eco
 METAL_ECO_RESULTS   := $(METAL_ECO_WORK)/results/asap7/pcl/$(METAL_ECO_VARIANT)
 METAL_ECO_RTL_PATCH := $(wildcard $(dir $(ECO_PATCH))rtl.patch)
-METAL_ECO_INPUTS    := $(ECO_PATCH) flow/metal_eco.tcl flow/config.mk $(FLOW_SDC) $(FLOW_RESULTS)/6_final.odb
+METAL_ECO_INPUTS    := $(ECO_PATCH) flow/metal_eco.tcl flow/config.mk $(FLOW_SDC) $(LAYOUT_SDC) $(FLOW_RESULTS)/6_final.odb
 
 METAL_ECO_MAKE = $(PNR_MAKE) SYNTH_NETLIST_FILES=$(abspath $(FLOW_WORK)/synth/pcl.v) \
 	WORK_HOME=$(abspath $(METAL_ECO_WORK)) FLOW_VARIANT=$(METAL_ECO_VARIANT)

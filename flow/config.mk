@@ -14,8 +14,10 @@ export PLATFORM        = asap7
 # ------------------------------------------------------------------------------
 
 # The netlist comes from synthesis ahead of the flow (SYNTH_NETLIST_FILES).
+# Every stage times both modes at once, from the merged constraints. The
+# hand-off timing models keep the scan enable free, as synthesis does.
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
-export SDC_FILE      = $(PROJECT_DIR)/constraints/pcl_func.sdc
+export SDC_FILE      = $(PROJECT_DIR)/constraints/pcl_layout.sdc
 export SCAN_EN_FREE  = 1
 
 # ------------------------------------------------------------------------------

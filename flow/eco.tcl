@@ -57,6 +57,65 @@ proc net_pins {block} {
   return $pins
 }
 
+proc masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  return $masters
+}
+
+# ------------------------------------------------------------------------------
+# Path classes
+# ------------------------------------------------------------------------------
+
+# A path is classed by the kinds of its start and end: port, register, grid
+# bank, record macro, clock gate enable or scan input.
+proc point_kind {pin} {
+  if {[get_property $pin is_port]} { return port }
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {$master eq "fakeram_256x128"} { return "grid bank" }
+  if {$master eq "fakeregfile_64x64"} { return "record macro" }
+  if {[string match ICG* $master]} { return "gate enable" }
+  if {[get_property $pin lib_pin_name] eq "SI"} { return "scan input" }
+  return register
+}
+
+proc path_class {end} {
+  set start [get_property $end startpoint]
+  return "[point_kind $start] to [point_kind [get_property $end endpoint]]"
+}
+
+# The class of the worst path of one kind through a cell's output, or "none"
+# where no timed path passes the cell.
+proc cell_class {name delay} {
+  set outputs [get_pins -quiet $name/* -filter "direction == output"]
+  if {![llength $outputs]} { return none }
+  set ends [find_timing_paths -through $outputs -path_delay $delay -group_path_count 1]
+  if {![llength $ends]} { return none }
+  return [path_class [lindex $ends 0]]
+}
+
+# Cells added and resized by one repair step, each counted under the class of
+# the worst path through it
+proc count_changes {block kept step delay} {
+  global changes
+  set after [masters $block]
+  dict for {name master} $after {
+    if {![dict exists $kept $name]} {
+      set change added
+    } elseif {[dict get $kept $name] ne $master} {
+      set change resized
+    } else {
+      continue
+    }
+    set class [expr {$delay eq "" ? "design rules" : [cell_class $name $delay]}]
+    dict incr changes [list $step $class $change]
+  }
+  dict for {name master} $kept {
+    if {![dict exists $after $name]} { dict incr changes [list $step removed removed] }
+  }
+}
+
 extract
 set block  [ord::get_db_block]
 set before [misses]
@@ -74,9 +133,17 @@ if {[clean $before]} {
 } else {
   set action "repaired"
   set old_pins [net_pins $block]
+  set changes [dict create]
   global_route -start_incremental
+  set kept [masters $block]
   repair_design
-  repair_timing -setup_margin $setup_aim -hold_margin [expr {$hold_aim + 2}]
+  count_changes $block $kept "design rules" ""
+  set kept [masters $block]
+  repair_timing -setup -setup_margin $setup_aim
+  count_changes $block $kept setup max
+  set kept [masters $block]
+  repair_timing -hold -hold_margin [expr {$hold_aim + 2}]
+  count_changes $block $kept hold min
   detailed_placement
   set new_pins [net_pins $block]
   dict for {name pins} $new_pins {
@@ -105,6 +172,16 @@ dict for {name value} $before {
   puts $out [format "%-10s %12s %12s" $name $value [dict get $after $name]]
 }
 puts $out [format "%-10s %12d %12d" cells $cells_before $cells_after]
+if {$action eq "repaired"} {
+  puts $out "\n[format {%-12s %-32s %8s %8s %8s} step {path class} added resized removed]"
+  set rows [lsort -unique [lmap key [dict keys $changes] { lrange $key 0 1 }]]
+  foreach row $rows {
+    set counts [lmap change {added resized removed} {
+      expr {[dict exists $changes [list {*}$row $change]] ? [dict get $changes [list {*}$row $change]] : 0}
+    }]
+    puts $out [format "%-12s %-32s %8d %8d %8d" {*}$row {*}$counts]
+  }
+}
 close $out
 set file [open $::env(ECO_REPORT)]
 puts [read $file]
