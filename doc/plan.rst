@@ -625,14 +625,41 @@ before.
 Every flop is replaced by an ``SDFHx*`` scan flop after the floorplan and
 stitched by location after global placement. Chains 0 to 7 cover eighths of
 the ``clk_core`` flops from west to east, and chain 8 holds the ``clk_cfg``
-flops, so no chain crosses clocks. Each chain runs up the west half of its
-slice and back down the east half. Each scan input and output passes through a
+flops, so no chain crosses clocks. Each scan input and output passes through a
 buffer at its port. The scan flop has only an inverted output, so every flop
 inverts the shifted data. No chain ends on the first stage of a synchronizer.
 ``scan_en`` also drives the test enable of every clock gate, so that shift
 reaches every flop, and it is distributed by a buffer tree.
 The spare flops of section 13.11 are plain flops with their clocks tied,
 made after the chains are stitched, and belong to no chain.
+
+Once the clock tree is built, the chains are ordered again by clock branch.
+A flop's branch is its clock gate, or its leaf net of the tree where it has
+no gate. The ``clk_core`` branches, taken from west to east by their centres,
+fill chains 0 to 7 in equal counts, and a branch is split only where a chain
+is full, between its leaves where it can be. Each chain visits its branches
+on one short path from its scan input back to its scan output, the leaves of
+a branch one after another and the flops of a leaf by nearest neighbour.
+Chain 8 is ordered the same way. The scan output buffer moves to the new last
+flop. A hop within a branch sees almost no skew and needs no hold buffer, so
+the hold repair is left with the hops between branches and the nine hops
+from the scan input buffers, which take 42 hold buffers in either order.
+
+The chains of release 1.3's netlist are compared below, as stitched by
+location and as ordered by branch, with the hop wire taken as the Manhattan
+distance from port to port through the flops. The hold buffers are those of
+the routed layout.
+
+============================== ================= =================
+Figure                         By location       By branch
+============================== ================= =================
+flops in chains 0 to 7         1,556 to 1,557    1,556 to 1,557
+flops in chain 8               88                88
+hops across branches           1,778             455
+hops across leaves             2,957             885
+hop wire                       41.8 mm           32.9 mm
+hold buffers on scan hops      1,022             192
+============================== ================= =================
 
 13. Physical design
 ===================
