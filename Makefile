@@ -147,7 +147,8 @@ early: $(FLOW_WORK)/placed.def
 # when that database or the content of its own scripts changes.
 FLOW_MAKE = $(PNR_MAKE) SYNTH_NETLIST_FILES=$(abspath $(FLOW_WORK)/synth/pcl.v)
 
-CTS_INPUTS    := flow/config.mk tools/tools.mk $(FLOW_SDC) $(LAYOUT_SDC) flow/cts_prepare.tcl flow/cts_finish.tcl
+CTS_INPUTS    := flow/config.mk tools/tools.mk $(FLOW_SDC) $(LAYOUT_SDC) \
+                 $(addprefix flow/,cts_prepare.tcl cts_finish.tcl scan_order.tcl clock_balance.tcl)
 GRT_INPUTS    := flow/config.mk
 ROUTE_INPUTS  := flow/config.mk
 ECO_INPUTS    := flow/config.mk $(FLOW_SDC) $(LAYOUT_SDC) flow/eco.tcl

@@ -205,6 +205,7 @@ dict for {macro_name gates} $gates_of {
 }
 global_connect
 detailed_placement
+source $::env(PROJECT_DIR)/flow/scan_order.tcl
 
 # ------------------------------------------------------------------------------
 # Port budgets from the built tree
