@@ -146,7 +146,7 @@ early: $(FLOW_WORK)/placed.def
 # when that database or the content of its own scripts changes.
 FLOW_MAKE = $(PNR_MAKE) SYNTH_NETLIST_FILES=$(abspath $(FLOW_WORK)/synth/pcl.v)
 
-CTS_INPUTS    := flow/config.mk tools/tools.mk $(FLOW_SDC) flow/cts_prepare.tcl flow/cts_finish.tcl
+CTS_INPUTS    := flow/config.mk tools/tools.mk $(FLOW_SDC) flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_balance.tcl
 GRT_INPUTS    := flow/config.mk
 ROUTE_INPUTS  := flow/config.mk
 ECO_INPUTS    := flow/config.mk $(FLOW_SDC) flow/eco.tcl

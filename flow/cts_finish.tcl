@@ -130,6 +130,7 @@ foreach entry $macro_clock_gates {
 }
 global_connect
 detailed_placement
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 
 # ------------------------------------------------------------------------------
 # Port budgets from the built tree
