@@ -206,6 +206,7 @@ dict for {macro_name gates} $gates_of {
 global_connect
 detailed_placement
 source $::env(PROJECT_DIR)/flow/scan_order.tcl
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
 
 # ------------------------------------------------------------------------------
 # Port budgets from the built tree
