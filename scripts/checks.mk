@@ -172,6 +172,7 @@ HOLD_BAD     := $(CHECKS)/bad/hold
 HOLD_NETLIST ?= $(FINAL_NETLIST)
 HOLD_DEF     ?= $(FINAL_DEF)
 HOLD_CHECK    = $(PYTHON) scripts/hold_report.py $(LEF_ARGS) $(addprefix --lib ,$(call corner_libs,SS))
+HOLD_LIMITS  ?= --max sram=600 --max scan=300 --max all=2500
 
 # stage_def NAME,DATABASE: the stage's DEF, written again when the database
 # is newer and removed when it is missing
@@ -188,10 +189,12 @@ check-hold:
 	$(call stage_def,tree,4_cts)
 	$(call stage_def,route,5_2_detail)
 	$(HOLD_CHECK) $(HOLD_NETLIST) --def $(HOLD_DEF) --stage tree=$(HOLD)/tree.def --stage route=$(HOLD)/route.def \
-	  --last-stage eco --out $(HOLD)/report.txt
+	  --last-stage eco $(HOLD_LIMITS) --out $(HOLD)/report.txt
 
 # The copy of the final netlist leaves the first hold buffer's output open,
 # so neither it nor the buffers of its chain ahead of it reach an endpoint.
+# The hand-made case has five SRAM input buffers, one of them into both
+# macros, against a limit of four.
 check-hold-bad:
 	mkdir -p $(HOLD_BAD)
 	awk '!done && /^ *BUF[A-Za-z0-9_]* hold[0-9]+ \(/ { found = 1 } \
@@ -200,6 +203,16 @@ check-hold-bad:
 	if $(HOLD_CHECK) $(HOLD_BAD)/open.v --def $(HOLD_DEF) > $(HOLD_BAD)/open.log; then \
 	  cat $(HOLD_BAD)/open.log; echo "hold_report passed a hold buffer that drives nothing"; exit 1; fi
 	grep -E '^FAIL  hold_sinks +[1-9][0-9]*  .* class: hold[0-9]+ reaches no endpoint' $(HOLD_BAD)/open.log
+	if $(HOLD_CHECK) $(CHECK_CASES)/hold_limits.v --def $(CHECK_CASES)/hold_limits.def \
+	     --max sram=4 --max scan=0 --max all=6 > $(HOLD_BAD)/limits.log; then \
+	  cat $(HOLD_BAD)/limits.log; echo "hold_report passed 5 SRAM input buffers against a limit of 4"; exit 1; fi
+	grep -E '^FAIL  hold_max_sram +5  buffers, SRAM input, at most 4$$' $(HOLD_BAD)/limits.log
+	grep -E '^PASS  hold_max_scan +0  ' $(HOLD_BAD)/limits.log
+	grep -E '^PASS  hold_max_all +6  ' $(HOLD_BAD)/limits.log
+	grep -E '^INFO  hold_sram_grid +2  ' $(HOLD_BAD)/limits.log
+	grep -E '^INFO  hold_sram_rclk +1  ' $(HOLD_BAD)/limits.log
+	grep -E '^INFO  hold_sram_wclk +2  ' $(HOLD_BAD)/limits.log
+	grep -E '^  u_record +wclk +3$$' $(HOLD_BAD)/limits.log
 
 # ------------------------------------------------------------------------------
 # Clock tree

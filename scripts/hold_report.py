@@ -15,7 +15,7 @@ from netlist_reader import Connectivity, ReadError, read_lef, read_netlist
 # The resizer names every buffer of its hold repair hold<N>, in the flow and
 # in the ECO alike. Only the databases of the stages tell the two apart.
 HOLD_NAME    = re.compile(r"^hold\d+$")
-SRAM_MASTERS = ("fakeram_256x128", "fakeregfile_64x64")
+SRAM_MASTERS = {"fakeram_256x128": "grid bank", "fakeregfile_64x64": "record macro"}
 PLACED       = ("PLACED", "FIXED", "FIRM", "COVER")
 POWER_PREFIX = {"f": 1e-6, "p": 1e-3, "n": 1.0, "u": 1e3, "m": 1e6}
 
@@ -34,7 +34,7 @@ CLASSES = [
     ("register", "register to register", ("register",)),
     ("other",    "other",                ("port", "gate_enable", "scan_enable", "flop_pin")),
 ]
-NONE = (float("inf"), 0, 0)
+NONE = (float("inf"), 0, 0, frozenset())
 
 
 # ------------------------------------------------------------------------------
@@ -138,6 +138,39 @@ def read_leakage(paths, wanted):
     return cells
 
 
+def read_clock_pins(paths, wanted):
+    """Clock pin of every input pin or bus of the wanted macros, from the
+    related pin of its setup and hold checks."""
+    clocks = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = None
+        pin = None
+        depth = 0
+        with opener(path, "rt") as text:
+            for line in text:
+                if cell is None:
+                    match = re.match(r'\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+                    if match and match.group(1) in wanted and match.group(1) not in clocks:
+                        cell = match.group(1)
+                        clocks[cell] = {}
+                        depth = 0
+                    else:
+                        continue
+                group = re.match(r'\s*(pin|bus)\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+                if depth == 1 and group:
+                    pin = group.group(2)
+                related = re.match(r'\s*related_pin\s*:\s*"?([^";\s]+)"?\s*;', line)
+                if related and pin is not None:
+                    clocks[cell].setdefault(pin, set()).add(related.group(1))
+                depth += line.count("{") - line.count("}")
+                if depth == 1 and "}" in line:
+                    pin = None
+                if depth <= 0 and "}" in line:
+                    cell = None
+    return clocks
+
+
 def mean_leakage(cell):
     """Leakage in nW, the mean over the states that the library lists, or its
     default where it lists none."""
@@ -163,12 +196,20 @@ class Cones:
     Levels count the logic cells between the net and an endpoint. Buffers and
     inverters count none, so a chain of hold buffers is seen through."""
 
-    def __init__(self, connect):
+    def __init__(self, connect, clock_pins):
         self.connect = connect
         self.masters = connect.masters
+        self.clock_pins = clock_pins
         self.memo = {}
         self.active = set()
         self.unknown = Counter()
+
+    def macro_target(self, load):
+        """The macro and the clock pin of a macro input, the clock pin named
+        "-" where the Liberty relates it to none or to several."""
+        instance, pin = load
+        clocks = self.clock_pins.get(instance.master, {}).get(pin.split("[")[0], set())
+        return instance.name, instance.master, next(iter(clocks)) if len(clocks) == 1 else "-"
 
     def endpoint(self, load):
         instance, pin = load
@@ -197,11 +238,13 @@ class Cones:
         if net in self.active:
             raise ReadError(f"combinational loop through net {net}")
         self.active.add(net)
-        level, near, reach = NONE
+        level, near, reach, targets = NONE
         for load in self.connect.loads.get(net, []):
             kind = self.endpoint(load)
-            if kind is not None:
-                found = (0, BIT[kind], BIT[kind])
+            if kind == "sram":
+                found = (0, BIT[kind], BIT[kind], frozenset([self.macro_target(load)]))
+            elif kind is not None:
+                found = (0, BIT[kind], BIT[kind], frozenset())
             else:
                 instance = load[0]
                 step = 0 if len(self.masters[instance.master].inputs()) == 1 else 1
@@ -210,17 +253,20 @@ class Cones:
                     out = self.connect.pin_net(instance, pin)
                     if out is not None and not out.startswith("'"):
                         found = merge(found, self.of_net(out))
-                found = (found[0] + step, found[1], found[2])
-            level, near, reach = merge((level, near, reach), found)
+                found = (found[0] + step, found[1], found[2], found[3])
+            level, near, reach, targets = merge((level, near, reach, targets), found)
         self.active.discard(net)
-        self.memo[net] = (level, near, reach)
+        self.memo[net] = (level, near, reach, targets)
         return self.memo[net]
 
 
 def merge(first, second):
+    """Nearest level, the kinds and the macro inputs at it, and every kind
+    reached"""
     level = min(first[0], second[0])
     near = (first[1] if first[0] == level else 0) | (second[1] if second[0] == level else 0)
-    return level, near, first[2] | second[2]
+    targets = (first[3] if first[0] == level else frozenset()) | (second[3] if second[0] == level else frozenset())
+    return level, near, first[2] | second[2], targets
 
 
 def first_kind(mask):
@@ -252,7 +298,15 @@ def main():
     parser.add_argument("--last-stage", default="final", help="name for buffers that no earlier layout holds")
     parser.add_argument("--top")
     parser.add_argument("--out", help="file for the report")
+    parser.add_argument("--max", action="append", default=[], metavar="CLASS=COUNT",
+                        help="most buffers of a class (scan, sram, register, other, all, or an SRAM side)")
     args = parser.parse_args()
+    limits = []
+    for item in args.max:
+        name, _, count = item.partition("=")
+        if not name or not count.isdigit():
+            parser.error(f"--max {item} is not CLASS=COUNT")
+        limits.append((name, int(count)))
 
     lines = []
     verdicts = []
@@ -351,7 +405,9 @@ def main():
     # --------------------------------------------------------------------------
 
     sys.setrecursionlimit(max(sys.getrecursionlimit(), 50000))
-    cones = Cones(connect)
+    clock_pins = read_clock_pins(args.lib, set(SRAM_MASTERS))
+    cones = Cones(connect, clock_pins)
+    targets_of = {}
     kind_of = {}
     reaches = {}
     unclassed = []
@@ -359,7 +415,7 @@ def main():
         for instance in holds:
             out = connect.pin_net(instance, [pin for pin, direction in masters[instance.master].pins.items()
                                              if direction == "OUTPUT"][0])
-            level, near, reach = cones.of_net(out) if out is not None else NONE
+            level, near, reach, targets = cones.of_net(out) if out is not None else NONE
             kind = first_kind(near)
             if kind is None:
                 unclassed.append(f"{instance.name} reaches no endpoint")
@@ -369,6 +425,7 @@ def main():
                                  f"({', '.join(sorted(cones.unknown)[:2])})")
                 continue
             kind_of[instance.name] = kind
+            targets_of[instance.name] = targets
             reaches[instance.name] = {class_of(other) for other in KINDS if reach & BIT[other] and class_of(other)}
     except (ReadError, RecursionError) as error:
         verdict("hold_sinks", False, "-", f"fanout not traced: {error}")
@@ -406,6 +463,45 @@ def main():
         if class_of(kind) == "other":
             other_kinds[kind] += 1
 
+    # SRAM inputs by macro kind and clock pin
+    master_clocks = {master: sorted(set().union(*pins.values())) for master, pins in clock_pins.items()}
+
+    def side_of(target):
+        _, master, clock = target
+        if len(master_clocks.get(master, [])) > 1 or clock == "-":
+            return f"sram_{clock}", f"{SRAM_MASTERS[master]} {clock}"
+        return f"sram_{SRAM_MASTERS[master].split()[0]}", SRAM_MASTERS[master]
+
+    sides = {}
+    for master in SRAM_MASTERS:
+        for clock in master_clocks.get(master) or ["-"]:
+            key, text = side_of(("", master, clock))
+            sides[key] = text
+    side_rows = {}
+    by_macro = Counter()
+    shared = 0
+    unclocked = 0
+    for instance in holds:
+        if class_of(kind_of.get(instance.name)) != "sram":
+            continue
+        targets = targets_of[instance.name]
+        found = dict(side_of(target) for target in targets)
+        for key, text in found.items():
+            sides.setdefault(key, text)
+        key = next(key for key in sides if key in found)
+        row = side_rows.setdefault(key, {"count": 0, "area": 0.0, "leakage": 0.0, "sources": Counter()})
+        row["count"] += 1
+        row["area"] += areas[instance.master]
+        row["leakage"] += leakages.get(instance.master, 0.0)
+        row["sources"][source_of[instance.name]] += 1
+        for name, clock in {(name, clock) for name, _, clock in targets}:
+            by_macro[name, clock] += 1
+        shared += len({name for name, _, _ in targets}) > 1
+        unclocked += any(clock == "-" for _, _, clock in targets)
+    for key in sides:
+        side_rows.setdefault(key, {"count": 0, "area": 0.0, "leakage": 0.0, "sources": Counter()})
+    macros = sorted((instance.name, instance.master) for instance in netlist.instances if instance.master in SRAM_MASTERS)
+
     placed = [master for master, status in layout.values()
               if status in PLACED and master in masters and not masters[master].is_macro
               and not masters[master].is_physical]
@@ -441,6 +537,25 @@ def main():
     if other_kinds:
         lines.append("  Other: " + ", ".join(f"{other_kinds[kind]:,} {KIND_TEXT[kind]}"
                                               for kind in KINDS if other_kinds[kind]) + ".")
+    lines.append("")
+    side_header = (f"  {'SRAM input':22s} {'buffers':>8s}" + "".join(f" {name:>7s}" for name in source_names) +
+                   f" {'area um2':>10s} {'leakage nW':>11s}")
+    lines.append(side_header)
+    lines.append("  " + "-" * (len(side_header) - 2))
+    for key, text in sides.items():
+        row = side_rows[key]
+        lines.append(f"  {text:22s} {row['count']:8,d}" +
+                     "".join(f" {row['sources'][source]:7,d}" for source in source_names) +
+                     f" {row['area']:10.2f} {nanowatts(row['leakage']):>11s}")
+    lines.append("")
+    lines.append(f"  {'macro':40s} {'clock':>6s} {'buffers':>8s}")
+    for name, master in macros:
+        for clock in master_clocks.get(master) or ["-"]:
+            lines.append(f"  {name:40s} {clock:>6s} {by_macro[name, clock]:8,d}")
+    lines.append("")
+    lines.append("  An SRAM input buffer counts to the side of the macro inputs nearest to it, by the clock pin of")
+    lines.append("  their setup and hold checks, and ties go to the first side in the table. Under the macros it")
+    lines.append(f"  counts to each one whose inputs are nearest, and {shared:,} buffers count to more than one.")
 
     # --------------------------------------------------------------------------
     # Shares
@@ -459,6 +574,12 @@ def main():
         row = rows[name]
         info(f"hold_{name}", str(row["count"]),
              f"buffers, {text}: {row['area']:.2f} um2, {nanowatts(row['leakage'])} nW")
+    for key, text in sides.items():
+        row = side_rows[key]
+        info(f"hold_{key}", str(row["count"]),
+             f"buffers, SRAM input of the {text}: {row['area']:.2f} um2, {nanowatts(row['leakage'])} nW")
+    verdict("hold_sram_clocks", not unclocked, str(unclocked),
+            "SRAM input buffers whose macro inputs have no single clock pin in the Liberty")
     info("hold_leakage_nw", nanowatts(rows["all"]["leakage"]),
          f"leakage of all hold buffers ({corner})" if leakage_known else "leakage of the hold buffers not known")
     counts = Counter(source_of.values())
@@ -466,6 +587,22 @@ def main():
         info(f"hold_from_{source}", str(counts[source]),
              f"buffers first in the layout after the {source} stage" if source != args.last_stage else
              f"buffers in no earlier layout, so from the {source} stage")
+
+    # --------------------------------------------------------------------------
+    # Limits
+    # --------------------------------------------------------------------------
+
+    texts = {name: text for name, text, _ in CLASSES + [("all", "all hold buffers", ())]}
+    limited = {name: rows[name]["count"] for name in texts}
+    for key, text in sides.items():
+        texts[key] = f"SRAM input of the {text}"
+        limited[key] = side_rows[key]["count"]
+    for name, most in limits:
+        if name not in limited:
+            verdict(f"hold_max_{name}", False, "-", f"no class {name}; the classes are {', '.join(limited)}")
+        else:
+            verdict(f"hold_max_{name}", limited[name] <= most, str(limited[name]),
+                    f"buffers, {texts[name]}, at most {most:,}")
     return finish()
 
 
