@@ -245,7 +245,8 @@ check-clock: $(CLOCK_DEF)
 
 # The clock report must fail a clock with no tree, a clock that enters on two
 # ports, so that a path's two clock branches share no point, and macro clock
-# gates held to 0.5 um.
+# gates held to 0.5 um. The last run also takes every path into one record
+# macro's write inputs away, so that its write side has no path.
 check-clock-bad: $(CLOCK_DEF)
 	mkdir -p $(CHECKS)/bad
 	if LEFS="$(CHECK_LEFS)" LIBS="$(call corner_libs,SS)" DEF=$(CHECK_CASES)/layout_bad.def \
@@ -259,10 +260,13 @@ check-clock-bad: $(CLOCK_DEF)
 	  cat $(CHECKS)/bad/clock_split.log; echo "clock_report passed a path whose clocks share no point"; exit 1; fi
 	grep -E '^FAIL  clock_divide +- +the launch clock from clk_a and the capture clock from clk_b share no point: first -> second$$' \
 	  $(CHECKS)/bad/clock_split.log
-	if $(CLOCK_ENV) LIBS="$(call corner_libs,SS)" CORNER=slow MAX_GATE_UM=0.5 $(OPENROAD_RUN) scripts/clock_report.tcl \
-	     > $(CHECKS)/bad/clock_gate.log 2>&1; then \
-	  cat $(CHECKS)/bad/clock_gate.log; echo "clock_report passed macro clock gates 0.5 um away"; exit 1; fi
+	if $(CLOCK_ENV) SDC=$(CHECK_CASES)/clock_macro_false.sdc LIBS="$(call corner_libs,SS)" CORNER=slow MAX_GATE_UM=0.5 \
+	     $(OPENROAD_RUN) scripts/clock_report.tcl > $(CHECKS)/bad/clock_gate.log 2>&1; then \
+	  cat $(CHECKS)/bad/clock_gate.log; echo "clock_report passed macro clock gates 0.5 um away and a write side without paths"; exit 1; fi
 	grep -E '^FAIL  macro_clock_gate +[0-9.]+  um from g_grid\[0\]' $(CHECKS)/bad/clock_gate.log
+	grep -E '^FAIL  macro_inputs +- +g_record\[2\]\.u_record_bank\.u_regfile/wclk: no setup path ends at its inputs$$' \
+	  $(CHECKS)/bad/clock_gate.log
+	grep -E '^INFO  macro_inputs +-?[0-9.]+  ps setup, .* g_record\[2\]\.u_record_bank\.u_regfile/rclk ' $(CHECKS)/bad/clock_gate.log
 
 # ------------------------------------------------------------------------------
 # Unknown control outputs

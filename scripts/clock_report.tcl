@@ -71,6 +71,46 @@ proc summary {values} {
   list [lindex $sorted 0] [expr {$total / [llength $sorted]}] [lindex $sorted end]
 }
 
+# register_clock_pins PINS REGISTERS: the clock pins, among the dict
+# REGISTERS, of the cells of PINS
+proc register_clock_pins {pins registers} {
+  set found {}
+  foreach pin $pins {
+    if {[catch {get_cells -of_objects $pin} cell]} continue
+    foreach clock_pin [get_pins -of_objects $cell] {
+      if {[dict exists $registers [get_full_name $clock_pin]]} { lappend found $clock_pin }
+    }
+  }
+  lsort -unique $found
+}
+
+# worst_path DELAY ARGS: slack, start and end of the worst path that
+# find_timing_paths selects, or nothing. Values are taken at once, because a
+# later query frees the paths.
+proc worst_path {delay args} {
+  set worst {}
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+    set slack [get_property $end slack]
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  return $worst
+}
+
+# macro_side LINE PIN SETUP HOLD MISSING DETAIL: the worst slacks of one side
+# of a macro clock pin, or a failure where the side has no path
+proc macro_side {line pin setup hold missing detail} {
+  foreach {check worst} [list setup $setup hold $hold] {
+    if {![llength $worst]} {
+      puts "FAIL  [format %-20s $line]       -  $pin: no $check path $missing"
+      incr ::failures
+      return
+    }
+  }
+  puts [format "INFO  %-20s %7.1f  ps setup, hold %7.1f ps  %-40s %s" $line [lindex $setup 0] [lindex $hold 0] $pin $detail]
+}
+
 # ------------------------------------------------------------------------------
 # Macro clock pins
 # ------------------------------------------------------------------------------
@@ -174,6 +214,7 @@ foreach clock [all_clocks] {
   }
 
   # each macro clock pin's gate beside the pin
+  set gated {}
   foreach pin $macros {
     set iterm [sta::sta_to_db_pin $pin]
     set gate  ""
@@ -185,6 +226,7 @@ foreach clock [all_clocks] {
       incr failures
       continue
     }
+    lappend gated $pin
     lassign [centre [$iterm getBBox]] pin_x pin_y
     lassign [centre [$gate getBBox]] gate_x gate_y
     set distance [expr {(abs($pin_x - $gate_x) + abs($pin_y - $gate_y)) / double([$block getDbUnitsPerMicron])}]
@@ -192,6 +234,97 @@ foreach clock [all_clocks] {
     if {$verdict eq "FAIL"} { incr failures }
     puts [format "%s  %-20s %7.1f  um from %s to its gate %s, at most %g um" $verdict macro_clock_gate \
       $distance [get_full_name $pin] [$gate getName] $max_gate_um]
+  }
+
+  # Each macro clock pin against the registers that drive the inputs that it
+  # clocks and those that take its read data, and the worst paths of both
+  # sides. An input belongs to the clock pin of its setup and hold checks.
+  set register_set [dict create]
+  foreach pin $registers { dict set register_set [get_full_name $pin] 1 }
+  set sides {}
+  foreach pin $macros {
+    set cell  [get_cells -of_objects $pin]
+    set ports [dict create input {} output {}]
+    foreach other [get_pins -of_objects $cell] {
+      if {[llength [get_timing_edges -from $pin -to $other]]} {
+        dict lappend ports [get_property $other direction] $other
+      }
+    }
+    set inputs  [dict get $ports input]
+    set outputs [dict get $ports output]
+    # The timer fails hard on an empty fanin or fanout query.
+    set senders   [expr {[llength $inputs] ? [get_fanin -to $inputs -startpoints_only -flat] : {}}]
+    set receivers [expr {[llength $outputs] ? [get_fanout -from $outputs -endpoints_only -flat] : {}}]
+    dict set sides [get_full_name $pin] [dict create pin $pin cell [get_full_name $cell] inputs $inputs outputs $outputs \
+      senders [register_clock_pins $senders $register_set] receivers [register_clock_pins $receivers $register_set]]
+  }
+
+  # A macro with a write clock of its own closes a read-merge-write loop: from
+  # its read data to the registers that drive the write inputs.
+  set loop_macros {}
+  set loop_cells  {}
+  dict for {pin_name side} $sides {
+    if {[llength [dict get $side outputs]]} continue
+    dict for {other_name other} $sides {
+      if {[dict get $other cell] eq [dict get $side cell] && [llength [dict get $other outputs]]} {
+        lappend loop_macros [dict get $side cell]
+        foreach sender [dict get $side senders] { lappend loop_cells [get_cells -of_objects $sender] }
+      }
+    }
+  }
+  set loop_cells [lsort -unique $loop_cells]
+
+  dict for {pin_name side} $sides {
+    set pin     [dict get $side pin]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![llength [dict get $side inputs]]} {
+      puts "FAIL  [format %-20s macro_inputs]       -  $pin_name: the timer relates no input to it"
+      incr failures
+    }
+    foreach group {sender receiver} key {inputs outputs} line {macro_inputs macro_outputs} \
+            through {-to -through} missing {"ends at its inputs" "starts at its read data"} {
+      set ports [dict get $side $key]
+      if {![llength $ports]} continue
+      set clock_pins [dict get $side ${group}s]
+      if {![llength $clock_pins]} {
+        puts "FAIL  [format %-20s $line]       -  $pin_name: no $group register found"
+        incr failures
+        continue
+      }
+      set mean [lindex [summary [lmap clock_pin $clock_pins { get_property $clock_pin arrival_max_rise }]] 1]
+      macro_side $line $pin_name [worst_path max $through $ports] [worst_path min $through $ports] $missing \
+        [format "clock %+6.1f ps from the mean of %4d ${group}s" [expr {$arrival - $mean}] [llength $clock_pins]]
+    }
+
+    # the enable of its clock gate
+    if {[lsearch -exact $gated $pin] >= 0} {
+      set gate   [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      set enable [lmap other [get_pins -of_objects $gate] {
+        expr {[get_property $other lib_pin_name] eq "ENA" ? $other : [continue]}
+      }]
+      if {[llength $enable] != 1} {
+        puts "FAIL  [format %-20s macro_gate_enable]       -  $pin_name: its gate [get_full_name $gate] has no ENA pin"
+        incr failures
+      } else {
+        macro_side macro_gate_enable $pin_name [worst_path max -to $enable] [worst_path min -to $enable] \
+          "ends at the enable of its gate" "at the enable of [get_full_name $gate]"
+      }
+    }
+
+    # read data through the merge to the write stage
+    if {[llength [dict get $side outputs]] && [lsearch -exact $loop_macros [dict get $side cell]] >= 0} {
+      if {![llength $loop_cells]} {
+        puts "FAIL  [format %-20s read_merge_write]       -  $pin_name: no register drives the write inputs"
+        incr failures
+        continue
+      }
+      set outputs [dict get $side outputs]
+      set setup   [worst_path max -through $outputs -to $loop_cells]
+      set detail  "from the read data to [llength $loop_cells] write-stage registers"
+      if {[llength $setup]} { append detail ", worst to [lindex $setup 2]" }
+      macro_side read_merge_write $pin_name $setup [worst_path min -through $outputs -to $loop_cells] \
+        "runs from its read data to the write stage" $detail
+    }
   }
 
   set verdict [expr {$skew <= $limit ? "PASS" : "FAIL"}]
