@@ -172,6 +172,7 @@ HOLD_BAD     := $(CHECKS)/bad/hold
 HOLD_NETLIST ?= $(FINAL_NETLIST)
 HOLD_DEF     ?= $(FINAL_DEF)
 HOLD_CHECK    = $(PYTHON) scripts/hold_report.py $(LEF_ARGS) $(addprefix --lib ,$(call corner_libs,SS))
+HOLD_LIMITS  ?= --max sram=600 --max scan=300 --max all=2500
 
 # stage_def NAME,DATABASE: the stage's DEF, written again when the database
 # is newer and removed when it is missing
@@ -188,10 +189,12 @@ check-hold:
 	$(call stage_def,tree,4_cts)
 	$(call stage_def,route,5_2_detail)
 	$(HOLD_CHECK) $(HOLD_NETLIST) --def $(HOLD_DEF) --stage tree=$(HOLD)/tree.def --stage route=$(HOLD)/route.def \
-	  --last-stage eco --out $(HOLD)/report.txt
+	  --last-stage eco $(HOLD_LIMITS) --out $(HOLD)/report.txt
 
 # The copy of the final netlist leaves the first hold buffer's output open,
 # so neither it nor the buffers of its chain ahead of it reach an endpoint.
+# The hand-made case has five SRAM input buffers, one of them into both
+# macros, against a limit of four.
 check-hold-bad:
 	mkdir -p $(HOLD_BAD)
 	awk '!done && /^ *BUF[A-Za-z0-9_]* hold[0-9]+ \(/ { found = 1 } \
@@ -200,6 +203,16 @@ check-hold-bad:
 	if $(HOLD_CHECK) $(HOLD_BAD)/open.v --def $(HOLD_DEF) > $(HOLD_BAD)/open.log; then \
 	  cat $(HOLD_BAD)/open.log; echo "hold_report passed a hold buffer that drives nothing"; exit 1; fi
 	grep -E '^FAIL  hold_sinks +[1-9][0-9]*  .* class: hold[0-9]+ reaches no endpoint' $(HOLD_BAD)/open.log
+	if $(HOLD_CHECK) $(CHECK_CASES)/hold_limits.v --def $(CHECK_CASES)/hold_limits.def \
+	     --max sram=4 --max scan=0 --max all=6 > $(HOLD_BAD)/limits.log; then \
+	  cat $(HOLD_BAD)/limits.log; echo "hold_report passed 5 SRAM input buffers against a limit of 4"; exit 1; fi
+	grep -E '^FAIL  hold_max_sram +5  buffers, SRAM input, at most 4$$' $(HOLD_BAD)/limits.log
+	grep -E '^PASS  hold_max_scan +0  ' $(HOLD_BAD)/limits.log
+	grep -E '^PASS  hold_max_all +6  ' $(HOLD_BAD)/limits.log
+	grep -E '^INFO  hold_sram_grid +2  ' $(HOLD_BAD)/limits.log
+	grep -E '^INFO  hold_sram_rclk +1  ' $(HOLD_BAD)/limits.log
+	grep -E '^INFO  hold_sram_wclk +2  ' $(HOLD_BAD)/limits.log
+	grep -E '^  u_record +wclk +3$$' $(HOLD_BAD)/limits.log
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -232,7 +245,8 @@ check-clock: $(CLOCK_DEF)
 
 # The clock report must fail a clock with no tree, a clock that enters on two
 # ports, so that a path's two clock branches share no point, and macro clock
-# gates held to 0.5 um.
+# gates held to 0.5 um. The last run also takes every path into one record
+# macro's write inputs away, so that its write side has no path.
 check-clock-bad: $(CLOCK_DEF)
 	mkdir -p $(CHECKS)/bad
 	if LEFS="$(CHECK_LEFS)" LIBS="$(call corner_libs,SS)" DEF=$(CHECK_CASES)/layout_bad.def \
@@ -246,10 +260,13 @@ check-clock-bad: $(CLOCK_DEF)
 	  cat $(CHECKS)/bad/clock_split.log; echo "clock_report passed a path whose clocks share no point"; exit 1; fi
 	grep -E '^FAIL  clock_divide +- +the launch clock from clk_a and the capture clock from clk_b share no point: first -> second$$' \
 	  $(CHECKS)/bad/clock_split.log
-	if $(CLOCK_ENV) LIBS="$(call corner_libs,SS)" CORNER=slow MAX_GATE_UM=0.5 $(OPENROAD_RUN) scripts/clock_report.tcl \
-	     > $(CHECKS)/bad/clock_gate.log 2>&1; then \
-	  cat $(CHECKS)/bad/clock_gate.log; echo "clock_report passed macro clock gates 0.5 um away"; exit 1; fi
+	if $(CLOCK_ENV) SDC=$(CHECK_CASES)/clock_macro_false.sdc LIBS="$(call corner_libs,SS)" CORNER=slow MAX_GATE_UM=0.5 \
+	     $(OPENROAD_RUN) scripts/clock_report.tcl > $(CHECKS)/bad/clock_gate.log 2>&1; then \
+	  cat $(CHECKS)/bad/clock_gate.log; echo "clock_report passed macro clock gates 0.5 um away and a write side without paths"; exit 1; fi
 	grep -E '^FAIL  macro_clock_gate +[0-9.]+  um from g_grid\[0\]' $(CHECKS)/bad/clock_gate.log
+	grep -E '^FAIL  macro_inputs +- +g_record\[2\]\.u_record_bank\.u_regfile/wclk: no setup path ends at its inputs$$' \
+	  $(CHECKS)/bad/clock_gate.log
+	grep -E '^INFO  macro_inputs +-?[0-9.]+  ps setup, .* g_record\[2\]\.u_record_bank\.u_regfile/rclk ' $(CHECKS)/bad/clock_gate.log
 
 # ------------------------------------------------------------------------------
 # Unknown control outputs
