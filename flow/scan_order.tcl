@@ -34,12 +34,41 @@ proc scan_cell_output {inst} {
 
 proc is_scan_flop {inst} { string match SDFH* [[$inst getMaster] getName] }
 
-# The flop whose scan input is on a net, or ""
-proc scan_sink {net} {
+# The flop whose scan input is on a net, or ""; buffers that the placement's
+# repair put on a hop are passed through.
+proc scan_sink {net {depth 0}} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop [$iterm getInst]]} { return [$iterm getInst] }
   }
+  if {$depth > 8} { return "" }
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} continue
+    set output [[scan_cell_output $cell] getNet]
+    if {$output eq "NULL"} continue
+    set flop [scan_sink $output [expr {$depth + 1}]]
+    if {$flop ne ""} {
+      lappend ::scan_hop_buffers $cell
+      return $flop
+    }
+  }
   return ""
+}
+
+# Whether a net reaches another through buffers alone
+proc scan_reaches {net target {depth 0}} {
+  if {$net eq $target} { return 1 }
+  if {$depth > 8} { return 0 }
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} continue
+    set output [[scan_cell_output $cell] getNet]
+    if {$output ne "NULL" && [scan_reaches $output $target [expr {$depth + 1}]]} {
+      lappend ::scan_hop_buffers $cell
+      return 1
+    }
+  }
+  return 0
 }
 
 # The first clock gate above a clock net, through the tree's buffers, or ""
@@ -145,6 +174,7 @@ proc scan_centre {flops} {
 # ------------------------------------------------------------------------------
 
 set scan_ports {0 1 2 3 4 5 6 7 8}
+set ::scan_hop_buffers {}
 set chains [dict create]
 foreach port $scan_ports {
   set in_buffer  [$block findInst "scan_in_buffer_$port"]
@@ -157,7 +187,9 @@ foreach port $scan_ports {
     lappend chain $flop
     set net [[$flop findITerm QN] getNet]
   }
-  if {[[scan_cell_input $out_buffer] getNet] ne $net} { error "scan_order: chain $port does not end at its scan output" }
+  if {![scan_reaches $net [[scan_cell_input $out_buffer] getNet]]} {
+    error "scan_order: chain $port does not end at its scan output"
+  }
   dict set chains $port $chain
 }
 
@@ -227,7 +259,7 @@ proc chain_figures {chain port} {
 }
 
 foreach port $scan_ports {
-  set before($port) [chain_figures [dict get $chains $port] $port]
+  set stitched($port) [chain_figures [dict get $chains $port] $port]
 }
 
 # ------------------------------------------------------------------------------
@@ -346,6 +378,27 @@ foreach port $scan_ports {
   $out_buffer setLocation {*}[[lindex $chain end] getLocation]
   $out_buffer setPlacementStatus PLACED
 }
+
+# A buffer that the placement's repair put on an old hop and that now drives
+# nothing is removed.
+set hop_buffers [lsort -unique $::scan_hop_buffers]
+set removed_buffers {}
+set removed 0
+set idle 1
+while {$idle} {
+  set idle 0
+  foreach buffer $hop_buffers {
+    if {[lsearch -exact $removed_buffers $buffer] >= 0} continue
+    set output [[scan_cell_output $buffer] getNet]
+    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+    lappend removed_buffers $buffer
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL"} { odb::dbNet_destroy $output }
+    incr removed
+    set idle 1
+  }
+}
+utl::report "scan_order: [llength $hop_buffers] buffers on the old hops, $removed left idle and removed"
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -359,10 +412,10 @@ utl::report "scan_order: chain, flops, hops across branches, hops across leaves,
 foreach port $scan_ports {
   set after [chain_figures [dict get $order $port] $port]
   utl::report [format "scan_order: chain %d  %5d -> %5d  %4d -> %4d  %4d -> %4d  %8.1f -> %8.1f" $port \
-    [lindex $before($port) 0] [lindex $after 0] [lindex $before($port) 1] [lindex $after 1] \
-    [lindex $before($port) 2] [lindex $after 2] [lindex $before($port) 3] [lindex $after 3]]
+    [lindex $stitched($port) 0] [lindex $after 0] [lindex $stitched($port) 1] [lindex $after 1] \
+    [lindex $stitched($port) 2] [lindex $after 2] [lindex $stitched($port) 3] [lindex $after 3]]
   foreach index {0 1 2 3} {
-    set sum_before($index) [expr {$sum_before($index) + [lindex $before($port) $index]}]
+    set sum_before($index) [expr {$sum_before($index) + [lindex $stitched($port) $index]}]
     set sum_after($index)  [expr {$sum_after($index) + [lindex $after $index]}]
   }
 }
