@@ -171,7 +171,8 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/grt.sum
 	grep -E 'GRT-0096|^Total ' -A0 $(FLOW_LOGS)/5_1_grt.log | tail -2
 
 # The congestion over the bank field, drawn by OpenROAD's own global router
-# from the DEF of the globally routed design.
+# from the DEF of the globally routed design, with the usage of its routing
+# cells outside the macros.
 $(FLOW_WORK)/grt.def: $(FLOW_RESULTS)/5_1_grt.odb
 	ODB=$(abspath $<) DEF=$(abspath $@) $(PNR_RUN) flow/write_def.tcl > $(FLOW_WORK)/grt_def.log 2>&1
 
@@ -179,6 +180,7 @@ $(FLOW_WORK)/grt_congestion.png: $(FLOW_WORK)/grt.def flow/congestion_picture.tc
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$< IMAGE=$(abspath $@) \
 	  openroad -no_splash -gui -threads $(THREADS) flow/congestion_picture.tcl > $(FLOW_WORK)/grt_congestion.log 2>&1 \
 	  || { tail -20 $(FLOW_WORK)/grt_congestion.log; exit 1; }
+	grep '^congestion:' $(FLOW_WORK)/grt_congestion.log
 
 $(FLOW_RESULTS)/5_2_detail.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 	$(FLOW_MAKE) do-5_2_route

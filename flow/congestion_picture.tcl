@@ -39,4 +39,39 @@ gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
 gui::set_heatmap Routing rebuild
 save_image -area $area -resolution 0.08 $::env(IMAGE)
+
+# Usage of the bank field's routing cells outside the macros, from the heat
+# map's own values
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macros [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+}
+set table "[file rootname $::env(IMAGE)].csv"
+gui::dump_heatmap Routing $table
+lassign $area x_min y_min x_max y_max
+set values {}
+set file [open $table]
+gets $file
+while {[gets $file line] >= 0} {
+  lassign [split $line ,] x0 y0 x1 y1 value
+  if {![string is double -strict $value]} { error "congestion_picture: unread line of $table: $line" }
+  if {$x0 < $x_min || $x1 > $x_max || $y0 < $y_min || $y1 > $y_max} continue
+  set covered 0
+  foreach macro $macros {
+    lassign $macro mx0 my0 mx1 my1
+    if {$x0 < $mx1 && $x1 > $mx0 && $y0 < $my1 && $y1 > $my0} { set covered 1; break }
+  }
+  if {!$covered} { lappend values $value }
+}
+close $file
+if {![llength $values]} { error "congestion_picture: no routing cell of the heat map lies in the bank field" }
+set bins {}
+foreach limit {50 70 90 100} {
+  lappend bins [llength [lmap value $values { expr {$value > $limit ? $value : [continue]} }]]
+}
+puts [format "congestion: bank field %.1f x %.1f um, %d cells outside the macros, usage mean %.1f%%, largest %.1f%%,\
+  above 50, 70, 90, 100%%: %s" [expr {$x_max - $x_min}] [expr {$y_max - $y_min}] [llength $values] \
+  [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values] [join $bins {, }]]
 exit
