@@ -409,3 +409,45 @@ plan. The faults and unclear points found are listed below.
      - minor
      - The plan states that the queue is judged full at the start of the cycle and that a write-back waits for a read of the same cycle to its bank.
      - ``make check-intent``
+
+10. Review of release 1.3
+=========================
+
+A review of release 1.3 found that the layout spent area and power on hold
+repair and on paths that sign-off does not time. The findings and their
+fixes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F8
+     - The macro clock gates hung four buffer levels above the nearest register leaf, but the tap buffer and the gate took back the lead, so the grid banks were clocked 2.4 to 13.8 ps after the register mean at SS and 5.7 to 17.9 ps after it at FF (run R7). The SRAM views ask 50 ps of hold on every input, and 3,789 hold buffers (312 um2, 8.9 uW) repaired SRAM inputs in run R10.
+     - moderate
+     - Each macro's clock is planned from its pins: 80 ps ahead of the mean SS arrival of the registers that drive its inputs, which clears the input hold at FF and leaves setup on the record read address, the read-enable gate and the read-merge-write path (plan, section 13.7). The clock-tree stage hangs each macro's tap on the net of its leaf's chain whose arrival meets that target.
+     - ``make check-clock`` (each macro side's arrival and worst slacks at SS and FF), ``make check-hold`` (SRAM hold buffers by macro kind, at most 600)
+   * - F9
+     - The layout flow timed the functional constraints with ``scan_en`` free, so every stage repaired setup of scan-enable paths at 850 MHz, which sign-off holds constant in both modes. The ECO stage of run R10 spent 209 buffers and 909 resized cells on them.
+     - moderate
+     - The flow reads merged constraints (``constraints/pcl_layout.sdc``): the functional ones with ``scan_en`` free for hold, no path from ``scan_en``, and paths into scan inputs held to the shift clock. Setup is timed in each mode against its own clock and hold in both. The ECO stage lists the cells that it adds and resizes by path class.
+     - ECO stage report (no cell on a scan-enable path), sign-off slack in both modes
+   * - F10
+     - The chains were stitched by location before the tree existed, and 1,022 hold buffers repaired scan hops between clock branches.
+     - minor
+     - The chains are ordered again after the tree by clock branch (gate, then leaf), in balanced chains with their ports kept (plan, section 12).
+     - ``make check-scan``, ``make check-hold`` (scan hop buffers, at most 300)
+   * - F11
+     - The register skew was 35.1 ps at SS, above the tree builder's bound of 30 ps, and the timer charged up to 63.6 ps of the period to the clock on the worst paths.
+     - minor
+     - The skew came from lightly loaded leaves below deep clock gates, which the tree builder's smallest buffer drives early, and from routing. After the macro gates are hung, leaf buffers far from the register median are resized (plan, section 13.7).
+     - ``make check-clock``
+   * - F12
+     - Runs R9 and R10 built one netlist, with only the power grid's via columns changed, and gave 3,944 and 5,848 hold buffers and idle ratios of 10.5% and 13.3%, without a stated cause.
+     - minor
+     - A variant of the release's layout with run R9's via columns is built and compared, and the cause of the spread is given.
+     - Run V1 (``runs/variant-1.rst``)

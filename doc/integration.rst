@@ -157,10 +157,11 @@ The static drop inside the block, from the feed sites to any cell or macro
 pin, is at most 3% of the supply on each rail at the workload's power. The
 top level's drop up to the feed sites adds to it, so the top level must hold
 its own share within the chip's budget less these 3% (for a chip budget of
-5%, 2% or 14 mV). In run R10 of release 1.3 the block dropped 5.12 mV
+5%, 2% or 14 mV). In run R12 of release 1.4 the block dropped 5.13 mV
 (0.73%) on VDD, at the record macro ``g_record[2]`` (225.04, 76.56 um), and
 6.82 mV (0.97%) on VSS, at the record macro ``g_record[3]`` (225.04,
-44.16 um), for 29.0 mW of workload power. Run R7 of release 1.2 dropped
+44.16 um), for 29.0 mW of workload power. Run R10 of release 1.3 dropped
+5.12 mV and 6.82 mV at the same places, run R7 of release 1.2 dropped
 0.79% and 0.86%, run R5 of release 1.1 dropped 0.79% and 0.77%,
 and run R3 of release 1.0 1.72% and 1.64%, when the record macros counted
 4.70 mW each.
@@ -368,9 +369,10 @@ File                                         Content
 
 The slack in ``eco.rpt`` is the worst setup slack at the slow corner and the
 worst hold slack at the fast corner, with parasitics extracted before and
-after the change, from the flow's constraints. These leave ``scan_en``
-free, so the figures can differ by a few picoseconds from those of the
-sign-off run, which holds the functional mode.
+after the change, from the flow's constraints. These merge both modes,
+with ``scan_en`` free for hold, so the figures can differ by a few
+picoseconds from those of the sign-off run, which times each mode on its
+own.
 
 8.4 Sign-off of an ECO
 ----------------------
@@ -396,7 +398,7 @@ The drill's configuration is ``signoff/pcl_drill.toml``. The drill sets the
 revision to ``0x02`` and sets the line error flag of the frame results for a
 truncated frame too, with a spare NAND2 and a spare buffer. It is not
 released. Its patch names the netlist, spare cells and hold buffers of the
-layout of release 1.3 with its corrected power grid (run D2), and its run
+layout of release 1.4 (run D3), and its run
 covers the checks that a metal change can break, which ``make signoff-eco``
 runs:
 

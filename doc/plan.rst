@@ -519,6 +519,15 @@ Clock        Period   Frequency Uncertainty (setup, hold)
 ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is held high.
 In ``func`` ``scan_en`` is held low.
 
+Sign-off times each mode from its own constraints. The layout flow times
+both at once from merged constraints, in which ``scan_en`` is free so that
+hold is checked on the functional and the shift paths, no path starts at
+``scan_en``, which is constant in either mode, and paths into scan inputs
+are held to the shift clock (eight ``clk_core`` periods or two ``clk_cfg``
+periods, with hold on the launching edge) and the scan inputs to the shift
+mode's budget. Setup is thus repaired in each mode against its own clock and
+hold in both, and no stage spends cells on a path that neither mode times.
+
 Every flop has a synchronous reset or none. Each reset is registered at its
 port, so the port drives one flop.
 
@@ -643,22 +652,23 @@ a branch one after another and the flops of a leaf by nearest neighbour.
 Chain 8 is ordered the same way. The scan output buffer moves to the new last
 flop. A hop within a branch sees almost no skew and needs no hold buffer, so
 the hold repair is left with the hops between branches and the nine hops
-from the scan input buffers, which take 42 hold buffers in either order.
+from the scan input buffers. A buffer that the placement's repair put on a
+hop and that the new order leaves idle is removed.
 
-The chains of release 1.3's netlist are compared below, as stitched by
-location and as ordered by branch, with the hop wire taken as the Manhattan
-distance from port to port through the flops. The hold buffers are those of
-the routed layout.
+The chains of run R12 are compared below as stitched by location and as
+ordered by branch, with the hop wire taken as the Manhattan distance from
+port to port through the flops. The hold buffers on scan hops are those of
+the routed layouts of runs R10 (stitched by location) and R12.
 
 ============================== ================= =================
 Figure                         By location       By branch
 ============================== ================= =================
 flops in chains 0 to 7         1,556 to 1,557    1,556 to 1,557
 flops in chain 8               88                88
-hops across branches           1,778             455
-hops across leaves             2,957             885
-hop wire                       41.8 mm           32.9 mm
-hold buffers on scan hops      1,022             192
+hops across branches           1,821             462
+hops across leaves             3,025             866
+hop wire                       41.6 mm           33.6 mm
+hold buffers on scan hops      1,022             171
 ============================== ================= =================
 
 13. Physical design
@@ -986,76 +996,128 @@ a skew bound of 30 ps. The clock gates are branch points of the ``clk_core``
 tree, and the tree builder balances the branches below them against the free
 ones.
 
+The builder's smallest buffer is the BUFx4f, so a leaf of two or three
+registers below a deep clock gate is clocked 10 to 15 ps before the register
+median, and routing then moves whole branches against the placement's
+estimate by up to 10 ps. In release 1.3 these set the register skew of
+35.1 ps at SS. Neither the gated branches as a class nor the taps of the
+macro clock gates did. Once the macro gates are hung, every leaf buffer
+whose registers lie more than 3 ps from the register median is given the
+size (BUFx2 to BUFx16f) and threshold voltage (LVT or RVT) that brings them
+nearest to it, provided the largest register slew does not rise. The swaps
+keep every net.
+
 Each of the twelve SRAM clock pins (one on each grid bank, a read and a
 write clock on each record macro) is driven by its own clock gate (section
 11.1). The gates are taken off the clock net before the tree is built, since
-the tree builder would otherwise give them a tree of their own, clocked well
-before the registers. After the tree, each gate is placed at its macro's
-clock pin, sized up from the netlist's ``ICGx1`` to ``ICGx5``, and fed from
-the net four buffer levels above the nearest leaf buffer that clocks
-registers directly rather than through a clock gate. The gate takes the
-place of those four buffers, so the macro is clocked ahead of the registers
-around it, which covers most of the 50 ps of input hold that the SRAM views
-ask for at the fast corner. The clock pin loads the gate with 25 fF, which
-the ``ICGx1`` drove in 190 ps at the slow corner. The read and write gates of
-a record macro hang on the same net, so a read through one record macro and
-the write back into it see the same clock.
+the tree builder would otherwise give them a tree of their own. After the
+tree, each gate is placed at its macro's clock pin and sized up from the
+netlist's ``ICGx1`` to ``ICGx5``, because the pin loads it with 25 fF, which
+the ``ICGx1`` drove in 190 ps at SS. A macro's gates hang on a ``BUFx8`` tap
+of their own at the driver of a net of the register tree, so that the long
+wire to the macro loads the tap and not the registers' net. The read and
+write gates of a record macro share one tap, so a read and the write back
+into the same macro see the same clock.
 
-The gates stand 40 to 130 um from the driver of the net that feeds them.
-In release 1.1 they were wired to that net directly, which then carried
-those wires as well: the 57 registers below the net that fed the four grid
-gates were clocked 19 ps after the register mean and set the skew at the
-registers (40 ps). Each macro's gates now hang on a tap buffer of their own
-(``BUFx8``), placed at the driver of the feeding net, which adds one buffer
-input to the net and takes the long wire onto the tap's output.
+Each macro's clock arrival is planned from what its pins need, with the
+figures of the macro views (typical only, derated by 10%) and of the cells
+around them listed below.
 
-The tap adds a buffer's delay to the macros' clock, so the grid banks lost
-the lead that the gates alone gave them. At the fast corner, where the SRAMs
-need their input hold, the grid banks are clocked from 8.4 ps before to
-13.9 ps after the register mean and the record macros from 6.9 ps before to
-1.1 ps after it (run R10), and the hold repair covers the SRAM inputs. The
-routed design of run R10 holds 5,848 hold buffers (release 1.2: 5,247),
-which ``make check-hold`` breaks down by the class of path that they
-repair.
+====================================== ==================================
+Figure                                 Value
+====================================== ==================================
+macro clock to read data               218 ps, 240 ps late
+macro setup and hold, every input      50 ps, every corner
+SDFHx1 clock to output, 2 to 4 fF      about 40 ps at FF, 80 ps at SS
+ICGx5 clock to output, 25 fF           about 52 ps at SS
+tree delay at FF against SS            0.56
+====================================== ==================================
 
-The trees of run R10 are summarized below, at the slow corner with
+A macro is clocked a lead ``L`` ahead of the mean arrival of the registers
+that drive its inputs. At an input with a direct register sender, hold at
+FF leaves about ``L_FF + 40 - 50 - 8`` ps, so the flow's hold aim of 5 ps
+needs no buffer from ``L_FF`` of about 25 ps, and the senders' spread of
+about 10 ps at FF raises that to 35 ps, or about 60 ps at SS. Setup at an input
+falls by one picosecond for each picosecond of lead. The grid banks' inputs
+come from request registers next to them and keep over 700 ps, while the
+record macros' read address comes from the resolved label through the
+lookup, about 870 ps after its clock at SS, and so does the enable of the
+record read gate. Setup at the receivers of the read data, the
+read-merge-write path among them, rises with the lead. The lead is
+therefore bounded below by hold at FF and above by the record read
+address. Both kinds take 80 ps, which leaves about 20 ps of the hold margin
+for the tree's change between placement and routing.
+
+The tap is first hung on the net above the macro's nearest register leaf,
+the delay through tap, wire and gate is measured, and the tap then moves up
+the leaf's chain of buffers to the net whose arrival, with that delay, comes
+nearest the target. The delay is measured again after each move. A level of
+the tree is 15 to 40 ps at SS, so a macro lands within about 25 ps of its
+target. Each gate stands 2.8 to 3.8 um from its clock pin, and ``make
+check-clock`` fails a gate more than 10 um away.
+
+The macros' clocks and the worst slacks on each side are listed below,
+against the mean arrival of each pin's senders, from ``make check-clock``
+with extracted parasitics (run R12). Input setup and read setup are at SS,
+input hold at FF.
+
+================== ============ ============ ========= ======== ========== ======
+Clock pin          Lead, SS     Lead, FF     In setup  In hold  Read setup Enable
+================== ============ ============ ========= ======== ========== ======
+grid bank 0        90.4 ps      47.4 ps      753.9     28.0     918.7      757.8
+grid bank 1        87.7 ps      44.6 ps      776.4     28.0     903.4      733.1
+grid bank 2        73.1 ps      35.5 ps      741.8     30.2     894.2      734.3
+grid bank 3        110.6 ps     59.3 ps      707.4     32.3     927.8      673.4
+record 0, read     74.2 ps      36.6 ps      107.3     42.8     170.1      181.7
+record 0, write    76.8 ps      37.8 ps      764.4     28.0     -          725.6
+record 1, read     83.5 ps      43.2 ps      92.9      58.3     271.6      168.5
+record 1, write    85.5 ps      44.4 ps      697.5     26.1     -          640.2
+record 2, read     72.8 ps      35.9 ps      110.7     39.3     218.6      185.0
+record 2, write    75.1 ps      36.5 ps      740.0     26.5     -          743.2
+record 3, read     58.8 ps      28.5 ps      113.7     44.9     322.9      190.0
+record 3, write    61.2 ps      30.0 ps      720.6     28.6     -          663.4
+================== ============ ============ ========= ======== ========== ======
+
+Slacks are in ps. The read setup of a record macro is its read-merge-write
+path, from the read data to the write-stage registers. Release 1.3 clocked
+the grid banks 2.8 to 30.3 ps and the record macros 3.6 to 18.2 ps ahead of
+their senders at SS, with 126 to 134 ps of setup on the record read address
+(hold buffers on its path included) and 152 to 251 ps on read-merge-write.
+The routed design of run R12 holds 479 hold buffers on SRAM inputs, 380 on
+the grid banks and 99 on the record macros (release 1.3: 3,789).
+
+The trees of run R12 are summarized below, at the slow corner with
 extracted parasitics.
 
 =============================== ====================== ======================
-Figure (run R10)                ``clk_core``           ``clk_cfg``
+Figure (run R12)                ``clk_core``           ``clk_cfg``
 =============================== ====================== ======================
 register clock pins             12,450                 88
 SRAM clock pins                 12                     0
-buffers and inverters           1,215                  16
+buffers and inverters           1,233                  16
 clock gates                     458                    2
-levels, at most                 14                     6
-insertion delay, min, mean, max 389.3, 409.0, 424.4 ps 168.1, 171.0, 172.6 ps
-skew at the registers           35.1 ps                4.5 ps
-largest slew at a register      45.4 ps                25.0 ps
+levels, at most                 13                     5
+insertion delay, min, mean, max 367.8, 380.5, 396.3 ps 155.6, 160.1, 161.6 ps
+skew at the registers           28.5 ps                6.0 ps
+largest slew at a register      43.8 ps                24.1 ps
 =============================== ====================== ======================
 
-At the slow corner the grid banks are clocked from 26.4 ps before to 1.7 ps
-after the register mean of 409.0 ps and the record macros 7.7 to 18.8 ps
-before it. The registers that drive a macro's inputs and those that take its
-read data have mean arrivals within 6 ps of the register mean. Each gate
-stands 2.9 to 3.6 um from its clock pin, and ``make check-clock`` fails a
-gate more than 10 um away.
-
 Among the 100 worst setup paths, the largest difference between the capture
-and the launch flop's late clock arrival is -21.8 ps (run R10). The clock
-penalty that the timer charges on those paths, the launch clock late less
-the capture clock early less the common path's pessimism given back, is
-63.6 ps at most and 40.6 ps on average. The worst path between flip-flops
-is charged 40.4 ps, and its branches divide three levels below the root,
-148.4 ps late from it, with 7 and 6 buffers and inverters below that point.
+and the launch flop's late clock arrival is +8.2 ps and the most negative
+-6.5 ps (run R12). The clock penalty that the timer charges on those paths,
+the launch clock late less the capture clock early less the common path's
+pessimism given back, is 49.3 ps at most and 32.9 ps on average (release
+1.3: 63.6 and 40.6 ps). The worst path between flip-flops is charged 22.7
+ps, and its branches divide five levels below the root, 248.4 ps late from
+it, with 3 buffers and one clock gate below that point on either side.
 These figures are reported, not bounded.
 
 The constraints count port delays from the registers' mean clock arrival, so
 they are read again once the tree exists and before it is repaired. Hold is
 repaired to 5 ps after the tree and after global route, and the ECO stage
-repairs what extraction still shows below 55 ps of setup or 7 ps of hold. The scan chains are stitched
-in bands of 40 rows with the flops of one clock gate next to each other, so
-that a shift path seldom crosses between branches.
+repairs what extraction still shows below 55 ps of setup or 7 ps of hold.
+The scan chains are ordered by clock branch once the tree is built (section
+12).
 
 13.8 Routing
 ------------
@@ -1303,3 +1365,7 @@ section 6). Release 1.3 changes the write-back buffer once more, because
 run F1 showed both receding frames below the rate: commit ``e3ad124`` adds
 the fill ports and the write-back queue of section 4.6, and no other module
 of the RTL changed. Releases 1.0 to 1.2 stay buildable at their tags.
+
+Release 1.4 leaves the RTL as release 1.3 froze it and changes only the
+layout, its constraints and scripts, and the project's checks (PCL Design
+Review, section 10). Releases 1.0 to 1.3 stay buildable at their tags.

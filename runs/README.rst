@@ -44,15 +44,20 @@ R9    2e4d1de   full sign-off  +60.3 ps   0         +8.5 ps    0          5     
 R10   577c730   full sign-off  +62.8 ps   0         +8.6 ps    0          0      16,989      signoff-10
 W7    577c730   power check    n/a        n/a       n/a        n/a        n/a    n/a         power-7
 R11   4784654   release run    +62.8 ps   0         +8.6 ps    0          0      16,989      release-4
+V1    43b5f2b   route, checks  n/a        n/a       n/a        n/a        n/a    n/a         variant-1
+R12   2c72b48   full sign-off  +61.8 ps   0         +10.5 ps   0          0      16,577      signoff-12
+W8    2c72b48   power check    n/a        n/a       n/a        n/a        n/a    n/a         power-8
 ===== ========= ============== ========== ========= ========== ========== ====== =========== ==========
 
 Area is the standard-cell and macro area, without fill and taps. The core
 is 26,211 um2 in every run up to F2, and 28,099 um2 on the outline of
-release 1.3 (runs D2, R9 and R10). The pictures of the routed layout
+release 1.3 from run D2 on. The pictures of the routed layout
 (``pcl_layout.png``) and of the global-route congestion over the bank field
-(``pcl_congestion.png``) come from run R10, reduced as ``make pictures``
-does. ``signoff.csv`` holds the figures of run R10, written by the sign-off
-command.
+(``pcl_congestion.png``) come from run R12's layout, reduced as ``make
+pictures`` does. ``signoff.csv`` holds the figures of run R12, written by
+the sign-off command.
+Run V1 laid out the netlist of ``43b5f2b`` twice, as committed and with run
+R9's via columns, and compared the two layouts without signing them off.
 Run D1 changed only metal on the layout of R7, whose base it built again
 from ``1397ea1`` to the same DEF.
 Run D2 made the same change on the layout of release 1.3, built with the

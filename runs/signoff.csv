@@ -7,16 +7,16 @@ pcl,bench_quarter_end_ns,104578
 pcl,bench_quarter_start_ns,836.136
 pcl,bench_workload_end_ns,40640.2
 pcl,bench_workload_start_ns,386.316
-pcl,cell_area_um2,10434.8
+pcl,cell_area_um2,10022.8
 pcl,core_area_um2,28098.7
 pcl,die_area_um2,29653.5
 pcl,excepted_endpoints,2892
 pcl,exceptions,10
-pcl,hold_slack_ns,0.008592
+pcl,hold_slack_ns,0.010457
 pcl,max_delays_ns,1.176
 pcl,period_ns,1.176
-pcl,power_mw,29.0023
-pcl,setup_slack_ns,0.062837
+pcl,power_mw,28.999
+pcl,setup_slack_ns,0.061819
 pcl,synth_cells,53346
 pcl,timed_endpoints,52922
-pcl,wire_length_um,449012
+pcl,wire_length_um,456187
