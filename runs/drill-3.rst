@@ -1,17 +1,17 @@
 .. =============================================================================
 .. drill-3.rst
-.. Metal-only ECO drill on the clock-balanced layout
+.. Metal-only ECO drill on the layout of release 1.4
 .. =============================================================================
 
-==================================================
-Run D3: metal-only ECO drill on the next layout
-==================================================
+==============================================
+Run D3: metal-only ECO drill on release 1.4
+==============================================
 
 1. Run
 ======
 
-The drill of run D2 was made again on the routed layout that follows
-release 1.3. That layout keeps the netlist of release 1.3, since no RTL,
+The drill of run D2 was made again on the routed layout of release 1.4.
+That layout keeps the netlist of release 1.3, since no RTL,
 synthesis script or functional constraint changed, but places and routes it
 anew: each SRAM is clocked a planned lead ahead of the registers that drive
 it, the scan chains are ordered by clock branch, the leaf buffers of the
