@@ -7,7 +7,34 @@ THREADS ?= 8
 LANES   ?= 2
 PYTHON  ?= python3
 
-BUILD        := build
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# The 850 MHz grade is the default product. Each grade builds in a folder of
+# its own, and the constraints take the core period from the environment.
+GRADE ?= 850mhz
+
+ifeq ($(GRADE),850mhz)
+CORE_PERIOD_PS := 1176
+CORE_PERIOD_NS := 1.176
+GRADE_NAME     := pcl
+BUILD          := build
+FLOW_VTS       := L R
+else ifeq ($(GRADE),1ghz)
+CORE_PERIOD_PS := 1000
+CORE_PERIOD_NS := 1.000
+GRADE_NAME     := pcl_1ghz
+BUILD          := build/1ghz
+FLOW_VTS       := L R SL
+else
+$(error GRADE is 850mhz or 1ghz, not $(GRADE))
+endif
+
+export GRADE
+export PCL_CORE_PERIOD_PS := $(CORE_PERIOD_PS)
+SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+
 FLOW_WORK    := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/pcl/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/pcl/base
@@ -24,9 +51,11 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 # Libraries
 # ------------------------------------------------------------------------------
 
+# Synthesis maps to LVT and RVT in both grades. The 1 GHz layout may also
+# swap cells on failing paths to SLVT.
 VTS            := L R
 TECH_LEF       := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
-CELL_LEFS      := $(foreach vt,$(VTS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_LEFS      := $(foreach vt,$(FLOW_VTS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS     := $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_64x64.lef
 MACRO_LIBS     := $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
 SLOW_CELL_LIBS := $(foreach vt,$(VTS),$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
@@ -58,10 +87,10 @@ PLACE_INPUTS := $(FLOW_SDC) $(LAYOUT_SDC) flow/config.mk tools/tools.mk \
                   spares.tcl global_place.tcl write_def.tcl)
 
 $(STAMPS)/synth.sum: FORCE
-	$(call content_stamp,$(SYNTH_INPUTS),LANES=$(LANES) VTS=$(VTS))
+	$(call content_stamp,$(SYNTH_INPUTS),LANES=$(LANES) VTS=$(VTS) PERIOD=$(CORE_PERIOD_PS))
 
 $(STAMPS)/place.sum: $(FLOW_WORK)/synth/pcl.v FORCE
-	$(call content_stamp,$(FLOW_WORK)/synth/pcl.v $(PLACE_INPUTS),VTS=$(VTS))
+	$(call content_stamp,$(FLOW_WORK)/synth/pcl.v $(PLACE_INPUTS),VTS=$(VTS) FLOW_VTS=$(FLOW_VTS) PERIOD=$(CORE_PERIOD_PS))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -255,7 +284,7 @@ $(METAL_ECO_RESULTS)/6_final.gds: $(METAL_ECO_WORK)/metal_eco.sum
 $(METAL_ECO_RESULTS)/6_final.def: $(METAL_ECO_RESULTS)/6_final.gds
 
 $(METAL_ECO_WORK)/synth.sum: FORCE
-	$(call content_stamp,$(SYNTH_INPUTS) $(METAL_ECO_RTL_PATCH),LANES=$(LANES) VTS=$(VTS))
+	$(call content_stamp,$(SYNTH_INPUTS) $(METAL_ECO_RTL_PATCH),LANES=$(LANES) VTS=$(VTS) PERIOD=$(CORE_PERIOD_PS))
 
 $(METAL_ECO_WORK)/synth/pcl.v: RTL_FILES := $(addprefix $(METAL_ECO_WORK)/,$(RTL_FILES))
 $(METAL_ECO_WORK)/synth/pcl.v: $(METAL_ECO_WORK)/synth.sum

@@ -6,11 +6,19 @@
 # Times in ps and loads in fF, the units of the ASAP7 libraries.
 source /opt/signoff/sdc.tcl
 
+# The core period comes from the speed grade (1176 ps at 850 MHz, 1000 ps at
+# 1 GHz), which the build and the sign-off configuration set. A run without
+# it stops here rather than time the block at a guessed period.
+if {![info exists ::env(PCL_CORE_PERIOD_PS)]} {
+  error "PCL_CORE_PERIOD_PS is not set: the speed grade gives the core period in ps"
+}
+set core_period $::env(PCL_CORE_PERIOD_PS)
+
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk_core -period 1176 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_cfg  -period 5000 [get_ports clk_cfg]
 
 set_clock_uncertainty -setup 35 [all_clocks]
@@ -78,13 +86,13 @@ set_output_delay {*}$cfg -min    0 $register_out
 # Resets and scan, half the period of their clock
 set core_half [get_ports {rst_core_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set cfg_half  [get_ports {rst_cfg_n scan_in[8]}]
-set_input_delay  {*}$core -max  588 $core_half
+set_input_delay  {*}$core -max [expr {$core_period / 2.0}] $core_half
 set_input_delay  {*}$core -min    0 $core_half
 set_input_delay  {*}$cfg  -max 2500 $cfg_half
 set_input_delay  {*}$cfg  -min    0 $cfg_half
 
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay {*}$core -max  588 $core_scan_out
+set_output_delay {*}$core -max [expr {$core_period / 2.0}] $core_scan_out
 set_output_delay {*}$core -min    0 $core_scan_out
 set_output_delay {*}$cfg  -max 2500 [get_ports {scan_out[8]}]
 set_output_delay {*}$cfg  -min    0 [get_ports {scan_out[8]}]
@@ -96,7 +104,7 @@ set_output_delay {*}$cfg  -min    0 [get_ports {scan_out[8]}]
 # Every path between the two clocks ends on the first stage of a pcl_sync or on
 # held data that a synchronized request or acknowledge qualifies, so it is
 # bounded to one core period and has no hold check.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg]  -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]

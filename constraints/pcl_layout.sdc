@@ -24,8 +24,8 @@ set_false_path -from [get_ports scan_en]
 # ------------------------------------------------------------------------------
 
 # A path into a scan input is timed only in shift mode, where both clocks run
-# at 10 ns. Eight core periods (9,408 ps) and two clk_cfg periods stand for
-# it, and hold stays on the launching edge. The flops take their scan inputs
+# at 10 ns. Eight core periods (9,408 ps at 850 MHz, 8,000 ps at 1 GHz) and
+# two clk_cfg periods stand for it, and hold stays on the launching edge. The flops take their scan inputs
 # only after the floorplan, and the constraints are read again after the
 # clock tree.
 set core_scan_inputs [get_pins -quiet -of_objects [all_registers -clock clk_core -edge_triggered] -filter "name == SI"]

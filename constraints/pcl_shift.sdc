@@ -6,6 +6,13 @@
 # Times in ps and loads in fF, the units of the ASAP7 libraries.
 source /opt/signoff/sdc.tcl
 
+# The crossings stay bounded to one core period of the speed grade, as in
+# functional mode.
+if {![info exists ::env(PCL_CORE_PERIOD_PS)]} {
+  error "PCL_CORE_PERIOD_PS is not set: the speed grade gives the core period in ps"
+}
+set core_period $::env(PCL_CORE_PERIOD_PS)
+
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
@@ -76,7 +83,7 @@ set_output_delay {*}$cfg  -min    0 $cfg_out
 # their budgets.
 set cfg_registers  [all_registers -clock clk_cfg]
 set core_registers [all_registers -clock clk_core]
-set_max_delay 1176 -ignore_clock_latency -from $cfg_registers  -to [get_clocks clk_core]
-set_max_delay 1176 -ignore_clock_latency -from $core_registers -to [get_clocks clk_cfg]
+set_max_delay $core_period -ignore_clock_latency -from $cfg_registers  -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from $core_registers -to [get_clocks clk_cfg]
 set_false_path -hold -from $cfg_registers  -to [get_clocks clk_core]
 set_false_path -hold -from $core_registers -to [get_clocks clk_cfg]

@@ -15,13 +15,16 @@ gds   = "build/flow/results/asap7/pcl/base/6_final.gds"
 # Modes
 # ------------------------------------------------------------------------------
 
+# The constraints take the core period of the speed grade from PCL_CORE_PERIOD_PS.
 [[mode]]
 name = "func"
 sdc  = ["constraints/pcl_func.sdc"]
+vars = { PCL_CORE_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/pcl_shift.sdc"]
+vars = { PCL_CORE_PERIOD_PS = "1176" }
 
 # ------------------------------------------------------------------------------
 # Scan
