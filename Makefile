@@ -18,12 +18,14 @@ GRADE ?= 850mhz
 ifeq ($(GRADE),850mhz)
 CORE_PERIOD_PS := 1176
 CORE_PERIOD_NS := 1.176
+GRADE_LABEL    := 850 MHz
 GRADE_NAME     := pcl
 BUILD          := build
 FLOW_VTS       := L R
 else ifeq ($(GRADE),1ghz)
 CORE_PERIOD_PS := 1000
 CORE_PERIOD_NS := 1.000
+GRADE_LABEL    := 1 GHz
 GRADE_NAME     := pcl_1ghz
 BUILD          := build/1ghz
 FLOW_VTS       := L R SL
@@ -34,6 +36,7 @@ endif
 export GRADE
 export PCL_CORE_PERIOD_PS := $(CORE_PERIOD_PS)
 SIGNOFF_CONFIG := signoff/$(GRADE_NAME).toml
+GRADE_DESIGN   := $(if $(filter 1ghz,$(GRADE)),$(BUILD)/design.json)
 
 FLOW_WORK    := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/pcl/base
@@ -64,10 +67,19 @@ SLOW_CELL_LIBS := $(foreach vt,$(VTS),$(foreach group,AO_$(vt)VT_SS_nldm_211120.
 
 include tools/tools.mk
 
-.PHONY: all synth place cts grt route eco finish pictures views handoff check-abstract-fault equivalence ci ci-bench check-place-fault check-floorplan check-floorplan-fault early signoff clean-flow FORCE
+.PHONY: all synth place cts grt route eco finish pictures views handoff check-views check-views-bad check-abstract-fault equivalence ci ci-bench check-place-fault check-floorplan check-floorplan-fault early signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
-all: finish views check-floorplan
+all: finish views check-floorplan $(GRADE_DESIGN)
+
+# The 1 GHz grade's sign-off reads the design description with its period.
+$(BUILD)/design.json: design.json
+	mkdir -p $(dir $@)
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  clocks = [clock for clock in design["clocks"] if clock["port"] == "clk_core"]; \
+	  sys.exit("no clk_core in design.json") if len(clocks) != 1 else None; \
+	  clocks[0].update(period_ns=float(sys.argv[3]), target_ns=float(sys.argv[3])); \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@ $(CORE_PERIOD_NS)
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -165,8 +177,8 @@ check-floorplan-fault: $(FLOW_WORK)/placed.def
 	  echo "check_floorplan passed a turned grid bank"; exit 1; fi
 	grep '^FAIL  macros .* is S' $(FLOW_WORK)/turned_bank.log
 
-early: $(FLOW_WORK)/placed.def
-	signoff run signoff/pcl.toml --early $< --out $(FLOW_WORK)/early
+early: $(FLOW_WORK)/placed.def $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(FLOW_WORK)/early
 
 # ------------------------------------------------------------------------------
 # Clock tree, routing, ECO and finishing
@@ -335,56 +347,82 @@ signoff-eco: metal-eco
 # ------------------------------------------------------------------------------
 
 # Each corner's timing model and parasitics are written in a session of their
-# own, from the constraints less their port drivers.
+# own, from the constraints less their port drivers. The views of the 1 GHz
+# grade carry the grade in their names and in the Liberty library's name.
+VIEW_NAME := $(GRADE_NAME)
 VIEWS     := $(FLOW_WORK)/views
-VIEW_LIST := pcl.gds pcl.gds.gz pcl.lef pcl.v pcl_func.sdc pcl_shift.sdc pcl_ss.lib pcl_ff.lib pcl_ss.spef pcl_ff.spef
+VIEW_LIST := $(addprefix $(VIEW_NAME),.gds .gds.gz .lef .v _func.sdc _shift.sdc _ss.lib _ff.lib _ss.spef _ff.spef)
 
-# The views that the top level takes are committed under views/, and the
-# sign-off compares each with the one just built ([[rebuilt]]).
-HANDOFF_LIST := pcl.gds.gz pcl.lef pcl.v pcl_func.sdc pcl_shift.sdc pcl_ss.lib pcl_ff.lib
+# The views that the top level takes are committed, and the sign-off compares
+# each with the one just built ([[rebuilt]]).
+HANDOFF_DIR  := $(if $(filter 1ghz,$(GRADE)),views/1ghz,views)
+HANDOFF_LIST := $(addprefix $(VIEW_NAME),.gds.gz .lef .v _func.sdc _shift.sdc _ss.lib _ff.lib)
 
 views: $(addprefix $(VIEWS)/,$(VIEW_LIST))
 
 # The stream writer dates every structure with the time of the run; the
 # hand-off copy has fixed dates, so that two builds of one layout are equal.
-$(VIEWS)/pcl.gds: $(FLOW_RESULTS)/6_final.gds scripts/gds_dates.py
+$(VIEWS)/$(VIEW_NAME).gds: $(FLOW_RESULTS)/6_final.gds scripts/gds_dates.py
 	mkdir -p $(VIEWS)
 	$(PYTHON) scripts/gds_dates.py $< $@
 
-$(VIEWS)/pcl.gds.gz: $(VIEWS)/pcl.gds
+$(VIEWS)/$(VIEW_NAME).gds.gz: $(VIEWS)/$(VIEW_NAME).gds
 	gzip -n -9 -c $< > $@
 
-# Copy the built hand-off views into views/ for a commit.
+# Copy the built hand-off views for a commit.
 handoff: $(addprefix $(VIEWS)/,$(HANDOFF_LIST))
-	mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(HANDOFF_LIST)) views/
+	mkdir -p $(HANDOFF_DIR)
+	cp $(addprefix $(VIEWS)/,$(HANDOFF_LIST)) $(HANDOFF_DIR)/
 
-$(VIEWS)/pcl.v: $(FLOW_RESULTS)/6_final.gds
+$(VIEWS)/$(VIEW_NAME).v: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS)
 	cp $(FLOW_RESULTS)/6_final.v $@
 
-# The constraints of each mode go out as the block was signed off with them.
-$(VIEWS)/pcl_%.sdc: constraints/pcl_%.sdc
+# The constraints of each mode go out with the grade's period written in, so
+# that a top level reading them needs no variable of this build.
+$(VIEWS)/$(VIEW_NAME)_%.sdc: constraints/pcl_%.sdc scripts/write_view_sdc.py
 	mkdir -p $(VIEWS)
-	cp $< $@
+	$(PYTHON) scripts/write_view_sdc.py --period-ps $(CORE_PERIOD_PS) --grade "$(GRADE_LABEL)" $< $@
 
 $(VIEWS)/no_drivers.sdc: $(FLOW_SDC)
 	mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/pcl_%.lib $(VIEWS)/pcl_%.spef: $(FLOW_RESULTS)/6_final.gds $(VIEWS)/no_drivers.sdc flow/views.tcl
+$(VIEWS)/$(VIEW_NAME)_%.lib $(VIEWS)/$(VIEW_NAME)_%.spef: $(FLOW_RESULTS)/6_final.gds $(VIEWS)/no_drivers.sdc flow/views.tcl
 	$(FLOW_MAKE) RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=7_views_$* \
-	  VIEW_CORNER=$* VIEW_SDC=$(abspath $(VIEWS))/no_drivers.sdc VIEW_DIR=$(abspath $(VIEWS)) run
+	  VIEW_CORNER=$* VIEW_NAME=$(VIEW_NAME) VIEW_SDC=$(abspath $(VIEWS))/no_drivers.sdc VIEW_DIR=$(abspath $(VIEWS)) run
 
-$(VIEWS)/pcl.lef: $(FLOW_RESULTS)/6_final.gds flow/abstract.tcl
+$(VIEWS)/$(VIEW_NAME).lef: $(FLOW_RESULTS)/6_final.gds flow/abstract.tcl
 	$(FLOW_MAKE) RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=7_abstract \
-	  VIEW_DIR=$(abspath $(VIEWS)) run
+	  VIEW_NAME=$(VIEW_NAME) VIEW_DIR=$(abspath $(VIEWS)) run
+
+# The views' check reads each grade's constraints and timing models, and must
+# fail on the other grade's files.
+CHECK_VIEWS = $(PYTHON) scripts/check_views.py
+
+check-views: $(addprefix $(VIEWS)/,$(VIEW_NAME)_func.sdc $(VIEW_NAME)_shift.sdc $(VIEW_NAME)_ss.lib $(VIEW_NAME)_ff.lib)
+	$(CHECK_VIEWS) --grade "$(GRADE_LABEL)" --period-ps $(CORE_PERIOD_PS) --name $(VIEW_NAME) $^
+
+check-views-bad:
+	mkdir -p $(BUILD)/checks/bad
+	if $(CHECK_VIEWS) --grade "1 GHz" --period-ps 1000 --name pcl_1ghz views/pcl_func.sdc views/pcl_ss.lib \
+	     > $(BUILD)/checks/bad/views.log; then \
+	  cat $(BUILD)/checks/bad/views.log; echo "check_views passed the 850 MHz views as the 1 GHz grade's"; exit 1; fi
+	grep -E '^FAIL  view_period .*pcl_func.sdc.* 1176 ps, not 1000' $(BUILD)/checks/bad/views.log
+	grep -E '^FAIL  view_library .*pcl_ss.lib.* pcl_ss, not pcl_1ghz_ss' $(BUILD)/checks/bad/views.log
+	for mode in func shift layout; do \
+	  echo "source constraints/pcl_$$mode.sdc" > $(BUILD)/checks/bad/unset_$$mode.tcl; \
+	  if env -u PCL_CORE_PERIOD_PS openroad -no_splash -exit $(BUILD)/checks/bad/unset_$$mode.tcl \
+	       > $(BUILD)/checks/bad/unset_$$mode.log 2>&1; then \
+	    echo "pcl_$$mode.sdc was read without a core period"; exit 1; fi; \
+	  grep 'PCL_CORE_PERIOD_PS is not set' $(BUILD)/checks/bad/unset_$$mode.log || exit 1; \
+	done
 
 # The abstract's check must fail on an abstract that blocks all of M7.
 check-abstract-fault: $(FLOW_RESULTS)/6_final.gds
 	mkdir -p $(FLOW_WORK)/abstract_fault
 	if $(FLOW_MAKE) RUN_SCRIPT=$(abspath flow/abstract.tcl) RUN_LOG_NAME_STEM=7_abstract_fault ABSTRACT_FULL_M7=1 \
-	     VIEW_DIR=$(abspath $(FLOW_WORK))/abstract_fault run > $(FLOW_WORK)/abstract_fault.log 2>&1; then \
+	     VIEW_NAME=$(VIEW_NAME) VIEW_DIR=$(abspath $(FLOW_WORK))/abstract_fault run > $(FLOW_WORK)/abstract_fault.log 2>&1; then \
 	  echo "the abstract's check passed an abstract with M7 blocked"; exit 1; fi
 	grep 'M7 blockages cover reserved tracks' $(FLOW_WORK)/abstract_fault.log
 
@@ -423,8 +461,8 @@ equivalence: $(FLOW_WORK)/placed.def
 # them.
 CI_STEPS := ci-bench place check-place-fault check-floorplan check-floorplan-fault early equivalence
 
-ci-bench:
-	signoff run signoff/pcl.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench -j 8
+ci-bench: $(GRADE_DESIGN)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench -j 8
 
 ci:
 	@passed=0; failed=0; \
@@ -444,8 +482,8 @@ ci:
 # changed during the run. SIGNOFF_ARGS=--record writes runs/signoff.csv.
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) finish views check-floorplan
-	signoff run signoff/pcl.toml -j 4 $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) all
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) $(addprefix -o ,$(wildcard $(STAMPS)/*.sum)) checks && exit $$status
 
 clean-flow:

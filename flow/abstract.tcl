@@ -13,7 +13,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set m7    [[[ord::get_db] getTech] findLayer M7]
-set lef   $::env(VIEW_DIR)/pcl.lef
+set lef   $::env(VIEW_DIR)/$::env(VIEW_NAME).lef
 write_abstract_lef -bloat_occupied_layers $lef.full
 
 # ------------------------------------------------------------------------------

@@ -24,7 +24,15 @@ export SCAN_EN_FREE  = 1
 # Libraries and corners
 # ------------------------------------------------------------------------------
 
+# The 1 GHz grade may also swap cells on failing paths to SLVT. LVT comes
+# first, so the tree, ties and fill stay LVT in both grades.
+ifeq ($(GRADE),1ghz)
+export ASAP7_USE_VT = LVT RVT SLVT
+else ifeq ($(GRADE),850mhz)
 export ASAP7_USE_VT = LVT RVT
+else
+$(error GRADE is 850mhz or 1ghz)
+endif
 export CORNER       = WC
 export CORNERS      = slow fast
 
@@ -49,6 +57,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 #   height               sqrt(28,004.2 / 2) = 118.33 um, 438.3 rows, so 439
 #   core                 237.06 x 118.53 um, 28,098.7 um2, 52.82%
 #   die                  241.38 x 122.85 um, 29,653.5 um2
+#
+# The 1 GHz grade's synthesis at 1.000 ns gives 8,319.5 um2 of cells, so
+# (8,319.5 + 6,554.24) / 0.53 = 28,063.7 um2 and sqrt(14,031.9) = 118.46 um,
+# 438.7 rows. The rule gives the same 439 rows and outline, at 52.93%.
 export CORE_AREA = 2.16 2.16 239.22 120.69
 export DIE_AREA  = 0 0 241.38 122.85
 
@@ -97,8 +109,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired to 5 ps, which leaves about 5 ps at the fast corner on
 # extracted wires for the top level's flat timing. At 10 ps the tree and
 # global route steps added 3,860 hold buffers, at 4 ps 2,980.
+ifeq ($(GRADE),1ghz)
+export SETUP_SLACK_MARGIN     = 20
+export HOLD_SLACK_MARGIN      = 7
+else
 export SETUP_SLACK_MARGIN     = 5
 export HOLD_SLACK_MARGIN      = 5
+endif
 
 # The ECO on the routed design repairs every path below these slacks in ps on
 # extracted wires, and its hold repair aims 2 ps above the hold aim. Sign-off
@@ -107,8 +124,13 @@ export HOLD_SLACK_MARGIN      = 5
 # this netlist it added 148, 495 and 1,040 buffers for 2, 6 and 10 ps, and
 # 1,152 of release 1.1's 1,560 ECO cells were hold buffers at 10 ps. These
 # aims keep release 1.0's margins at sign-off (+50.2 ps setup, +7.3 ps hold).
+ifeq ($(GRADE),1ghz)
+export ECO_SETUP_AIM          = 30
+export ECO_HOLD_AIM           = 7
+else
 export ECO_SETUP_AIM          = 55
 export ECO_HOLD_AIM           = 5
+endif
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -18,12 +18,13 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(VIEW_DIR)/pcl_$corner.spef
-read_spef $::env(VIEW_DIR)/pcl_$corner.spef
+set name $::env(VIEW_NAME)_$corner
+write_spef $::env(VIEW_DIR)/$name.spef
+read_spef $::env(VIEW_DIR)/$name.spef
 
 # The model carries the clock tree's own latency, not a source latency.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name pcl_$corner $::env(VIEW_DIR)/pcl_$corner.lib
+write_timing_model -library_name $name $::env(VIEW_DIR)/$name.lib
 
 report_worst_slack -max
 report_worst_slack -min

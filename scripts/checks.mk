@@ -20,10 +20,10 @@ LIB_DIR     := $(PLATFORM)/lib/NLDM
         check-cfg-reset check-cfg-reset-bad check-hold check-hold-bad checks-bad
 
 checks: check-stats check-util check-clock check-xcheck check-scan check-power check-intent check-macro-clock \
-        check-frames check-revision check-spares check-cfg-reset check-hold
+        check-frames check-revision check-spares check-cfg-reset check-hold check-views
 checks-bad: check-stats-bad check-util-bad check-clock-bad check-xcheck-bad check-scan-bad check-power-bad \
             check-intent-bad check-macro-clock-bad check-frames-bad check-revision-bad check-spares-bad \
-            check-cfg-reset-bad check-hold-bad
+            check-cfg-reset-bad check-hold-bad check-views-bad
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -339,7 +339,7 @@ INTENT_FILES  = $(RTL_FILES) $(wildcard tb/models/*.sv) $(RTL_CELL_MODELS) \
                 tb/pcl_tb.sv tb/pcl_intent_tb.sv
 
 # intent_run FILE_LIST,TOP,LOG,TEST: one run of the bench with the checks
-intent_run = $(call simulate,$(1),$(2),$(3),+test=$(4) +period_ns=1.176) && grep -q '^BENCH PASS' $(3)
+intent_run = $(call simulate,$(1),$(2),$(3),+test=$(4) +period_ns=$(CORE_PERIOD_NS)) && grep -q '^BENCH PASS' $(3)
 
 check-intent:
 	$(call file_list,$(INTENT)/rtl.f,$(INTENT_FILES))
@@ -438,7 +438,7 @@ FRAME_SLOW     := $(CHECK_CASES)/frames_narrow8.log
 check-frames:
 	$(call file_list,$(FRAMES)/rtl.f,$(FRAME_FILES))
 	@for test in $(FRAME_TESTS); do \
-	  $(call simulate,$(FRAMES)/rtl.f,pcl_frame_trace_tb,$(FRAMES)/$$test.log,+test=$$test +period_ns=1.176) \
+	  $(call simulate,$(FRAMES)/rtl.f,pcl_frame_trace_tb,$(FRAMES)/$$test.log,+test=$$test +period_ns=$(CORE_PERIOD_NS)) \
 	    || echo "the simulator stopped with an error in case $$test"; \
 	done
 	$(PYTHON) scripts/frame_report.py $(addprefix --held ,$(FRAME_HELD)) $(addprefix --bench-figures ,$(FRAME_MEASURED)) \
@@ -498,15 +498,15 @@ $(POWER)/gates.v: $(CHECK_NETLIST)
 # and must print the same window.
 $(POWER)/timing_%.log: $(POWER_INPUTS)
 	$(call file_list,$(POWER)/gates.f,$(GATE_MODELS) $(POWER)/gates.v tb/pcl_tb.sv tb/pcl_power_tb.sv)
-	$(call simulate,$(POWER)/gates.f,pcl_power_tb,$@.run,+test=$*) || { tail -5 $@.run; exit 1; }
+	$(call simulate,$(POWER)/gates.f,pcl_power_tb,$@.run,+test=$* +period_ns=$(CORE_PERIOD_NS)) || { tail -5 $@.run; exit 1; }
 	mv $@.run $@
 
 $(POWER)/%.window: $(POWER)/timing_%.log
-	$(PYTHON) scripts/power_ratios.py window --log $< --test $* --out $@
+	$(PYTHON) scripts/power_ratios.py window --log $< --test $* --period-ns $(CORE_PERIOD_NS) --out $@
 
 $(POWER)/%.nets.saif: $(POWER)/%.window
 	set -- $$(cat $<); \
-	  $(call simulate_activity,$(POWER)/gates.f,pcl_power_tb,$(POWER)/activity_$*.log,+test=$* +stop_ns=$$2,$@.run,$(subst /,.,$(POWER_SCOPE)),$$1) \
+	  $(call simulate_activity,$(POWER)/gates.f,pcl_power_tb,$(POWER)/activity_$*.log,+test=$* +period_ns=$(CORE_PERIOD_NS) +stop_ns=$$2,$@.run,$(subst /,.,$(POWER_SCOPE)),$$1) \
 	  || { tail -5 $(POWER)/activity_$*.log; exit 1; }
 	$(PYTHON) scripts/power_ratios.py match --test $* --first $(POWER)/timing_$*.log --second $(POWER)/activity_$*.log
 	mv $@.run $@

@@ -61,7 +61,7 @@ def window(args):
     # printed before the stop and can be compared.
     with open(args.out, "w") as out:
         out.write(f"{round(start * 1000)} {end + 0.001:.3f}\n")
-    print(f"window    {args.test} {start:.3f} to {end:.3f} ns, {(end - start) / 1.176:.0f} core cycles")
+    print(f"window    {args.test} {start:.3f} to {end:.3f} ns, {(end - start) / args.period_ns:.0f} core cycles")
     return 0
 
 
@@ -730,6 +730,7 @@ def main():
     command = commands.add_parser("window", help="power window of a bench run from its FIGURE lines")
     command.add_argument("--log", required=True)
     command.add_argument("--test", choices=sorted(WINDOWS), required=True)
+    command.add_argument("--period-ns", type=float, required=True)
     command.add_argument("--out", required=True)
 
     command = commands.add_parser("match", help="window of the activity run against the first run's")

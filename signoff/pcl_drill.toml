@@ -24,13 +24,16 @@ reason = "the drill is a metal-only change of the release layout: it connects ex
 # Modes
 # ------------------------------------------------------------------------------
 
+# The drill patches the 850 MHz layout, so the constraints take its period.
 [[mode]]
 name = "func"
 sdc  = ["constraints/pcl_func.sdc"]
+vars = { PCL_CORE_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/pcl_shift.sdc"]
+vars = { PCL_CORE_PERIOD_PS = "1176" }
 
 # ------------------------------------------------------------------------------
 # Scan
