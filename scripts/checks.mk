@@ -17,13 +17,13 @@ LIB_DIR     := $(PLATFORM)/lib/NLDM
         check-xcheck check-xcheck-rtl check-xcheck-netlist check-xcheck-bad check-scan check-scan-bad \
         check-power check-power-bad check-intent check-intent-bad check-macro-clock check-macro-clock-bad \
         check-frames check-frames-bad check-revision check-revision-bad check-spares check-spares-bad \
-        check-cfg-reset check-cfg-reset-bad check-hold check-hold-bad checks-bad
+        check-cfg-reset check-cfg-reset-bad check-hold check-hold-bad check-vt check-vt-bad checks-bad
 
 checks: check-stats check-util check-clock check-xcheck check-scan check-power check-intent check-macro-clock \
-        check-frames check-revision check-spares check-cfg-reset check-hold
+        check-frames check-revision check-spares check-cfg-reset check-hold check-vt
 checks-bad: check-stats-bad check-util-bad check-clock-bad check-xcheck-bad check-scan-bad check-power-bad \
             check-intent-bad check-macro-clock-bad check-frames-bad check-revision-bad check-spares-bad \
-            check-cfg-reset-bad check-hold-bad
+            check-cfg-reset-bad check-hold-bad check-vt-bad
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -93,6 +93,64 @@ check-stats-bad:
 	  cat $(CHECKS)/bad/stats.log; echo "netlist_stats passed a netlist with 1 of 4 flops gated"; exit 1; fi
 	grep -E '^FAIL  gated_flops_pct +25\.0 ' $(CHECKS)/bad/stats.log
 	grep -E '^FAIL  slvt_cells_pct +66\.7 ' $(CHECKS)/bad/stats.log
+
+# ------------------------------------------------------------------------------
+# Threshold voltage by stage
+# ------------------------------------------------------------------------------
+
+# Netlists are written from the flow's saved databases, each stage that has
+# one, so the SLVT cells can be credited to the stage that added them.
+VT         := $(CHECKS)/vt
+VT_STAGES  := place=3_place tree=4_cts detail=5_2_detail route=5_route final=6_final
+VT_CHECK    = $(PYTHON) scripts/vt_mix.py $(LEF_ARGS) $(addprefix --tt-lib ,$(call corner_libs,TT)) \
+              $(addprefix --ss-lib ,$(call corner_libs,SS))
+VT_LIMITS  ?= --max-slvt-pct 32 --max-idle-pct 15 --max-quarter-pct 40
+
+# Cell power of the windows of run W8 (release 1.4 at 850 MHz, on the netlist
+# of the hand-off views), used until the power check has run on this build
+VT_W8      := --full-mw 4.698 --idle-mw 0.603 --quarter-mw 1.436 --window-period-ps 1176 --reference views/pcl.v
+power_mw    = $(shell awk '$$1 == "std_cell_mw" { print $$2 }' $(POWER)/$(1).power)
+VT_POWER   ?= $(if $(wildcard $(foreach test,$(POWER_TESTS),$(POWER)/$(test).power)), \
+                --full-mw $(call power_mw,workload) --idle-mw $(call power_mw,idle) \
+                --quarter-mw $(call power_mw,quarter) --window-period-ps $(CORE_PERIOD_PS) --reference $(CHECK_NETLIST), \
+                $(VT_W8))
+
+# vt_stage NAME,DATABASE: the stage's netlist, written again when the database
+# is newer
+vt_stage = odb=$(abspath $(FLOW_RESULTS))/$(2).odb; netlist=$(abspath $(VT))/$(1).v; \
+  if [ -f $$odb ] && [ ! $$netlist -nt $$odb ]; then \
+    ODB=$$odb NETLIST=$$netlist $(PNR_RUN) flow/write_verilog.tcl > $$netlist.log 2>&1 \
+      || { rm -f $$netlist; tail -20 $$netlist.log; }; fi
+stage_name     = $(word 1,$(subst =, ,$(stage)))
+stage_database = $(word 2,$(subst =, ,$(stage)))
+
+check-vt: THREADS = 2
+check-vt:
+	mkdir -p $(VT)
+	$(foreach stage,$(VT_STAGES),$(call vt_stage,$(stage_name),$(stage_database));)
+	$(VT_CHECK) $(CHECK_NETLIST) --period-ps $(CORE_PERIOD_PS) $(VT_POWER) $(VT_LIMITS) \
+	  $(foreach stage,$(VT_STAGES),$(if $(wildcard $(FLOW_RESULTS)/$(stage_database).odb), \
+	    --stage $(stage_name)=$(VT)/$(stage_name).v)) > $(VT)/report.txt; \
+	  status=$$?; cat $(VT)/report.txt; exit $$status
+
+# The first case has an SLVT hold buffer and an SLVT clock buffer at 25% SLVT,
+# the second 57% SLVT and an idle window at a fifth of the workload.
+check-vt-bad:
+	mkdir -p $(CHECKS)/bad
+	if $(VT_CHECK) $(CHECK_CASES)/vt_bad.v > $(CHECKS)/bad/vt.log; then \
+	  cat $(CHECKS)/bad/vt.log; echo "vt_mix passed an SLVT hold buffer and an SLVT clock buffer"; exit 1; fi
+	grep -E '^FAIL  vt_clock_slvt +1  ' $(CHECKS)/bad/vt.log
+	grep -E '^          clkbuf_0_clk \(BUFx4f_ASAP7_75t_SL, tree cell\)$$' $(CHECKS)/bad/vt.log
+	grep -E '^FAIL  vt_hold_slvt +1  ' $(CHECKS)/bad/vt.log
+	grep -E '^          hold1 \(BUFx2_ASAP7_75t_SL, hold buffer\)$$' $(CHECKS)/bad/vt.log
+	grep -E '^PASS  slvt_cells_pct +25\.0  ' $(CHECKS)/bad/vt.log
+	if $(VT_CHECK) $(CHECK_CASES)/vt_heavy.v --stage first=$(CHECK_CASES)/vt_bad.v --stage last=$(CHECK_CASES)/vt_heavy.v \
+	     --full-mw 4 --idle-mw 0.8 --quarter-mw 1 --reference $(CHECK_CASES)/vt_heavy.v > $(CHECKS)/bad/vt_heavy.log; then \
+	  cat $(CHECKS)/bad/vt_heavy.log; echo "vt_mix passed 4 of 7 cells at SLVT"; exit 1; fi
+	grep -E '^FAIL  slvt_cells_pct +57\.1  4 of 7 ' $(CHECKS)/bad/vt_heavy.log
+	grep -E '^FAIL  power_idle_pct +20\.0  ' $(CHECKS)/bad/vt_heavy.log
+	grep -E '^last +7 +4 +57\.1% +4 ' $(CHECKS)/bad/vt_heavy.log
+	grep -E '^PASS  vt_(clock|hold)_slvt +0  ' $(CHECKS)/bad/vt_heavy.log
 
 # ------------------------------------------------------------------------------
 # Spare cells

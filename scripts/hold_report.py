@@ -106,7 +106,7 @@ def read_leakage(paths, wanted):
                         continue
                     if header["scale"] is None:
                         raise ReadError(f"{path}: no leakage_power_unit before cell {match.group(1)}")
-                    cell = {"file": path, "header": dict(header), "leakage": [], "functions": {}}
+                    cell = {"file": path, "header": dict(header), "leakage": [], "functions": {}, "total": None}
                     cells[match.group(1)] = cell
                     depth = 0
                     group = None
@@ -115,6 +115,11 @@ def read_leakage(paths, wanted):
                 pin = re.match(r'\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)', line)
                 if depth == 1 and pin:
                     group = {"pin": pin.group(1)}
+                elif depth == 1 and re.match(r"\s*cell_leakage_power\s*:", line):
+                    total = re.match(r'\s*cell_leakage_power\s*:\s*"?([^";\s]+)"?\s*;', line)
+                    if total is None:
+                        raise ReadError(f"{path}: unparsed line in cell {match.group(1)}: {line.strip()}")
+                    cell["total"] = float(total.group(1)) * header["scale"]
                 elif depth == 1 and re.match(r"\s*leakage_power\s*\(", line):
                     group = {"value": None, "when": None, "pg": None}
                     cell["leakage"].append(group)

@@ -1,0 +1,387 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# vt_mix.py
+# Threshold-voltage mix, leakage and idle power by stage
+# ==============================================================================
+
+import argparse
+import gzip
+import re
+import sys
+import zlib
+from collections import Counter
+
+from hold_report import mean_leakage, read_leakage
+from netlist_reader import Connectivity, ReadError, read_lef, read_netlist
+from netlist_stats import FLAVOUR, FLAVOURS
+
+MAX_SLVT_PCT    = 32.0
+MAX_IDLE_PCT    = 15.0
+MAX_QUARTER_PCT = 40.0
+
+VTS         = ("SLVT", "LVT", "RVT")
+SUFFIX      = {"SLVT": "SL", "LVT": "L", "RVT": "R"}
+CLOCK_CELL  = re.compile(r"^(clkbuf|clkload)")
+CLOCK_NET   = re.compile(r"^clknet")
+CLOCK_GATE  = re.compile(r"^ICG\w*_ASAP7_75t_")
+HOLD_CELL   = re.compile(r"^hold")
+SPARE_CELL  = re.compile(r"^spare_")
+TIE_CELL    = re.compile(r"^TIE(LO|HI)x")
+PASS_CELL   = re.compile(r"^(BUF|HB|INV|CKINV)")
+LIST        = 5
+
+
+# ------------------------------------------------------------------------------
+# Netlists
+# ------------------------------------------------------------------------------
+
+def flavour(master):
+    match = FLAVOUR.search(master)
+    return FLAVOURS[match.group(1)] if match else None
+
+
+def twin(master, vt):
+    return FLAVOUR.sub(f"_ASAP7_75t_{SUFFIX[vt]}", master)
+
+
+class Design:
+    """Standard cells of one netlist with their flavour."""
+
+    def __init__(self, path, masters, top=None, connect=False):
+        self.path = path
+        self.netlist = read_netlist(path, top)
+        self.connect = Connectivity(self.netlist, masters) if connect else None
+        self.unknown = sorted({instance.master for instance in self.netlist.instances
+                               if instance.master not in masters})
+        self.cells = [instance for instance in self.netlist.instances
+                      if instance.master in masters and not masters[instance.master].is_macro
+                      and not masters[instance.master].is_physical]
+        self.macros = sum(1 for instance in self.netlist.instances
+                          if instance.master in masters and masters[instance.master].is_macro)
+        self.physical = sum(1 for instance in self.netlist.instances
+                            if instance.master in masters and masters[instance.master].is_physical)
+        self.vt = {instance.name: flavour(instance.master) for instance in self.cells}
+        self.no_flavour = sorted({instance.master for instance in self.cells if self.vt[instance.name] not in VTS})
+        self.counts = Counter(self.vt[instance.name] for instance in self.cells)
+        self.slvt = {instance.name for instance in self.cells if self.vt[instance.name] == "SLVT"}
+
+    def leakage(self, table):
+        """Leakage in nW by flavour, from one corner's table of masters."""
+        total = Counter()
+        for instance in self.cells:
+            total[self.vt[instance.name]] += table[instance.master]
+        return total
+
+
+def clock_cells(connect):
+    """Cells on the clock tree: named tree cells, clock gates, drivers of
+    clknet nets, and every driver met on the way back from a CLK pin."""
+    found = {}
+    for instance in connect.netlist.instances:
+        if CLOCK_CELL.match(instance.name):
+            found[instance.name] = "tree cell"
+        elif CLOCK_GATE.match(instance.master):
+            found[instance.name] = "clock gate"
+    for net, driver in connect.driver.items():
+        if driver[0] != "port" and CLOCK_NET.match(net.split("[")[0]):
+            found.setdefault(driver[0].name, f"drives {net}")
+
+    seen = set()
+    pending = [connect.pin_net(instance, "CLK") for instance in connect.netlist.instances if "CLK" in instance.pins]
+    while pending:
+        net = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        driver = connect.driver_of(net)
+        if driver is None or driver[0] in ("port", "constant"):
+            continue
+        source = driver[0]
+        if TIE_CELL.match(source.master):
+            continue
+        found.setdefault(source.name, f"drives a clock pin through {net}")
+        if CLOCK_GATE.match(source.master):
+            pending.append(connect.pin_net(source, "CLK"))
+        elif PASS_CELL.match(source.master):
+            pending += [connect.pin_net(source, pin) for pin in connect.masters[source.master].inputs()]
+    return found
+
+
+# ------------------------------------------------------------------------------
+# Liberty
+# ------------------------------------------------------------------------------
+
+def corner_table(paths, wanted):
+    """Leakage in nW of every wanted master, the method of each, and the
+    faults met."""
+    faults = []
+    try:
+        for path in paths:
+            with (gzip.open if path.endswith(".gz") else open)(path, "rt") as text:
+                if not any(re.match(r"\s*library\s*\(", line) for _, line in zip(range(50), text)):
+                    raise ReadError(f"{path} opens no library group")
+        cells = read_leakage(paths, wanted)
+    except (OSError, EOFError, zlib.error, gzip.BadGzipFile, UnicodeDecodeError, ValueError, ReadError) as error:
+        return {}, Counter(), [f"Liberty not read: {error}"], {}
+    table = {}
+    methods = Counter()
+    headers = {}
+    for master in sorted(wanted):
+        cell = cells.get(master)
+        if cell is None:
+            faults.append(f"{master} is in no Liberty given")
+            continue
+        headers[(cell["header"]["voltage"], cell["header"]["temperature"])] = cell["file"]
+        if cell["total"] is not None:
+            table[master] = cell["total"]
+            methods["cell_leakage_power"] += 1
+        elif not cell["leakage"]:
+            faults.append(f"{master} has no leakage in {cell['file']}")
+        elif any(group["value"] is None for group in cell["leakage"]):
+            faults.append(f"{master} has a leakage_power group without a value in {cell['file']}")
+        else:
+            table[master] = mean_leakage(cell)
+            methods["leakage_power"] += 1
+    return table, methods, faults, headers
+
+
+# ------------------------------------------------------------------------------
+# Power windows
+# ------------------------------------------------------------------------------
+
+# Each window's cell power at the grade is the reference's measured power
+# less its Liberty leakage at TT, scaled by the window's period over the
+# grade's, plus the netlist's own Liberty leakage at TT. Leakage does not
+# depend on the clock, and an SLVT swap adds to it in every window alike.
+def estimate(window_mw, reference_mw, leakage_mw, scale):
+    return (window_mw - reference_mw) * scale + leakage_mw
+
+
+def ratios(args, reference_mw, leakage_mw, scale):
+    full = estimate(args.full_mw, reference_mw, leakage_mw, scale)
+    idle = estimate(args.idle_mw, reference_mw, leakage_mw, scale)
+    quarter = estimate(args.quarter_mw, reference_mw, leakage_mw, scale)
+    return full, idle, quarter, 100.0 * idle / full, 100.0 * quarter / full
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Threshold-voltage mix and leakage of a netlist and its stages")
+    parser.add_argument("netlist", help="final netlist")
+    parser.add_argument("--lef", action="append", required=True, help="technology, cell or macro LEF")
+    parser.add_argument("--tt-lib", action="append", required=True, help="Liberty at TT, every flavour")
+    parser.add_argument("--ss-lib", action="append", required=True, help="Liberty at SS, every flavour")
+    parser.add_argument("--stage", action="append", default=[], metavar="NAME=NETLIST",
+                        help="netlist after a stage of the flow, in flow order")
+    parser.add_argument("--top")
+    parser.add_argument("--reference", help="netlist that the power windows were measured on")
+    parser.add_argument("--full-mw", type=float, help="cell power of the workload window")
+    parser.add_argument("--idle-mw", type=float, help="cell power of the idle window")
+    parser.add_argument("--quarter-mw", type=float, help="cell power of the quarter-rate window")
+    parser.add_argument("--window-period-ps", type=float, default=1176.0, help="core period of the windows")
+    parser.add_argument("--period-ps", type=float, default=1176.0, help="core period of the grade")
+    parser.add_argument("--plan-slvt-mw", type=float, help="SLVT leakage to express in swapped cells")
+    parser.add_argument("--max-slvt-pct", type=float, default=MAX_SLVT_PCT)
+    parser.add_argument("--max-idle-pct", type=float, default=MAX_IDLE_PCT)
+    parser.add_argument("--max-quarter-pct", type=float, default=MAX_QUARTER_PCT)
+    args = parser.parse_args()
+
+    failures = []
+
+    def verdict(name, ok, figure, detail):
+        print(f"{'PASS' if ok else 'FAIL'}  {name:22s} {figure:>7s}  {detail}")
+        if not ok:
+            failures.append(name)
+
+    power = [args.full_mw, args.idle_mw, args.quarter_mw, args.reference]
+    if any(value is not None for value in power) and None in power:
+        verdict("vt_power_inputs", False, "-", "--full-mw, --idle-mw, --quarter-mw and --reference go together")
+        return 1
+    stages = []
+    for stage in args.stage:
+        name, _, path = stage.partition("=")
+        if not name or not path:
+            verdict("vt_stages", False, "-", f"stage {stage!r} is not NAME=NETLIST")
+            return 1
+        stages.append((name, path))
+
+    # --------------------------------------------------------------------------
+    # Netlists
+    # --------------------------------------------------------------------------
+
+    try:
+        masters = read_lef(args.lef)
+        design = Design(args.netlist, masters, args.top, connect=True)
+        staged = [(name, Design(path, masters, args.top)) for name, path in stages]
+        reference = Design(args.reference, masters, args.top) if args.reference else None
+    except (OSError, UnicodeDecodeError, ReadError) as error:
+        print(f"FAIL  {'vt_read':22s} {'-':>7s}  netlist not read: {error}")
+        return 2
+
+    designs = [design] + [stage for _, stage in staged] + ([reference] if reference else [])
+    unknown = sorted({f"{master} in {item.path}" for item in designs for master in item.unknown + item.no_flavour})
+    used = {instance.master for item in designs for instance in item.cells if instance.master in masters}
+    wanted = set(used)
+    for master in used:
+        if flavour(master) in VTS:
+            wanted |= {twin(master, vt) for vt in VTS}
+
+    # Twins that the kit lacks are left out of the planning figures only.
+    tables = {}
+    methods = {}
+    faults = {}
+    headers = {}
+    for corner, paths in (("TT", args.tt_lib), ("SS", args.ss_lib)):
+        tables[corner], methods[corner], found, headers[corner] = corner_table(paths, wanted)
+        faults[corner] = [fault for fault in found if fault.split()[0] not in wanted - used]
+
+    print(f"netlist   {args.netlist} (module {design.netlist.name})")
+    print(f"cells     {len(design.cells)} standard cells, {design.physical} fill and tap cells, {design.macros} macros")
+    for corner in ("TT", "SS"):
+        conditions = ", ".join(f"{voltage:g} V {temperature:g} C" for voltage, temperature in headers[corner]
+                               if voltage is not None and temperature is not None)
+        method = ", ".join(f"{name} for {count} masters" for name, count in sorted(methods[corner].items()))
+        print(f"leakage   {corner}  {len(args.tt_lib if corner == 'TT' else args.ss_lib)} Liberty files, "
+              f"{conditions or 'conditions not given'}; {method or 'nothing read'} "
+              "(the mean over the listed states where no cell_leakage_power is given)")
+
+    verdict("vt_cells_known", not unknown, str(len(unknown)),
+            "masters without LEF or flavour" + (": " + "; ".join(unknown[:LIST]) if unknown else ""))
+    for corner in ("TT", "SS"):
+        verdict(f"vt_leakage_{corner.lower()}", not faults[corner], str(len(faults[corner])),
+                f"masters or Liberty files not read at {corner}"
+                + (": " + "; ".join(faults[corner][:LIST]) if faults[corner] else ""))
+    readable = {corner: not faults[corner] and not unknown for corner in ("TT", "SS")}
+
+    # --------------------------------------------------------------------------
+    # Mix of the netlist
+    # --------------------------------------------------------------------------
+
+    total = len(design.cells)
+    leakage = {corner: design.leakage(tables[corner]) if readable[corner] else None for corner in ("TT", "SS")}
+    print()
+    print(f"{'vt':9s} {'cells':>7s} {'share':>7s}   {'TT uW':>9s} {'share':>7s}   {'SS uW':>9s} {'share':>7s}")
+    for vt in VTS + ("total",):
+        count = total if vt == "total" else design.counts[vt]
+        line = f"{vt:9s} {count:7d} {100.0 * count / total if total else 0.0:6.1f}%"
+        for corner in ("TT", "SS"):
+            if leakage[corner] is None:
+                line += f"   {'-':>9s} {'-':>7s}"
+                continue
+            corner_total = sum(leakage[corner].values())
+            value = corner_total if vt == "total" else leakage[corner][vt]
+            line += f"   {value / 1e3:9.3f} {100.0 * value / corner_total if corner_total else 0.0:6.1f}%"
+        print(line)
+    print()
+
+    # --------------------------------------------------------------------------
+    # Stages
+    # --------------------------------------------------------------------------
+
+    scale = args.window_period_ps / args.period_ps
+    windows = args.reference is not None and readable["TT"]
+    reference_mw = sum(reference.leakage(tables["TT"]).values()) / 1e6 if windows else None
+    if staged:
+        print(f"{'stage':10s} {'cells':>7s} {'SLVT':>6s} {'share':>7s} {'added':>6s} {'added uW':>9s} "
+              f"{'TT uW':>9s}" + (f" {'idle':>7s} {'quarter':>8s}" if windows else ""))
+        previous = set()
+        for name, stage in staged:
+            added = stage.slvt - previous
+            previous = stage.slvt
+            line = (f"{name:10s} {len(stage.cells):7d} {len(stage.slvt):6d} "
+                    f"{100.0 * len(stage.slvt) / len(stage.cells) if stage.cells else 0.0:6.1f}% {len(added):6d} ")
+            if readable["TT"]:
+                by_name = {instance.name: instance.master for instance in stage.cells}
+                added_nw = sum(tables["TT"][by_name[cell]] for cell in added)
+                stage_mw = sum(stage.leakage(tables["TT"]).values()) / 1e6
+                line += f"{added_nw / 1e3:9.3f} {stage_mw * 1e3:9.3f}"
+                if windows:
+                    _, _, _, idle_pct, quarter_pct = ratios(args, reference_mw, stage_mw, scale)
+                    line += f" {idle_pct:6.1f}% {quarter_pct:7.1f}%"
+            else:
+                line += f"{'-':>9s} {'-':>9s}"
+            print(line)
+        print("          SLVT cells added against the stage before, leakage of the added cells at TT")
+        print()
+
+    # --------------------------------------------------------------------------
+    # Limits
+    # --------------------------------------------------------------------------
+
+    if total:
+        share = 100.0 * design.counts["SLVT"] / total
+        verdict("slvt_cells_pct", share <= args.max_slvt_pct, f"{share:.1f}",
+                f"{design.counts['SLVT']} of {total} standard cells are SLVT, at most {args.max_slvt_pct:g}%")
+    else:
+        verdict("slvt_cells_pct", False, "-", "no standard cell found")
+
+    clock = clock_cells(design.connect)
+    groups = (
+        ("vt_clock_slvt", "SLVT cells on the clock tree", lambda instance: clock.get(instance.name)),
+        ("vt_hold_slvt", "SLVT hold buffers", lambda instance: HOLD_CELL.match(instance.name) and "hold buffer"),
+        ("vt_spare_slvt", "SLVT spare cells", lambda instance: SPARE_CELL.match(instance.name) and "spare cell"),
+    )
+    for name, text, rule in groups:
+        found = [f"{instance.name} ({instance.master}, {rule(instance)})"
+                 for instance in design.cells if design.vt[instance.name] == "SLVT" and rule(instance)]
+        verdict(name, not found, str(len(found)), f"{text}, none allowed")
+        for line in found[:20]:
+            print(f"          {line}")
+        if len(found) > 20:
+            print(f"          and {len(found) - 20} more")
+
+    if args.reference is None:
+        print(f"INFO  {'power_idle_pct':22s} {'-':>7s}  not estimated, no power windows given")
+    elif not windows:
+        verdict("power_idle_pct", False, "-", "not estimated, leakage at TT not known for every cell")
+        verdict("power_quarter_pct", False, "-", "not estimated, leakage at TT not known for every cell")
+    else:
+        design_mw = sum(leakage["TT"].values()) / 1e6
+        full, idle, quarter, idle_pct, quarter_pct = ratios(args, reference_mw, design_mw, scale)
+        print(f"power     windows {args.full_mw:.3f}, {args.idle_mw:.3f}, {args.quarter_mw:.3f} mW at "
+              f"{args.window_period_ps:g} ps on {args.reference}, cell leakage {reference_mw * 1e3:.3f} uW at TT")
+        print(f"power     estimate at {args.period_ps:g} ps, cell leakage {design_mw * 1e3:.3f} uW at TT: "
+              f"workload {full:.3f}, idle {idle:.3f}, quarter {quarter:.3f} mW")
+        verdict("power_idle_pct", idle_pct <= args.max_idle_pct, f"{idle_pct:.1f}",
+                f"estimated cell power of the idle window over the workload's, at most {args.max_idle_pct:g}%")
+        verdict("power_quarter_pct", quarter_pct <= args.max_quarter_pct, f"{quarter_pct:.1f}",
+                f"estimated cell power of the quarter window over the workload's, at most {args.max_quarter_pct:g}%")
+
+        # ----------------------------------------------------------------------
+        # Planning figures
+        # ----------------------------------------------------------------------
+
+        # Each LVT cell of the netlist is a candidate for a swap to its SLVT twin.
+        pairs = [(tables["TT"].get(twin(instance.master, "SLVT")), tables["TT"][instance.master],
+                  tables["TT"].get(twin(instance.master, "RVT")))
+                 for instance in design.cells if design.vt[instance.name] == "LVT"]
+        paired = [pair for pair in pairs if pair[0] is not None and pair[2] is not None]
+        print(f"plan      cell leakage at TT {design_mw * 1e3:.3f} uW, {design_mw * 1e6 / total:.3f} nW a cell")
+        if not paired:
+            print("plan      no LVT cell with SLVT and RVT twins, so no swap figures")
+        else:
+            slvt_nw = sum(pair[0] for pair in paired) / len(paired)
+            lvt_nw = sum(pair[1] for pair in paired) / len(paired)
+            rvt_nw = sum(pair[2] for pair in paired) / len(paired)
+            step_nw = slvt_nw - lvt_nw
+            print(f"plan      {len(paired)} of {len(pairs)} LVT cells have both twins; mean TT leakage "
+                  f"SLVT {slvt_nw:.3f}, LVT {lvt_nw:.3f}, RVT {rvt_nw:.3f} nW "
+                  f"(SLVT {slvt_nw / lvt_nw:.1f} times LVT, {slvt_nw / rvt_nw:.1f} times RVT)")
+            if args.plan_slvt_mw is not None:
+                print(f"plan      {args.plan_slvt_mw:g} mW of added leakage is {args.plan_slvt_mw * 1e6 / step_nw:,.0f} "
+                      f"LVT cells swapped to SLVT, or {args.plan_slvt_mw * 1e6 / slvt_nw:,.0f} SLVT cells' own leakage")
+            # Added leakage x lifts the ratio to r where (idle + x) / (full + x) = r.
+            for text, target in ((f"one idle point more ({idle_pct:.1f}% to {idle_pct + 1.0:.1f}%)", idle_pct + 1.0),
+                                 (f"the idle limit of {args.max_idle_pct:g}%", args.max_idle_pct)):
+                extra_mw = (target / 100.0 * full - idle) / (1.0 - target / 100.0)
+                print(f"plan      {text} at {args.period_ps:g} ps is {extra_mw * 1e3:.1f} uW of leakage, "
+                      f"{extra_mw * 1e6 / step_nw:,.0f} LVT cells swapped to SLVT")
+
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

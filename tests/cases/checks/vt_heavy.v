@@ -1,0 +1,25 @@
+// =============================================================================
+// vt_heavy.v
+// Half of the logic cells swapped to SLVT
+// =============================================================================
+
+module vt_heavy (clk, enable, d, q);
+  input clk;
+  input enable;
+  input d;
+  output q;
+  wire clknet_0_clk;
+  wire gated_clk;
+  wire launched;
+  wire held;
+  wire inverted;
+  wire joined;
+
+  BUFx4f_ASAP7_75t_L clkbuf_0_clk (.A(clk), .Y(clknet_0_clk));
+  ICGx1_ASAP7_75t_R u_gate (.CLK(clknet_0_clk), .ENA(enable), .SE(1'b0), .GCLK(gated_clk));
+  DFFHQNx1_ASAP7_75t_SL u_launch (.CLK(gated_clk), .D(d), .QN(launched));
+  DFFHQNx1_ASAP7_75t_SL u_capture (.CLK(gated_clk), .D(joined), .QN(q));
+  BUFx2_ASAP7_75t_R hold1 (.A(launched), .Y(held));
+  INVx1_ASAP7_75t_SL u_invert (.A(held), .Y(inverted));
+  NAND2x1_ASAP7_75t_SL u_join (.A(inverted), .B(enable), .Y(joined));
+endmodule
