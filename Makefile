@@ -248,8 +248,8 @@ $(FLOW_WORK)/routed.png: $(FLOW_RESULTS)/6_final.def
 
 # Small copies of the layout pictures for the run records
 pictures: $(FLOW_WORK)/routed.png $(FLOW_WORK)/grt_congestion.png
-	magick $(FLOW_WORK)/routed.png -resize 640x -colors 128 -strip runs/pcl_layout.png
-	magick $(FLOW_WORK)/grt_congestion.png -resize 640x -colors 128 -strip runs/pcl_congestion.png
+	magick $(FLOW_WORK)/routed.png -resize 640x -colors 128 -strip runs/$(GRADE_NAME)_layout.png
+	magick $(FLOW_WORK)/grt_congestion.png -resize 640x -colors 128 -strip runs/$(GRADE_NAME)_congestion.png
 
 # ------------------------------------------------------------------------------
 # Metal-only ECO
