@@ -49,6 +49,7 @@ R12   2c72b48   full sign-off  +61.8 ps   0         +10.5 ps   0          0     
 W8    2c72b48   power check    n/a        n/a       n/a        n/a        n/a    n/a         power-8
 D3    3c27f5f   metal ECO      +61.8 ps   0         +10.5 ps   n/a        0      16,577      drill-3
 R13   0b98a2e   release run    +61.8 ps   0         +10.5 ps   0          0      16,577      release-5
+H1    2c72b48   hold families  n/a        n/a       n/a        n/a        n/a    n/a         hold-1
 ===== ========= ============== ========== ========= ========== ========== ====== =========== ==========
 
 Area is the standard-cell and macro area, without fill and taps. The core
@@ -67,6 +68,8 @@ power grid of ``577c730``. A first attempt on the layout of ``d0d55bb``
 failed DRC on the power grid, which ``577c730`` fixed.
 Run D3 made it again on the layout of release 1.4, built from ``2c72b48``
 to the DEF of run R12, with the patch of ``3c27f5f``.
+Run H1 read the layouts of runs R12 and R10 with the hold scripts of its
+record's commit and built nothing.
 DRC counts the markers of rules that stock blocks do not break.
 
 2. Figures that rest on estimates

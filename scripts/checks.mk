@@ -17,7 +17,8 @@ LIB_DIR     := $(PLATFORM)/lib/NLDM
         check-xcheck check-xcheck-rtl check-xcheck-netlist check-xcheck-bad check-scan check-scan-bad \
         check-power check-power-bad check-intent check-intent-bad check-macro-clock check-macro-clock-bad \
         check-frames check-frames-bad check-revision check-revision-bad check-spares check-spares-bad \
-        check-cfg-reset check-cfg-reset-bad check-hold check-hold-bad checks-bad
+        check-cfg-reset check-cfg-reset-bad check-hold check-hold-bad checks-bad \
+        report-hold-families report-hold-families-bad
 
 checks: check-stats check-util check-clock check-xcheck check-scan check-power check-intent check-macro-clock \
         check-frames check-revision check-spares check-cfg-reset check-hold
@@ -189,7 +190,7 @@ check-hold:
 	$(call stage_def,tree,4_cts)
 	$(call stage_def,route,5_2_detail)
 	$(HOLD_CHECK) $(HOLD_NETLIST) --def $(HOLD_DEF) --stage tree=$(HOLD)/tree.def --stage route=$(HOLD)/route.def \
-	  --last-stage eco $(HOLD_LIMITS) --out $(HOLD)/report.txt
+	  --last-stage eco $(HOLD_LIMITS) --pairs $(HOLD)/pairs.tsv --out $(HOLD)/report.txt
 
 # The copy of the final netlist leaves the first hold buffer's output open,
 # so neither it nor the buffers of its chain ahead of it reach an endpoint.
@@ -213,6 +214,52 @@ check-hold-bad:
 	grep -E '^INFO  hold_sram_rclk +1  ' $(HOLD_BAD)/limits.log
 	grep -E '^INFO  hold_sram_wclk +2  ' $(HOLD_BAD)/limits.log
 	grep -E '^  u_record +wclk +3$$' $(HOLD_BAD)/limits.log
+	grep -E '^ +1 +1 +1  hold_limits +u_launch +hold_limits +u_capture$$' $(HOLD_BAD)/limits.log
+	grep -E '^PASS  hold_pairs +0  ' $(HOLD_BAD)/limits.log
+	sed 's/hold6 (.A(launched)/hold6 (.A(1'"'"'b0)/' $(CHECK_CASES)/hold_limits.v > $(HOLD_BAD)/tied.v
+	[ $$(grep -c "hold6 (.A(1'b0)" $(HOLD_BAD)/tied.v) -eq 1 ]
+	if $(HOLD_CHECK) $(HOLD_BAD)/tied.v --def $(CHECK_CASES)/hold_limits.def > $(HOLD_BAD)/tied.log; then \
+	  cat $(HOLD_BAD)/tied.log; echo "hold_report passed a register buffer with no launching point"; exit 1; fi
+	grep -E '^FAIL  hold_pairs +1  .*: hold6 has no launching point$$' $(HOLD_BAD)/tied.log
+	grep -E '^ +1  +untraced: hold6 has no launching point$$' $(HOLD_BAD)/tied.log
+
+# ------------------------------------------------------------------------------
+# Hold buffer families
+# ------------------------------------------------------------------------------
+
+# The largest register pair families of check-hold's pairs are timed at FF on
+# the routed layout, each buffer's path from its launch point to its capture
+# pin.
+HOLD_SPEF       ?= $(FINAL_SPEF)
+HOLD_FAMILIES   ?= 10
+HOLD_FAMILY_ENV  = LEFS="$(CHECK_LEFS)" LIBS="$(call corner_libs,FF)" SDC=$(FLOW_SDC) DEF=$(HOLD_DEF) \
+                   SPEF=$(HOLD_SPEF) FAMILIES=$(HOLD_FAMILIES)
+
+report-hold-families: check-hold
+	$(HOLD_FAMILY_ENV) PAIRS=$(HOLD)/pairs.tsv $(OPENROAD_RUN) scripts/hold_families.tcl > $(HOLD)/families.log 2>&1; \
+	  status=$$?; grep -E '^(layout|pairs|PASS|FAIL|INFO|  )' $(HOLD)/families.log || tail -20 $(HOLD)/families.log; \
+	  exit $$status
+
+# A line cut short fails before the layout is read. The first family's second
+# buffer is given a capture pin of the third family, which no path through it
+# reaches.
+report-hold-families-bad:
+	[ -s $(HOLD)/pairs.tsv ] || { echo "no $(HOLD)/pairs.tsv: run make check-hold first"; exit 1; }
+	mkdir -p $(HOLD_BAD)
+	head -1 $(HOLD)/pairs.tsv | cut -f1-4 > $(HOLD_BAD)/short.tsv
+	if $(HOLD_FAMILY_ENV) PAIRS=$(HOLD_BAD)/short.tsv $(OPENROAD_RUN) scripts/hold_families.tcl \
+	     > $(HOLD_BAD)/short.log 2>&1; then \
+	  cat $(HOLD_BAD)/short.log; echo "hold_families passed a pairs file with a short line"; exit 1; fi
+	grep -E '^FAIL  hold_pairs_file +- +1 lines of .* not parsed$$' $(HOLD_BAD)/short.log
+	awk -F '\t' -v OFS='\t' '$$1 == 3 && !end { end = $$5 } $$1 == 1 && kept < 2 { row[++kept] = $$0 } \
+	     END { split(row[2], field, "\t"); field[5] = end; \
+	           print row[1]; print field[1], field[2], field[3], field[4], field[5], field[6], field[7], field[8], field[9] }' \
+	  $(HOLD)/pairs.tsv > $(HOLD_BAD)/moved.tsv
+	[ $$(wc -l < $(HOLD_BAD)/moved.tsv) -eq 2 ]
+	if $(HOLD_FAMILY_ENV) FAMILIES=1 PAIRS=$(HOLD_BAD)/moved.tsv $(OPENROAD_RUN) scripts/hold_families.tcl \
+	     > $(HOLD_BAD)/moved.log 2>&1; then \
+	  cat $(HOLD_BAD)/moved.log; echo "hold_families passed a buffer timed to a register it does not reach"; exit 1; fi
+	grep -E '^FAIL  hold_families +1  buffers not timed: family 1, hold[0-9]+: no hold path from ' $(HOLD_BAD)/moved.log
 
 # ------------------------------------------------------------------------------
 # Clock tree

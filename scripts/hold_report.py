@@ -284,6 +284,120 @@ def class_of(kind):
 
 
 # ------------------------------------------------------------------------------
+# Register pairs
+# ------------------------------------------------------------------------------
+
+class Pairs:
+    """Nearest launching points behind a net and nearest capturing registers
+    ahead of it, counted in logic cells as the cones count them."""
+
+    def __init__(self, connect):
+        self.connect = connect
+        self.masters = connect.masters
+        self.behind = {}
+        self.ahead = {}
+        self.active = set()
+
+    def single_input(self, instance):
+        return len(self.masters[instance.master].inputs()) == 1
+
+    def launches(self, net):
+        """Level and (instance or port, pin) of the nearest starts behind a net"""
+        if net in self.behind:
+            return self.behind[net]
+        if net in self.active:
+            raise ReadError(f"combinational loop through net {net}")
+        self.active.add(net)
+        found = (float("inf"), frozenset())
+        driver = self.connect.driver_of(net)
+        if driver is None or driver[0] == "constant":
+            pass
+        elif driver[0] == "port":
+            found = (0, frozenset([("port", driver[1])]))
+        else:
+            instance, pin = driver
+            master = self.masters[instance.master]
+            if master.is_macro or "CLK" in master.pins:
+                found = (0, frozenset([(instance.name, pin)]))
+            else:
+                step = 0 if self.single_input(instance) else 1
+                for input_pin in master.inputs():
+                    upstream = self.connect.pin_net(instance, input_pin)
+                    if upstream is not None and not upstream.startswith("'"):
+                        level, starts = self.launches(upstream)
+                        found = nearest(found, (level + step, starts))
+        self.active.discard(net)
+        self.behind[net] = found
+        return found
+
+    def captures(self, net):
+        """Level and names of the nearest registers whose D a net reaches"""
+        if net in self.ahead:
+            return self.ahead[net]
+        if net in self.active:
+            raise ReadError(f"combinational loop through net {net}")
+        self.active.add(net)
+        found = (float("inf"), frozenset())
+        for instance, pin in self.connect.loads.get(net, []):
+            if instance == "port":
+                continue
+            master = self.masters[instance.master]
+            if master.is_macro:
+                continue
+            if "CLK" in master.pins:
+                if pin == "D" and "GCLK" not in master.pins:
+                    found = nearest(found, (0, frozenset([instance.name])))
+                continue
+            step = 0 if self.single_input(instance) else 1
+            for out_pin, direction in master.pins.items():
+                if direction != "OUTPUT":
+                    continue
+                downstream = self.connect.pin_net(instance, out_pin)
+                if downstream is not None and not downstream.startswith("'"):
+                    level, ends = self.captures(downstream)
+                    found = nearest(found, (level + step, ends))
+        self.active.discard(net)
+        self.ahead[net] = found
+        return found
+
+
+def nearest(first, second):
+    if first[0] < second[0]:
+        return first
+    if second[0] < first[0]:
+        return second
+    return first[0], first[1] | second[1]
+
+
+def fold(name, top):
+    """Unit and register of an instance name, bit and row indices folded.
+
+    The unit runs to the last u_ scope above the register, so generate
+    scopes below a unit fold into the register name."""
+    name = re.sub(r"\$_[A-Z0-9_]+_$", "", name)
+    parts = name.split(".")
+    cut = max((index for index, part in enumerate(parts[:-1]) if part.startswith("u_")), default=-1)
+    unit = ".".join(parts[:cut + 1]) if cut >= 0 else top
+    register = re.sub(r"\[\d+\]", "", ".".join(parts[cut + 1:]))
+    return unit, register
+
+
+def start_key(start, top):
+    owner, pin = start
+    if owner == "port":
+        return "port", re.sub(r"\[\d+\]", "", pin)
+    unit, register = fold(owner, top)
+    if pin in ("Q", "QN"):
+        return unit, register
+    return unit, register + "/" + re.sub(r"\[\d+\]", "", pin)
+
+
+def choose(keys):
+    counts = Counter(keys)
+    return min(counts, key=lambda key: (-counts[key], key))
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -300,6 +414,9 @@ def main():
     parser.add_argument("--out", help="file for the report")
     parser.add_argument("--max", action="append", default=[], metavar="CLASS=COUNT",
                         help="most buffers of a class (scan, sram, register, other, all, or an SRAM side)")
+    parser.add_argument("--families", type=int, default=20, metavar="COUNT",
+                        help="register pair families listed, largest first")
+    parser.add_argument("--pairs", help="file for each register buffer's family, launch and capture point")
     args = parser.parse_args()
     limits = []
     for item in args.max:
@@ -558,6 +675,86 @@ def main():
     lines.append(f"  counts to each one whose inputs are nearest, and {shared:,} buffers count to more than one.")
 
     # --------------------------------------------------------------------------
+    # Register pairs
+    # --------------------------------------------------------------------------
+
+    pairs = Pairs(connect)
+    top = netlist.name
+    family_of = {}
+    chosen = {}
+    untraced = []
+    spread = 0
+    try:
+        for instance in holds:
+            if class_of(kind_of.get(instance.name)) != "register":
+                continue
+            pins = masters[instance.master].pins
+            source = connect.pin_net(instance, masters[instance.master].inputs()[0])
+            out = connect.pin_net(instance, [pin for pin, direction in pins.items() if direction == "OUTPUT"][0])
+            starts = pairs.launches(source)[1] if source is not None and not source.startswith("'") else frozenset()
+            ends = pairs.captures(out)[1] if out is not None else frozenset()
+            if not starts or not ends:
+                untraced.append(f"{instance.name} has no " + ("launching point" if not starts else "capturing register"))
+                continue
+            launch_keys = {start: start_key(start, top) for start in starts}
+            capture_keys = {end: fold(end, top) for end in ends}
+            launch = choose(launch_keys.values())
+            capture = choose(capture_keys.values())
+            family_of[instance.name] = launch + capture
+            chosen[instance.name] = (min(start for start, key in launch_keys.items() if key == launch),
+                                     min(end for end, key in capture_keys.items() if key == capture))
+            spread += len(set(launch_keys.values())) > 1 or len(set(capture_keys.values())) > 1
+    except (ReadError, RecursionError) as error:
+        verdict("hold_pairs", False, "-", f"register pairs not traced: {error}")
+        return finish()
+
+    families = Counter(family_of.values())
+    ranked = sorted(families, key=lambda family: (-families[family], family))
+    rank_of = {family: index + 1 for index, family in enumerate(ranked)}
+    shown = ranked[:args.families]
+    widths = [max([len(heading)] + [len(family[index]) for family in shown])
+              for index, heading in enumerate(("launch unit", "register", "capture unit", "register"))]
+    lines.append("")
+    family_sources = defaultdict(Counter)
+    for name, family in family_of.items():
+        family_sources[family][source_of[name]] += 1
+    pair_header = (f"  {'rank':>4s} {'buffers':>8s}" + "".join(f" {name:>7s}" for name in source_names) + "  " +
+                   "  ".join(f"{heading:{width}s}" for heading, width in
+                             zip(("launch unit", "register", "capture unit", "register"), widths)))
+    lines.append(pair_header.rstrip())
+    lines.append("  " + "-" * (len(pair_header.rstrip()) - 2))
+    for family in shown:
+        lines.append(f"  {rank_of[family]:4d} {families[family]:8,d}" +
+                     "".join(f" {family_sources[family][source]:7,d}" for source in source_names) + "  " +
+                     "  ".join(f"{part:{width}s}" for part, width in zip(family, widths)).rstrip())
+    rest = ranked[len(shown):]
+    if rest:
+        lines.append(f"  {'':4s} {sum(families[family] for family in rest):8,d}" + " " * (8 * len(source_names)) +
+                     f"  in {len(rest):,} smaller families")
+    lines.append(f"  {'':4s} {len(untraced):8,d}" + " " * (8 * len(source_names)) + "  untraced" +
+                 (f": {'; '.join(untraced[:3])}" if untraced else ""))
+    lines.append("")
+    lines.append("  A register to register buffer counts to the unit and register of the nearest launching points")
+    lines.append("  behind it and the nearest capturing registers ahead of it, with bit and row indices folded. Where")
+    lines.append("  these fold to several pairs, the most common launch and capture are taken, and ties go to the")
+    lines.append(f"  first by name. {spread:,} buffers fold to more than one pair. Ports launch as unit port.")
+
+    if args.pairs:
+        def point(start):
+            owner, pin = start
+            if owner == "port":
+                return f"port\t{pin}"
+            return f"cell\t{owner}" if masters[connect.by_name[owner].master].is_macro else f"pin\t{owner}/CLK"
+        with open(args.pairs, "w") as out:
+            for instance in holds:
+                if instance.name in family_of:
+                    start, end = chosen[instance.name]
+                    out.write(f"{rank_of[family_of[instance.name]]}\t{instance.name}\t{point(start)}\t{end}/D\t"
+                              + "\t".join(family_of[instance.name]) + "\n")
+                elif class_of(kind_of.get(instance.name)) == "register":
+                    out.write(f"-\t{instance.name}\tuntraced\n")
+
+    # --------------------------------------------------------------------------
     # Shares
     # --------------------------------------------------------------------------
 
@@ -580,6 +777,12 @@ def main():
              f"buffers, SRAM input of the {text}: {row['area']:.2f} um2, {nanowatts(row['leakage'])} nW")
     verdict("hold_sram_clocks", not unclocked, str(unclocked),
             "SRAM input buffers whose macro inputs have no single clock pin in the Liberty")
+    verdict("hold_pairs", not untraced, str(len(untraced)),
+            f"register to register buffers without a launching point or capturing register, "
+            f"{len(families):,} families among the others" + (f": {'; '.join(untraced[:3])}" if untraced else ""))
+    if ranked:
+        info("hold_family_top", str(families[ranked[0]]), "buffers, " + " -> ".join(
+            f"{unit}.{register}" for unit, register in (ranked[0][:2], ranked[0][2:])))
     info("hold_leakage_nw", nanowatts(rows["all"]["leakage"]),
          f"leakage of all hold buffers ({corner})" if leakage_known else "leakage of the hold buffers not known")
     counts = Counter(source_of.values())
