@@ -17,7 +17,7 @@ LIB_DIR     := $(PLATFORM)/lib/NLDM
         check-xcheck check-xcheck-rtl check-xcheck-netlist check-xcheck-bad check-scan check-scan-bad \
         check-power check-power-bad check-intent check-intent-bad check-macro-clock check-macro-clock-bad \
         check-frames check-frames-bad check-revision check-revision-bad check-spares check-spares-bad \
-        check-cfg-reset check-cfg-reset-bad check-hold check-hold-bad checks-bad
+        check-cfg-reset check-cfg-reset-bad check-hold check-hold-bad checks-bad report-paths report-paths-bad
 
 checks: check-stats check-util check-clock check-xcheck check-scan check-power check-intent check-macro-clock \
         check-frames check-revision check-spares check-cfg-reset check-hold
@@ -576,6 +576,33 @@ check-power-bad:
 	  --saif $(CHECK_CASES)/power_register.saif --scope bench/dut --out $(CHECKS)/bad/power_register.saif \
 	  --test register --unknown $(CHECKS)/bad/power_register.unknown | grep -E '^unknown   by unit u_unit 25\.71$$'
 	grep -E '^register  u_unit\.state +1 +60\.0$$' $(CHECKS)/bad/power_register.unknown
+
+# ------------------------------------------------------------------------------
+# Setup paths by class
+# ------------------------------------------------------------------------------
+
+# The report reads the final layout at SS, at the core period of the grade,
+# and is kept out of the checks because it judges no limit. It fails only
+# when a class has no path or a path lies outside every class.
+PATHS     := $(CHECKS)/paths
+PATHS_ENV  = LEFS="$(CHECK_LEFS)" LIBS="$(call corner_libs,SS)" DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF)
+show_paths = grep -E '^(layout|class|sum|worst|PASS|FAIL) ' $(1) || tail -20 $(1)
+
+report-paths: $(FINAL_DEF) $(FINAL_SPEF)
+	mkdir -p $(PATHS)
+	$(PATHS_ENV) SDC=$(FLOW_SDC) $(OPENROAD_RUN) scripts/path_classes.tcl > $(PATHS)/slow.log 2>&1; \
+	  status=$$?; $(call show_paths,$(PATHS)/slow.log); exit $$status
+
+# The copy of the constraints takes every path into record 2's read gate
+# away, so that the class has no path.
+report-paths-bad: $(FINAL_DEF) $(FINAL_SPEF)
+	mkdir -p $(CHECKS)/bad
+	{ echo 'source $(abspath $(FLOW_SDC))'; \
+	  echo 'set_false_path -to [get_pins {g_record[2].u_record_bank.u_cg_read.u_icg/ENA}]'; } > $(CHECKS)/bad/paths.sdc
+	if $(PATHS_ENV) SDC=$(CHECKS)/bad/paths.sdc $(OPENROAD_RUN) scripts/path_classes.tcl > $(CHECKS)/bad/paths.log 2>&1; then \
+	  $(call show_paths,$(CHECKS)/bad/paths.log); echo "path_classes passed a class without a path"; exit 1; fi
+	grep -E '^FAIL  record_2_read_gate +- +no setup path in the class$$' $(CHECKS)/bad/paths.log
+	grep -E '^PASS  paths_covered ' $(CHECKS)/bad/paths.log
 
 # ------------------------------------------------------------------------------
 # Revision tie pairs
