@@ -49,9 +49,12 @@ R12   2c72b48   full sign-off  +61.8 ps   0         +10.5 ps   0          0     
 W8    2c72b48   power check    n/a        n/a       n/a        n/a        n/a    n/a         power-8
 D3    3c27f5f   metal ECO      +61.8 ps   0         +10.5 ps   n/a        0      16,577      drill-3
 R13   0b98a2e   release run    +61.8 ps   0         +10.5 ps   0          0      16,577      release-5
+G1    87ea1c8   path report    -122.0 ps  n/a       n/a        n/a        n/a    16,577      grade-1
 ===== ========= ============== ========== ========= ========== ========== ====== =========== ==========
 
-Area is the standard-cell and macro area, without fill and taps. The core
+Run G1 read the layout of run R12 at the 1 GHz grade's core period of
+1.000 ns, with the flow's extracted parasitics. Area is the standard-cell
+and macro area, without fill and taps. The core
 is 26,211 um2 in every run up to F2, and 28,099 um2 on the outline of
 release 1.3 from run D2 on. The pictures of the routed layout
 (``pcl_layout.png``) and of the global-route congestion over the bank field
