@@ -58,9 +58,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 #   core                 237.06 x 118.53 um, 28,098.7 um2, 52.82%
 #   die                  241.38 x 122.85 um, 29,653.5 um2
 #
-# The 1 GHz grade's synthesis at 1.000 ns gives 8,319.5 um2 of cells, so
-# (8,319.5 + 6,554.24) / 0.53 = 28,063.7 um2 and sqrt(14,031.9) = 118.46 um,
-# 438.7 rows. The rule gives the same 439 rows and outline, at 52.93%.
+# The 1 GHz grade's synthesis at 1.000 ns gives 8,453 um2 of cells, which
+# start at 53.41% on this core, inside the 52.5 to 53.5% band, so the grade
+# keeps the outline, pins, grid and bumps of the 850 MHz grade. Rounding its
+# own need up, (8,453 + 6,554.24) / 0.53 = 28,315.5 um2, would give 441 rows
+# at 52.93%.
 export CORE_AREA = 2.16 2.16 239.22 120.69
 export DIE_AREA  = 0 0 241.38 122.85
 
@@ -101,7 +103,11 @@ export PRE_RESIZE_TCL        = $(PROJECT_DIR)/flow/revision_ties.tcl
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_finish.tcl
 export FLOW_SDC_FILE          = $(SDC_FILE)
+ifeq ($(GRADE),1ghz)
+export MACRO_CLOCK_LEAD_PS    = fakeram_256x128 100 fakeregfile_64x64 80
+else
 export MACRO_CLOCK_LEAD_PS    = fakeram_256x128 80 fakeregfile_64x64 80
+endif
 export MACRO_CLOCK_GATE       = ICGx5_ASAP7_75t_L
 export MACRO_CLOCK_TAP        = BUFx8_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -112,6 +118,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 ifeq ($(GRADE),1ghz)
 export SETUP_SLACK_MARGIN     = 20
 export HOLD_SLACK_MARGIN      = 7
+export REPAIR_FAILING_ONLY    = 1
 else
 export SETUP_SLACK_MARGIN     = 5
 export HOLD_SLACK_MARGIN      = 5

@@ -223,7 +223,14 @@ estimate_parasitics -placement
 # Repair
 # ------------------------------------------------------------------------------
 
-repair_timing_helper
+# The 1 GHz grade repairs only the cells of failing paths. Sizing every cell
+# together swapped about 22,000 cells to faster threshold voltages, most on
+# paths that met, which spends leakage and shortens the paths into the SRAMs.
+if {[info exists ::env(REPAIR_FAILING_ONLY)] && $::env(REPAIR_FAILING_ONLY)} {
+  repair_timing_helper -few_cells
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
