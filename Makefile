@@ -459,7 +459,7 @@ equivalence: $(FLOW_WORK)/placed.def
 
 # Every step runs, whatever the ones before it gave, and the last line counts
 # them.
-CI_STEPS := ci-bench place check-place-fault check-floorplan check-floorplan-fault early equivalence
+CI_STEPS := ci-bench place check-place-fault check-floorplan check-floorplan-fault early equivalence check-views-bad
 
 ci-bench: $(GRADE_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/bench -j 8

@@ -451,3 +451,75 @@ fixes are listed below.
      - minor
      - A variant of the release's layout with run R9's via columns is built and compared, and the cause of the spread is given.
      - Run V1 (``runs/variant-1.rst``)
+
+11. Speed grade at 1 GHz
+========================
+
+A review of the plan for a second speed grade, the block at 1 GHz, found the
+faults below before the grade's limits were fixed. Each is answered in the
+specification (section 16) and shown by the run or check named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The 850 MHz core holds 52.5 to 53.5% only for 8,198 to 8,479 um2 of cells, and its 30,200 um2 die ceiling stops a larger outline at about 8,600 um2, so a synthesis at 1.000 ns that grows could fit neither.
+     - serious
+     - The grade's outline follows the 53% rule from its own netlist, within a die of at most 32,000 um2. Its synthesis gives 8,453 um2 of cells, which start at 53.41% on the 850 MHz core, so the grade keeps that outline, its pins, grid and bumps (specification, section 16.2).
+     - ``make check-floorplan GRADE=1ghz`` (starting utilization and die), run R15
+   * - S2
+     - The macro clock lead only moves slack between a record macro's read address and its read-merge-write path, whose sums at 1.000 ns are about -74.6, +12.5, -22.7 and +84.6 ps on release 1.4's layout, and a lead under the hold floor puts the write-side hold buffers back.
+     - serious
+     - Each record macro is budgeted as one path over two cycles, the lead stays at 80 ps, above the floor, and the missing time comes from sizing and threshold voltage on the lookup and merge paths (specification, section 16.3).
+     - Run G1 (first measurement), ``make check-clock GRADE=1ghz`` and ``make report-paths GRADE=1ghz`` on the grade's layout
+   * - S3
+     - View constraints whose period comes from a variable would time the grade at 1.176 ns in a top level that does not set it, and the grade's views would carry the names of the 850 MHz views.
+     - serious
+     - The constraint files stop when ``PCL_CORE_PERIOD_PS`` is unset, the hand-off constraints carry the period written in, and the grade's views carry ``1ghz`` in their file and library names (PCL Integration Notes, section 9).
+     - ``make check-views`` on each grade, ``make check-views-bad`` (fails on the other grade's files and on constraints read without a period)
+   * - S4
+     - SLVT was bounded only by its share of cells, while at TT an SLVT cell leaks ten times its LVT twin and the idle ratio binds first.
+     - moderate
+     - SLVT is budgeted as leakage at TT from the idle ratio's margin, enters only in the layout's timing repair, is kept off the clock tree, hold buffers and spares, and the idle ratio is estimated after each stage (specification, section 16.4).
+     - ``make check-vt GRADE=1ghz`` (each stage), run W9 (power windows at 1 GHz)
+   * - S5
+     - A block timing model carries only port arcs, so views of a grade left open could let a top level close over failing internal paths.
+     - serious
+     - A grade is handed off only when signed off; a grade that three remedies do not close is marked not signed and its views are not committed.
+     - The release run of each configuration that is released (``runs/release-6.rst``)
+
+12. Review of release 1.4
+=========================
+
+A review of release 1.4 found the points below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F13
+     - The README named releases by tags that a clone of the repository does not hold.
+     - minor
+     - The README names each release by its commit in a table; a tag is only a local name for that commit.
+     - README, section on releases
+   * - F14
+     - Register-to-register hold buffers rose from 1,021 (release 1.3) to 1,188 (release 1.4) without a stated cause.
+     - minor
+     - The hold check lists them by unit and register pair, and the largest families are timed at FF. The rise comes from the wire paths from ``u_record`` into the ``hold_`` registers of ``u_desc_out``, whose capture leaves the leaf balance delays toward the median. A balance that limits delaying a leaf to its registers' hold at FF cut them on the 1 GHz layout, but raised the register skew to 32.3 ps on the 850 MHz layout, over the 30 ps target, so it was not adopted (run G2).
+     - ``make check-hold``, ``make report-hold-families``, runs H1 and G2
+   * - F15
+     - The global route's cells above 90% in the bank field rose from 1,866 to 2,147 with the netlist unchanged.
+     - minor
+     - The congestion figures and picture are reported for each grade, and the route is kept free of overflow.
+     - ``runs/pcl_1ghz_congestion.png``, run R15

@@ -406,3 +406,39 @@ runs:
 
    signoff run signoff/pcl_drill.toml --only frozen,equiv,rtl,structure,routing,drc,lvs,slack \
      --out build/eco/drill/signoff -j 4
+
+9. Speed grades
+===============
+
+The block comes in two speed grades built from one RTL and one set of
+constraint files. The 850 MHz grade is the default product of ``make``; the
+1 GHz grade is built with ``GRADE=1ghz`` into ``build/1ghz/``. Both have the
+same ports, pins, outline, power grid, supply bumps, modes and clocks, and
+differ as listed below.
+
+======================== =============================== ===============================
+Item                     850 MHz grade                   1 GHz grade
+======================== =============================== ===============================
+``clk_core`` period      1.176 ns                        1.000 ns
+views                    ``views/pcl*``                  ``views/1ghz/pcl_1ghz*``
+Liberty library names    ``pcl_ss``, ``pcl_ff``          ``pcl_1ghz_ss``, ``pcl_1ghz_ff``
+crossing bound           1,176 ps                        1,000 ps
+cells in the layout      LVT and RVT                     LVT, RVT and SLVT on failing paths
+grid bank clock lead     80 ps                           100 ps
+sign-off configuration   ``signoff/pcl.toml``            ``signoff/pcl_1ghz.toml``
+======================== =============================== ===============================
+
+Each grade's hand-off constraints carry its period written in, so a top level
+reads them as they stand. The constraint files under ``constraints/`` take
+the period from ``PCL_CORE_PERIOD_PS`` and stop with an error when it is not
+set. ``make check-views`` reads each grade's constraints and timing models and
+fails on the other grade's period or library name. The GDS, LEF and netlist
+of both grades name the top cell ``pcl``, so the file names and the Liberty
+library names are what tell the grades apart. The ``ID`` register reads the
+same value in both grades, so software cannot tell them apart either. The
+port budgets (470, 590 and 2,250 ps) are the same in both grades, since they
+are times outside the block.
+
+The drop analysis of the 1 GHz grade counts 4.71 mW for each grid bank and
+2.35 mW for each record macro, the 850 MHz figures scaled to 1 GHz, since
+each access costs the same energy (section 4.4 gives the 850 MHz figures).

@@ -15,7 +15,7 @@ pixel to a 3D point, bins the points into an occupancy grid of 128 range rows
 by 64 lateral columns, labels the eight-connected clusters of the grid after
 the frame, and sends one descriptor per cluster to the vision fabric. It is
 hardened as one flat ASAP7 block, top module ``pcl``, with a core clock of
-850 MHz. The four stereo camera pairs of the chip share the block frame by
+850 MHz, and in a second speed grade at 1 GHz (section 16). The four stereo camera pairs of the chip share the block frame by
 frame. Each frame names its camera on ``s_axis_tid``, and the block holds one
 set of camera constants and one ground plane for each camera.
 
@@ -514,6 +514,9 @@ Clock        Period   Frequency Uncertainty (setup, hold)
 ``clk_core`` 1.176 ns 850 MHz   35 ps, 8 ps
 ``clk_cfg``  5.0 ns   200 MHz   35 ps, 8 ps
 ============ ======== ========= ===================================
+
+The 1 GHz grade runs ``clk_core`` at 1.000 ns and keeps everything else
+(section 16.1).
 
 ``clk_cfg`` is asynchronous to ``clk_core``. The two modes are ``func`` and
 ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` is held high.
@@ -1266,7 +1269,8 @@ leakage at TT, inputs tied low      0.23 uW        0.26 uW
 14.1 Timing
 -----------
 
-The period is 1,176 ps. Setup uncertainty takes 35 ps, and the 5% late derate
+The period is 1,176 ps (1,000 ps in the 1 GHz grade, whose budget by class
+of path is given in section 16.3). Setup uncertainty takes 35 ps, and the 5% late derate
 on cells and nets takes about 50 ps of a full-period path, so about 1,000 ps
 remains for a register's clock-to-output, logic, wire and setup. Every
 multiplier is split over two stages for this reason. The two loops that set
@@ -1368,4 +1372,214 @@ of the RTL changed. Releases 1.0 to 1.2 stay buildable at their tags.
 
 Release 1.4 leaves the RTL as release 1.3 froze it and changes only the
 layout, its constraints and scripts, and the project's checks (PCL Design
-Review, section 10). Releases 1.0 to 1.3 stay buildable at their tags.
+Review, section 10). Release 1.5 keeps the same RTL in both speed grades,
+since the layout's repair closed every class of path at 1 GHz
+(section 16.3). Releases 1.0 to 1.4 stay buildable at their commits.
+
+16. Speed grade at 1 GHz
+========================
+
+16.1 Grade
+----------
+
+The block has a second speed grade with ``clk_core`` at 1.000 ns (1 GHz).
+It has the same ports, pins, modes, clocks, function and targets as the
+850 MHz block, and is built from the same RTL and constraint files. What
+changes and what stays is listed below.
+
+=================================== ========================= =========================
+Item                                850 MHz grade             1 GHz grade
+=================================== ========================= =========================
+``clk_core`` period                 1.176 ns                  1.000 ns
+``clk_cfg`` period                  5.0 ns                    5.0 ns
+shift clocks                        10 ns                     10 ns
+uncertainty (setup, hold)           35 ps, 8 ps               35 ps, 8 ps
+port budgets                        470, 590, 2,250 ps        470, 590, 2,250 ps
+crossing bound, both modes          1,176 ps                  1,000 ps
+reset and scan input budget         588 ps                    500 ps
+die area, at most                   30,200 um2                32,000 um2
+SLVT cells, at most                 32%                       32%
+grid bank power in the drop run     4 mW                      4.71 mW
+record macro power in the drop run  2 mW                      2.35 mW
+=================================== ========================= =========================
+
+The port budgets are times outside the block, so they stay, and the block's
+share of a port path shrinks by the full 176 ps. Each SRAM access costs the
+same energy in both grades, so the macros' power in the drop analysis scales
+with the clock. Their Liberty views charge 1.345 pJ on every clock edge,
+2.69 mW a clock pin at 1 GHz, and 0.129 mW of leakage, and the analysis adds
+the stated power less that leakage (4.58 and 2.22 mW).
+
+The build takes the grade from ``GRADE`` (``850mhz``, the default, or
+``1ghz``), which sets the core period that the constraints read from
+``PCL_CORE_PERIOD_PS``, the cells that the layout may use, the repair aims
+and the macro clock leads, and builds each grade in a folder of its own.
+Synthesis maps to LVT and RVT at the grade's period in both grades.
+
+16.2 Outline
+------------
+
+The grade's synthesis at 1.000 ns gives 54,934 cells of 8,453 um2, against
+53,346 cells of 8,288 um2 at 1.176 ns. With the 6,554.24 um2 of macros they start
+at 53.41% on the core of section 13.1, inside the band of 52.5 to 53.5%, so
+the grade keeps the outline, rows, pins, power grid, macro places, spare
+clusters and supply bumps of the 850 MHz grade unchanged. The rounded-up
+need of its own netlist, 28,315.5 um2 at 53%, would give 441 rows at 52.93%.
+The die of 29,653.5 um2 is within the grade's 32,000 um2.
+
+16.3 Timing budget
+------------------
+
+Each class of path that sets the clock is listed below. Its first figure is
+the worst setup slack at SS of release 1.4's routed layout timed at
+1.000 ns (run G1), and its second that of the grade's own layout (run R15,
+``make report-paths GRADE=1ghz``), both on the flow's extraction. Every class
+must end at or above zero at sign-off, and the flow's repair aims at +30 ps.
+The record macros' read address and read-merge-write are budgeted together,
+below.
+
+=============================== ========== ========== ==========================================
+Class                           G1         R15        Means that closed it
+=============================== ========== ========== ==========================================
+labeler equivalence loop        -107.5     +82.3      sizing, Vt (14 of 24 cells SLVT)
+record read address, worst      -83.1      +61.7      sizing, Vt, lead kept at 80 ps
+record read gate enable, worst  -7.5       +92.9      sizing, Vt
+record read-merge-write, worst  -5.9       +133.0     sizing, Vt
+reprojection stages             -122.0     +42.6      sizing, Vt (11 of 19 cells RVT left)
+clock gate enables              -93.6      +85.0      sizing, Vt
+grid banks                      +531.4     +531.1     none needed
+``s_axis`` input                -46.0      +48.7      port buffer, sizing
+``m_axis_tready`` input         -109.0     +35.9      buffering of its fanout, sizing, Vt
+outputs, worst                  +127.1     +157.4     none needed
+reset and scan input            +185.3     +145.2     none needed
+register port crossings         +59.7      +231.7     sizing
+other paths between registers   -119.4     +63.5      sizing, Vt
+=============================== ========== ========== ==========================================
+
+The means were tried in the order of how far a change reaches. The layout's
+own repair (sizing, buffering and threshold voltage on the failing paths)
+touches only the grade's layout. Placement is already timing-driven. A
+macro's clock lead only moves slack between the two halves of a record
+macro's path and is bounded by hold (section 16.5). A logic change or RTL
+retiming would change both grades' netlists, the testbench's view of the
+pipeline and the 850 MHz grade's sign-off. The repair alone closed every
+class, so the RTL is that of release 1.4 in both grades.
+
+A record macro's read is one path over two cycles: from the label registers
+through the lookup to the read address, through the macro's read (240 ps at
+SS with its derate), and through the merge and bypass to the write stage.
+The sum of the two halves' slacks does not depend on the macro's clock
+lead, and its aim is +60 ps, 30 ps for each half. The sums are listed below,
+in ps.
+
+============= ============ ============ ============================
+Record macro  1.4, 1.176   1.4, 1.000   Grade, 1.000 (address, merge)
+============= ============ ============ ============================
+0             +277.4       -74.6        +288.0 (95.0, 193.0)
+1             +364.5       +12.5        +233.9 (81.2, 152.7)
+2             +329.3       -22.7        +194.8 (61.7, 133.0)
+3             +436.6       +84.6        +298.7 (81.5, 217.2)
+============= ============ ============ ============================
+
+The lookup from ``resolve_label`` to the read address runs through 13 logic
+cells, of which 3 to 4 are SLVT on the grade's layout, and the merge
+through 9 to 13. The missing 75 to 23 ps of records 0 and 2 came from
+sizing and threshold voltage on those cells, as the last column shows.
+
+16.4 Threshold voltage
+----------------------
+
+In the kit's TT views an SLVT cell leaks 10.1 times its LVT twin and 98 times
+its RVT twin (mean over the LVT cells of the grade's netlist), and leakage
+counts in the idle window as much as at full load. SLVT is therefore
+budgeted as leakage at TT, from the margin of the idle ratio.
+
+At 1 GHz the windows of run W8 give a workload of 5.52 mW and an idle ratio
+of 12.8% with no SLVT, the dynamic power scaled by 1176/1000 and the 30.1 uW
+of leakage kept. The limit of 15% leaves 2.2 points. Two layouts of one
+netlist differed by 1.5 points (run V1), so a layout not yet built may
+spend 0.7 points, about 40 uW at TT, on SLVT. The 32% of cells is the outer
+bound.
+
+SLVT enters only in the layout. Synthesis maps to LVT and RVT, so the
+timing-driven placement and the repairs after the tree and after global
+route can swap a cell of a failing path to SLVT once sizing and LVT do not
+suffice, since sizing costs area and LVT a tenth of SLVT's leakage. The
+clock tree is built of LVT buffers, which the leaf balance may swap to
+RVT, the hold buffers are RVT and the spare cells LVT and RVT, so none of
+them is SLVT, which ``make check-vt`` checks. The repair after the tree changes only the cells of failing paths,
+because a repair of all cells swapped about 22,000 cells to faster threshold
+voltages, most on paths that met (run G2). ``make check-vt`` estimates the
+idle ratio after each stage from the leakage that the stage adds. The
+stages of run R15 are listed below.
+
+========================== ======= ========= ============== ============
+Stage                      SLVT    Added     Leakage, TT    Idle ratio
+========================== ======= ========= ============== ============
+timing-driven placement    2,279   2,279     50.2 uW        13.1%
+clock tree and repair      2,279   0         58.3 uW        13.2%
+global route and repair    4,132   2,272     82.7 uW        13.6%
+detailed route and ECO     4,132   0         82.8 uW        13.6%
+========================== ======= ========= ============== ============
+
+The final netlist holds 4,132 SLVT cells (6.6%), 11,225 LVT (18.0%) and
+47,137 RVT (75.4%). Its SLVT cells leak 52.3 uW at TT, 63.2% of the cells'
+leakage, more than the 40 uW that the budget leaves before a layout exists.
+The layout's measured idle ratio is 12.1% (0.701 of 5.781 mW, run W9), so
+its margin of 2.9 points to the limit covers the 1.5 points by which
+layouts of one netlist differ. ``make check-vt`` estimated 13.6% from the
+leakage alone, against release 1.4's windows, and so overstates the ratio
+of this layout by 1.5 points.
+
+16.5 Clock at 1 GHz
+-------------------
+
+The macro clock plan of section 13.7 holds at 1 GHz with the grade's own
+hold aim of 7 ps. Hold at an SRAM input at FF leaves about
+``L_FF + 40 - 50 - 8`` ps, so the aim of 7 ps with the senders' spread of
+about 10 ps needs ``L_FF`` of 35 ps, or about 62 ps at SS. A tap lands up to
+25 ps off its target, so the grid banks, whose inputs keep over 500 ps of
+setup, are aimed 100 ps ahead of their senders. Aimed 80 ps ahead, they
+landed 66 to 75 ps ahead and held 886 hold buffers on their inputs, and aimed
+120 ps ahead, one landed 169 ps ahead, and 399 buffers repaired the paths
+from its read data (run G2). Aimed 100 ps ahead, the banks landed 78 to 127
+ps ahead at SS, and all 226 hold buffers left on grid inputs serve bank 1,
+the one that landed at 78 ps. The record macros stay at 80 ps, since their read
+address keeps the least setup. The lead does not close a record macro's
+two-cycle path (section 16.3). The clocks of run R15 are listed below
+(``make check-clock GRADE=1ghz``), slacks in ps.
+
+================== ============ ============ ========= ======== ========== ======
+Clock pin          Lead, SS     Lead, FF     In setup  In hold  Read setup Enable
+================== ============ ============ ========= ======== ========== ======
+grid bank 0        98.0 ps      52.6 ps      588.3     27.3     732.6      558.7
+grid bank 1        78.0 ps      38.7 ps      598.2     30.7     724.5      611.0
+grid bank 2        122.2 ps     72.9 ps      531.1     44.0     763.7      558.2
+grid bank 3        126.5 ps     75.2 ps      555.6     49.3     772.6      517.5
+record 0, read     64.1 ps      33.5 ps      95.0      23.5     193.0      174.4
+record 0, write    64.2 ps      32.8 ps      624.2     22.2     -          592.0
+record 1, read     72.7 ps      39.2 ps      81.2      34.6     152.7      92.9
+record 1, write    71.6 ps      37.5 ps      607.5     22.4     -          582.1
+record 2, read     62.8 ps      32.6 ps      61.7      36.9     133.0      108.4
+record 2, write    62.0 ps      31.2 ps      623.4     22.2     -          593.6
+record 3, read     71.3 ps      38.1 ps      81.5      34.3     217.2      93.3
+record 3, write    71.6 ps      37.6 ps      602.1     24.8     -          583.9
+================== ============ ============ ========= ======== ========== ======
+
+The register skew of ``clk_core`` is 34.6 ps at SS, over the 30 ps target.
+The leaf balance measured 18.8 ps at the tree stage, and the late end after
+routing is the mark registers of the write-back buffer's entry store,
+behind three clock gates, and the descriptor's trailer registers. A second
+balance on the extracted wires came to 27.4 ps but gave 34.4 ps once its
+471 resized buffers were routed again (run G2). The tree has 1,279 buffers
+and inverters on up to 12 levels, with insertion delays of 365.9 to 400.4 ps
+(mean 381.1 ps) at SS. The timer charges up to 40.6 ps of the period to the
+clock on the 100 worst setup paths, 30.6 ps on average.
+
+16.6 Views
+----------
+
+The grade's views carry ``pcl_1ghz`` in their names and in the Liberty
+library names (``pcl_1ghz_ss``, ``pcl_1ghz_ff``), and its constraint views
+hold 1,000 ps written in. They are committed under ``views/1ghz/`` and
+compared with the ones just built by ``signoff/pcl_1ghz.toml``.

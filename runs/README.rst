@@ -51,10 +51,18 @@ D3    3c27f5f   metal ECO      +61.8 ps   0         +10.5 ps   n/a        0     
 R13   0b98a2e   release run    +61.8 ps   0         +10.5 ps   0          0      16,577      release-5
 H1    2c72b48   hold families  n/a        n/a       n/a        n/a        n/a    n/a         hold-1
 G1    87ea1c8   path report    -122.0 ps  n/a       n/a        n/a        n/a    16,577      grade-1
+R14   2680871   full sign-off  +61.8 ps   0         +10.5 ps   0          0      16,577      signoff-14
+G2    0d565e0   1 GHz layouts  +31.6 to   n/a       +7.1 to    n/a        n/a    n/a         grade-2
+                               +55.4 ps             +11.8 ps
+R15   0d565e0   full sign-off  +40.9 ps   0         +11.1 ps   0          0      16,699      signoff-15
+R16   0d565e0   full sign-off  +61.8 ps   0         +10.5 ps   0          0      16,577      signoff-14
+W9    0d565e0   power check    n/a        n/a       n/a        n/a        n/a    n/a         power-9
 ===== ========= ============== ========== ========= ========== ========== ====== =========== ==========
 
 Run G1 read the layout of run R12 at the 1 GHz grade's core period of
-1.000 ns, with the flow's extracted parasitics. Area is the standard-cell
+1.000 ns, with the flow's extracted parasitics. Runs G2, R15 and W9 are of
+the 1 GHz grade, whose slacks count against 1.000 ns, and G2 gives the
+range of the flow's own slacks over its layouts. Area is the standard-cell
 and macro area, without fill and taps. The core
 is 26,211 um2 in every run up to F2, and 28,099 um2 on the outline of
 release 1.3 from run D2 on. The pictures of the routed layout
