@@ -516,7 +516,7 @@ A review of release 1.4 found the points below.
    * - F14
      - Register-to-register hold buffers rose from 1,021 (release 1.3) to 1,188 (release 1.4) without a stated cause.
      - minor
-     - The hold check lists them by unit and register pair, and the largest families are timed at FF. The rise comes from the wire paths from ``u_record`` into the ``hold_`` registers of ``u_desc_out``, whose capture leaves the leaf balance delays toward the median. A balance that limits delaying a leaf to its registers' hold at FF cut them on the 1 GHz layout, but raised the register skew to 32.3 ps on the 850 MHz layout, over the 30 ps target, so it was not adopted (run G2).
+     - The hold check lists them by unit and register pair, and the largest families are timed at FF. The rise comes from the wire paths from ``u_record`` into the ``hold_`` registers of ``u_desc_out``, whose capture leaves the leaf balance delays toward the median. A balance that limits delaying a leaf to its registers' hold at FF cut them on the 1 GHz layout, but on the 850 MHz layout, built with the grid banks 120 ps ahead as well, the register skew rose to 32.3 ps, over the 30 ps target, so it was not adopted (run G2).
      - ``make check-hold``, ``make report-hold-families``, runs H1 and G2
    * - F15
      - The global route's cells above 90% in the bank field rose from 1,866 to 2,147 with the netlist unchanged.

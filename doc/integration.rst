@@ -423,7 +423,7 @@ Item                     850 MHz grade                   1 GHz grade
 views                    ``views/pcl*``                  ``views/1ghz/pcl_1ghz*``
 Liberty library names    ``pcl_ss``, ``pcl_ff``          ``pcl_1ghz_ss``, ``pcl_1ghz_ff``
 crossing bound           1,176 ps                        1,000 ps
-cells in the layout      LVT and RVT                     LVT, RVT and SLVT on failing paths
+cells in the layout      LVT and RVT                     LVT, RVT and 6.6% SLVT
 grid bank clock lead     80 ps                           100 ps
 sign-off configuration   ``signoff/pcl.toml``            ``signoff/pcl_1ghz.toml``
 ======================== =============================== ===============================

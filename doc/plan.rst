@@ -1445,7 +1445,7 @@ labeler equivalence loop        -107.5     +82.3      sizing, Vt (14 of 24 cells
 record read address, worst      -83.1      +61.7      sizing, Vt, lead kept at 80 ps
 record read gate enable, worst  -7.5       +92.9      sizing, Vt
 record read-merge-write, worst  -5.9       +133.0     sizing, Vt
-reprojection stages             -122.0     +42.6      sizing, Vt (11 of 19 cells RVT left)
+reprojection stages             -122.0     +42.6      sizing, LVT (no SLVT on the path)
 clock gate enables              -93.6      +85.0      sizing, Vt
 grid banks                      +531.4     +531.1     none needed
 ``s_axis`` input                -46.0      +48.7      port buffer, sizing
@@ -1482,8 +1482,8 @@ Record macro  1.4, 1.176   1.4, 1.000   Grade, 1.000 (address, merge)
 ============= ============ ============ ============================
 
 The lookup from ``resolve_label`` to the read address runs through 13 logic
-cells, of which 3 to 4 are SLVT on the grade's layout, and the merge
-through 9 to 13. The missing 75 to 23 ps of records 0 and 2 came from
+cells and 3 or 4 buffers, of which 5 are SLVT on the grade's layout, and
+the merge through 9 to 13 logic cells. The missing 75 to 23 ps of records 0 and 2 came from
 sizing and threshold voltage on those cells, as the last column shows.
 
 16.4 Threshold voltage
@@ -1501,17 +1501,19 @@ netlist differed by 1.5 points (run V1), so a layout not yet built may
 spend 0.7 points, about 40 uW at TT, on SLVT. The 32% of cells is the outer
 bound.
 
-SLVT enters only in the layout. Synthesis maps to LVT and RVT, so the
-timing-driven placement and the repairs after the tree and after global
-route can swap a cell of a failing path to SLVT once sizing and LVT do not
-suffice, since sizing costs area and LVT a tenth of SLVT's leakage. The
-clock tree is built of LVT buffers, which the leaf balance may swap to
-RVT, the hold buffers are RVT and the spare cells LVT and RVT, so none of
-them is SLVT, which ``make check-vt`` checks. The repair after the tree changes only the cells of failing paths,
-because a repair of all cells swapped about 22,000 cells to faster threshold
-voltages, most on paths that met (run G2). ``make check-vt`` estimates the
-idle ratio after each stage from the leakage that the stage adds. The
-stages of run R15 are listed below.
+SLVT enters only in the layout. Synthesis maps to LVT and RVT, and the
+layout's timing repairs may swap a cell to SLVT where sizing and LVT do not
+make its path, since sizing costs area and LVT a tenth of SLVT's leakage.
+The timing-driven placement repairs on ideal clocks. The repair after the
+tree changes only the cells of failing paths, because a repair of all cells
+swapped about 22,000 cells to faster threshold voltages, most on paths that
+met (run G2). The repair after global route is the flow's own, which sizes
+all cells together, and it adds the other half of the SLVT cells. The clock
+tree is built of LVT buffers, which the leaf balance may swap to RVT, the
+hold buffers are RVT and the spare cells LVT and RVT, so none of them is
+SLVT, which ``make check-vt`` checks. It also estimates the idle ratio
+after each stage from the leakage that the stage adds. The stages of run
+R15 are listed below.
 
 ========================== ======= ========= ============== ============
 Stage                      SLVT    Added     Leakage, TT    Idle ratio

@@ -40,7 +40,7 @@ At 1176 ps the worst path is ``g_lane[0].u_reproject.s6_r[9]`` to
 The sign-off's +61.8 ps of run R12 comes from its own extraction. The record
 macros' read address (92.9 to 113.7 ps), read gate (168.5 to 190.0 ps) and
 read-merge-write (170.1 to 322.9 ps) equal those of ``make check-clock`` on
-the same layout (PCL Design Plan, section 13.7), and so do the sums of the
+the same layout (PCL Point Clusterer Specification, section 13.7), and so do the sums of the
 two halves. The design's worst path equalled the worst of the classes in
 both runs (``PASS  paths_covered``).
 

@@ -75,8 +75,9 @@ them on the bank that landed nearest its senders (78 ps in layout i).
 Layout c tried the remedy that run H1 proposes for the register-to-register
 hold buffers: the leaf balance delays a leaf only as far as its registers'
 hold at FF allows, keeping 10 ps. It cut those buffers from 1,180 to 1,004,
-but the skew rose from 36.0 to 41.1 ps. On the 850 MHz grade (e) it raised
-the skew from 28.5 to 32.3 ps, over the 30 ps target, so it was taken out.
+but the skew rose from 36.0 to 41.1 ps. Built for the 850 MHz grade with
+the 120 ps grid lead of d (layout e), it gave 32.3 ps of skew against 28.5
+ps, over the 30 ps target, so it was taken out.
 
 Layout f repairs only the cells of failing paths at the tree stage. That
 repair changed no cell at all, the global route stage's repair met the

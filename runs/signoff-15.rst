@@ -148,3 +148,45 @@ The global route over the bank field (``runs/pcl_1ghz_congestion.png``)
 uses 66.0% of its routing cells on average, 2,534 cells above 90% and none
 above 100%, against 65.1% and 2,147 cells in the 850 MHz layout. The
 route has no overflow.
+
+6. Classes of path
+==================
+
+``make report-paths GRADE=1ghz`` on the same layout gave the worst setup path
+of each class at SS on the flow's extraction. The columns are the slack in
+ps, the logic depth, the buffers and inverters, and the L, R and SL cells of
+the path, both registers included.
+
+.. code-block:: text
+
+   class labeler_loop                   82.3    18       4    7    3    14  u_labeler.lookup_label[4]$_DFF_P_/QN -> u_labeler.merge_label[3]$_DFF_P_/D
+   class record_0_read_addr             95.0    13       3    9    3     5  u_record.resolve_label[1]$_DFF_P_/QN -> g_record[0].u_record_bank.u_regfile/raddr_in[4]
+   class record_0_read_gate            174.4    12       1    8    3     4  u_record.resolve_label[1]$_DFF_P_/QN -> g_record[0].u_record_bank.u_cg_read.u_icg/ENA
+   class record_0_merge_write          193.0     9       2    6    5     1  g_record[0].u_record_bank.u_regfile/rdata_out[1] -> u_record.write_fields[17]$_DFF_P_/D
+   class record_1_read_addr             81.2    13       3    9    3     5  u_record.resolve_label[1]$_DFF_P_/QN -> g_record[1].u_record_bank.u_regfile/raddr_in[4]
+   class record_1_read_gate             92.9    12       2    8    3     5  u_record.resolve_label[1]$_DFF_P_/QN -> g_record[1].u_record_bank.u_cg_read.u_icg/ENA
+   class record_1_merge_write          152.7    12       2   10    5     0  g_record[1].u_record_bank.u_regfile/rdata_out[55] -> u_record.write_fields[146]$_DFF_P_/D
+   class record_2_read_addr             61.7    13       4    9    4     5  u_record.resolve_label[1]$_DFF_P_/QN -> g_record[2].u_record_bank.u_regfile/raddr_in[0]
+   class record_2_read_gate            108.4    12       2    8    3     5  u_record.resolve_label[1]$_DFF_P_/QN -> g_record[2].u_record_bank.u_cg_read.u_icg/ENA
+   class record_2_merge_write          133.0    13       2    5   11     0  g_record[2].u_record_bank.u_regfile/rdata_out[28] -> u_record.write_fields[171]$_DFF_P_/D
+   class record_3_read_addr             81.5    13       3    9    3     5  u_record.resolve_label[1]$_DFF_P_/QN -> g_record[3].u_record_bank.u_regfile/raddr_in[4]
+   class record_3_read_gate             93.3    12       2    8    3     5  u_record.resolve_label[1]$_DFF_P_/QN -> g_record[3].u_record_bank.u_cg_read.u_icg/ENA
+   class record_3_merge_write          217.2    11       1    4    9     0  g_record[3].u_record_bank.u_regfile/rdata_out[15] -> u_record.write_fields[214]$_DFF_P_/D
+   class reproject                      42.6    13       2    6   11     0  u_axis_in.frame_cfg[124]$_DFF_P_/QN -> g_lane[0].u_reproject.s7_z_high[28]$_DFF_P_/D
+   class clock_gate_enable              85.0     6       4    3    6     3  u_wbuf.g_update[1].entry[3]$_DFF_P_/QN -> u_wbuf.g_entry_store[3].u_cg_mark.u_icg/ENA
+   class grid_bank                     531.1     0       1    0    2     0  u_grid_port.g_bank[2].request_wdata[0]$_DFF_P_/QN -> g_grid[2].u_grid_bank.u_ram/wd_in[0]
+   class port_s_axis_in                 48.7     4       7    2    5     5  s_axis_tid[1] -> u_axis_in.frame_cfg[6]$_DFF_P_/D
+   class port_s_axis_out               235.5     0       3    1    3     0  u_axis_in.s_axis_tready$_SDFF_PP0_/QN -> s_axis_tready
+   class port_m_axis_in                 35.9     5       5    0    2     9  m_axis_tready -> u_desc_out.m_axis_tdata[23]$_DFF_P_/D
+   class port_m_axis_out               157.4     0       2    0    3     0  u_desc_out.m_axis_tdata[52]$_DFF_P_/QN -> m_axis_tdata[52]
+   class port_cfg_in                  2449.7     1       1    0    3     0  cfg_req -> u_cfg_port.u_cg_held.u_icg/ENA
+   class port_cfg_out                 2428.4     0       2    0    3     0  u_cfg_port.cfg_rdata[14]$_DFF_P_/QN -> cfg_rdata[14]
+   class port_rst_scan_in              145.2     0       7    0    8     0  scan_in[5] -> u_wbuf.g_entry_store[4].g_cell[0].value[10]$_DFF_P_/SI
+   class port_rst_scan_out             262.8     0       1    0    2     0  u_wbuf.g_entry_store[14].g_cell[1].value[7]$_DFF_P_/QN -> scan_out[4]
+   class cfg_core_crossing             231.7     6       6    3    8     3  u_cfg_port.held_addr[4]$_DFF_P_/QN -> u_cfg_port.read_data[20]$_DFF_P_/D
+   class other_reg_to_reg               63.5    12       3    5    8     4  u_labeler.group[0]$_SDFFE_PP0P_/QN -> u_labeler.count_points[6]$_DFF_P_/D
+   sum   record_0                      288.0  read address 95.0 + read-merge-write 193.0 ps
+   sum   record_1                      233.9  read address 81.2 + read-merge-write 152.7 ps
+   sum   record_2                      194.8  read address 61.7 + read-merge-write 133.0 ps
+   sum   record_3                      298.7  read address 81.5 + read-merge-write 217.2 ps
+   PASS  paths_covered                  35.9  ps overall against 35.9 ps, the worst of 26 classes
