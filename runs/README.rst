@@ -57,10 +57,12 @@ G2    0d565e0   1 GHz layouts  +31.6 to   n/a       +7.1 to    n/a        n/a   
 R15   0d565e0   full sign-off  +40.9 ps   0         +11.1 ps   0          0      16,699      signoff-15
 R16   0d565e0   full sign-off  +61.8 ps   0         +10.5 ps   0          0      16,577      signoff-14
 W9    0d565e0   power check    n/a        n/a       n/a        n/a        n/a    n/a         power-9
+R17   43b1dc3   release run    +61.8 ps   0         +10.5 ps   0          0      16,577      release-6
+R18   43b1dc3   release run    +40.9 ps   0         +11.1 ps   0          0      16,699      release-6
 ===== ========= ============== ========== ========= ========== ========== ====== =========== ==========
 
 Run G1 read the layout of run R12 at the 1 GHz grade's core period of
-1.000 ns, with the flow's extracted parasitics. Runs G2, R15 and W9 are of
+1.000 ns, with the flow's extracted parasitics. Runs G2, R15, R18 and W9 are of
 the 1 GHz grade, whose slacks count against 1.000 ns, and G2 gives the
 range of the flow's own slacks over its layouts. Area is the standard-cell
 and macro area, without fill and taps. The core

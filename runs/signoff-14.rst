@@ -54,4 +54,6 @@ The project's checks of R14 added these lines to those of run R12:
    PASS  power_idle_pct            12.8  estimated cell power of the idle window over the workload's, at most 15%
    PASS  views         grade 850 MHz, 4 views, 0 faults
 
-The project's checks of R16 had not ended when this record was written.
+R16's project checks printed 124 PASS lines and no FAIL, with the same
+figures as R14's and R12's, and its make ended with status 0 after 113
+minutes.

@@ -67,9 +67,10 @@ control mutants are caught.
 3. Project checks
 =================
 
-The project's checks of R15 had not ended when this record was written. The
-same checks ran on a build of ``0d565e0`` with the same final DEF, and gave
-these lines among others:
+The project's checks of R15 printed 124 PASS lines and no FAIL, and its make
+ended with status 0 after 112 minutes. These lines are among them, with the
+path classes of ``make report-paths``, which is not part of ``make checks``
+and ran on a build of ``0d565e0`` with the same final DEF:
 
 .. code-block:: text
 
