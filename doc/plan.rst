@@ -1414,7 +1414,11 @@ The build takes the grade from ``GRADE`` (``850mhz``, the default, or
 ``1ghz``), which sets the core period that the constraints read from
 ``PCL_CORE_PERIOD_PS``, the cells that the layout may use, the repair aims
 and the macro clock leads, and builds each grade in a folder of its own.
-Synthesis maps to LVT and RVT at the grade's period in both grades.
+Synthesis maps to LVT and RVT at the grade's period in both grades. The
+850 MHz grade keeps release 1.4's settings. It needs no SLVT, which would
+only add leakage, and the 1 GHz grade's aims, repair of failing paths only
+and 100 ps grid bank lead would each move its signed layout, whose figures
+meet every target, for no target gained.
 
 16.2 Outline
 ------------
