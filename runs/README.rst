@@ -69,9 +69,10 @@ and macro area, without fill and taps. The core
 is 26,211 um2 in every run up to F2, and 28,099 um2 on the outline of
 release 1.3 from run D2 on. The pictures of the routed layout
 (``pcl_layout.png``) and of the global-route congestion over the bank field
-(``pcl_congestion.png``) come from run R12's layout, reduced as ``make
-pictures`` does. ``signoff.csv`` holds the figures of run R12, written by
-the sign-off command.
+(``pcl_congestion.png``) come from run R12's layout, and
+``pcl_1ghz_layout.png`` and ``pcl_1ghz_congestion.png`` from run R15's,
+reduced as ``make pictures`` does. ``signoff.csv`` holds the figures of runs
+R16 (equal to R12's) and R15, written by the sign-off command.
 Run V1 laid out the netlist of ``43b5f2b`` twice, as committed and with run
 R9's via columns, and compared the two layouts without signing them off.
 Run D1 changed only metal on the layout of R7, whose base it built again
