@@ -29,6 +29,7 @@ GRADE_LABEL    := 1 GHz
 GRADE_NAME     := pcl_1ghz
 BUILD          := build/1ghz
 FLOW_VTS       := L R SL
+PLACE_DONT_USE := *_ASAP7_75t_SL
 else
 $(error GRADE is 850mhz or 1ghz, not $(GRADE))
 endif
@@ -67,7 +68,7 @@ SLOW_CELL_LIBS := $(foreach vt,$(VTS),$(foreach group,AO_$(vt)VT_SS_nldm_211120.
 
 include tools/tools.mk
 
-.PHONY: all synth place cts grt route eco finish pictures views handoff check-views check-views-bad check-abstract-fault equivalence ci ci-bench check-place-fault check-floorplan check-floorplan-fault early signoff clean-flow FORCE
+.PHONY: all synth place cts grt route recover eco finish pictures views handoff check-views check-views-bad check-abstract-fault equivalence ci ci-bench check-place-fault check-floorplan check-floorplan-fault early signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: finish views check-floorplan $(GRADE_DESIGN)
@@ -102,7 +103,7 @@ $(STAMPS)/synth.sum: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),LANES=$(LANES) VTS=$(VTS) PERIOD=$(CORE_PERIOD_PS))
 
 $(STAMPS)/place.sum: $(FLOW_WORK)/synth/pcl.v FORCE
-	$(call content_stamp,$(FLOW_WORK)/synth/pcl.v $(PLACE_INPUTS),VTS=$(VTS) FLOW_VTS=$(FLOW_VTS) PERIOD=$(CORE_PERIOD_PS))
+	$(call content_stamp,$(FLOW_WORK)/synth/pcl.v $(PLACE_INPUTS),VTS=$(VTS) FLOW_VTS=$(FLOW_VTS) PERIOD=$(CORE_PERIOD_PS)$(if $(PLACE_DONT_USE), PLACE_DONT_USE=$(PLACE_DONT_USE)))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -118,7 +119,9 @@ $(FLOW_WORK)/synth/pcl.v: $(STAMPS)/synth.sum
 # ------------------------------------------------------------------------------
 
 # The layout starts over from the netlist whenever the netlist or a setting
-# changes, since the flow's own make goes by file dates.
+# changes, since the flow's own make goes by file dates. The placement's
+# repair times ideal clocks, so the cells of PLACE_DONT_USE (the 1 GHz grade's
+# SLVT) wait for the repairs on the built tree.
 place: $(FLOW_WORK)/placed.def $(FLOW_WORK)/placed_timing.rpt $(FLOW_WORK)/placed.png
 
 $(FLOW_WORK)/placed.def: $(STAMPS)/place.sum
@@ -126,7 +129,8 @@ $(FLOW_WORK)/placed.def: $(STAMPS)/place.sum
 	mkdir -p $(FLOW_RESULTS)
 	cp $(FLOW_WORK)/synth/pcl.v $(FLOW_RESULTS)/1_2_yosys.v
 	echo 'source $(abspath $(LAYOUT_SDC))' > $(FLOW_RESULTS)/1_2_yosys.sdc
-	$(PNR_MAKE) SYNTH_NETLIST_FILES=$(abspath $(FLOW_WORK)/synth/pcl.v) place
+	$(PNR_MAKE) SYNTH_NETLIST_FILES=$(abspath $(FLOW_WORK)/synth/pcl.v) \
+	  $(if $(PLACE_DONT_USE),DONT_USE_CELLS="$(SYNTH_DONT_USE) $(PLACE_DONT_USE)") place
 	ODB=$(abspath $(FLOW_RESULTS))/3_place.odb DEF=$(abspath $@) $(PNR_RUN) flow/write_def.tcl
 
 # The placed report fails on an illegal macro or an unconnected supply pin,
@@ -192,7 +196,8 @@ CTS_INPUTS    := flow/config.mk tools/tools.mk $(FLOW_SDC) $(LAYOUT_SDC) \
                  $(addprefix flow/,cts_prepare.tcl cts_finish.tcl scan_order.tcl clock_balance.tcl)
 GRT_INPUTS    := flow/config.mk
 ROUTE_INPUTS  := flow/config.mk
-ECO_INPUTS    := flow/config.mk $(FLOW_SDC) $(LAYOUT_SDC) flow/eco.tcl
+RECOVER_INPUTS := flow/config.mk $(FLOW_SDC) $(LAYOUT_SDC) flow/vt_recover.tcl
+ECO_INPUTS    := flow/config.mk $(FLOW_SDC) $(LAYOUT_SDC) flow/eco.tcl flow/clock_balance.tcl
 FINISH_INPUTS := flow/config.mk flow/final_rc.tcl
 
 $(STAMPS)/%.sum: FORCE
@@ -201,6 +206,7 @@ $(STAMPS)/%.sum: FORCE
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_WORK)/grt_congestion.png
 route: $(FLOW_RESULTS)/5_2_detail.odb
+recover: $(FLOW_RESULTS)/5_2_recovered.odb
 eco: $(FLOW_RESULTS)/5_route.odb
 finish: $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/routed.png $(FLOW_WORK)/grt_congestion.png
 
@@ -227,10 +233,18 @@ $(FLOW_RESULTS)/5_2_detail.odb: $(FLOW_RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 	$(FLOW_MAKE) do-5_2_route
 	cp $(FLOW_RESULTS)/5_2_route.odb $@
 
+# The leakage recovery swaps cells of the routed design to slower threshold
+# voltages of the same footprint where their paths keep the setup and hold
+# aims; no wire changes.
+$(FLOW_RESULTS)/5_2_recovered.odb: $(FLOW_RESULTS)/5_2_detail.odb $(STAMPS)/recover.sum
+	$(FLOW_MAKE) RUN_SCRIPT=$(abspath flow/vt_recover.tcl) RUN_LOG_NAME_STEM=5_recover \
+	  RECOVER_IN=$(abspath $<) RECOVER_OUT=$(abspath $@) \
+	  RECOVER_REPORT=$(abspath $(FLOW_WORK))/recover.rpt RECOVER_SPEF=$(abspath $(FLOW_WORK))/recover.spef run
+
 # The ECO always runs. It repairs what the extracted timing of the routed
 # design still misses, routes the change, and copies the database unchanged
 # when nothing misses. Filler cells follow it.
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_detail.odb $(STAMPS)/eco.sum
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_recovered.odb $(STAMPS)/eco.sum
 	$(FLOW_MAKE) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_eco \
 	  ECO_IN=$(abspath $<) ECO_OUT=$(abspath $(FLOW_RESULTS))/5_2_route.odb \
 	  ECO_REPORT=$(abspath $(FLOW_WORK))/eco.rpt ECO_SPEF=$(abspath $(FLOW_WORK))/eco.spef run

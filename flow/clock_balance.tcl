@@ -20,6 +20,13 @@ set balance_cells {
 set balance_tolerance 3.0
 set balance_passes    3
 
+# On the routed design (balance_routed set by the caller) the timer holds the
+# extracted wires, and a leaf may take only the LVT and RVT twins of its own
+# size. They share its outline and pins, so no wire changes; a balance that
+# resized leaves there had its gain undone once the changed nets were routed
+# again.
+if {![info exists balance_routed]} { set balance_routed 0 }
+
 set block [ord::get_db_block]
 set balance_masters {}
 foreach name $balance_cells {
@@ -65,7 +72,21 @@ proc largest_slew {pins} {
 # Passes over the leaves
 # ------------------------------------------------------------------------------
 
-estimate_parasitics -placement
+# The leaf's own twins on the routed design, the list above before routing
+proc balance_choices {leaf routed masters} {
+  if {!$routed} { return $masters }
+  set choices {}
+  set name [[$leaf getMaster] getName]
+  foreach vt {L R} {
+    regsub {_ASAP7_75t_(SL|L|R)$} $name "_ASAP7_75t_$vt" twin
+    set master [[ord::get_db] findMaster $twin]
+    if {$master ne "NULL"} { lappend choices $master }
+  }
+  return $choices
+}
+
+if {!$balance_routed} { estimate_parasitics -placement }
+set balance_results [dict create]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set leaves [leaf_pins $name]
@@ -84,7 +105,7 @@ foreach clock [all_clocks] {
       set original [$leaf getMaster]
       set best $original
       set best_deviation $deviation
-      foreach master $balance_masters {
+      foreach master [balance_choices $leaf $balance_routed $balance_masters] {
         if {$master eq $original} continue
         $leaf swapMaster $master
         set trial [expr {[midrange [arrivals $pins]] - $target}]
@@ -103,7 +124,9 @@ foreach clock [all_clocks] {
   set after [arrivals $all_pins]
   set spread_before [expr {[lindex [lsort -real $before] end] - [lindex [lsort -real $before] 0]}]
   set spread_after  [expr {[lindex [lsort -real $after] end] - [lindex [lsort -real $after] 0]}]
-  utl::report [format "clock_balance: %s, %d leaf buffers, %d swaps, register skew %.1f to %.1f ps, slew limit %.1f ps" \
-    $name [dict size $leaves] $swaps $spread_before $spread_after $slew_limit]
+  dict set balance_results $name [list $swaps $spread_before $spread_after]
+  utl::report [format "clock_balance: %s%s, %d leaf buffers, %d swaps, register skew %.1f to %.1f ps, slew limit %.1f ps" \
+    $name [expr {$balance_routed ? " (routed, twins only)" : ""}] [dict size $leaves] $swaps $spread_before \
+    $spread_after $slew_limit]
 }
-detailed_placement
+if {!$balance_routed} { detailed_placement }

@@ -24,8 +24,10 @@ export SCAN_EN_FREE  = 1
 # Libraries and corners
 # ------------------------------------------------------------------------------
 
-# The 1 GHz grade may also swap cells on failing paths to SLVT. LVT comes
-# first, so the tree, ties and fill stay LVT in both grades.
+# The 1 GHz grade may also swap cells on failing paths to SLVT, from the
+# tree's repair on (the placement's repair times ideal clocks, so the
+# Makefile keeps SLVT out of it). LVT comes first, so the tree, ties and fill
+# stay LVT in both grades.
 ifeq ($(GRADE),1ghz)
 export ASAP7_USE_VT = LVT RVT SLVT
 else ifeq ($(GRADE),850mhz)
@@ -118,7 +120,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 ifeq ($(GRADE),1ghz)
 export SETUP_SLACK_MARGIN     = 20
 export HOLD_SLACK_MARGIN      = 7
-export REPAIR_FAILING_ONLY    = 1
 else
 export SETUP_SLACK_MARGIN     = 5
 export HOLD_SLACK_MARGIN      = 5
@@ -131,12 +132,27 @@ endif
 # this netlist it added 148, 495 and 1,040 buffers for 2, 6 and 10 ps, and
 # 1,152 of release 1.1's 1,560 ECO cells were hold buffers at 10 ps. These
 # aims keep release 1.0's margins at sign-off (+50.2 ps setup, +7.3 ps hold).
+# The 1 GHz grade aims 5 ps over its +30 ps target: once the recovery has
+# spent the slack above its own aim and the leaf balance has moved clocks,
+# the ECO's aim is what sign-off reads (+30.1 ps signed on a layout of run G3
+# whose ECO aimed 30 ps).
 ifeq ($(GRADE),1ghz)
-export ECO_SETUP_AIM          = 30
+export ECO_SETUP_AIM          = 35
 export ECO_HOLD_AIM           = 7
 else
 export ECO_SETUP_AIM          = 55
 export ECO_HOLD_AIM           = 5
+endif
+
+# The leakage recovery on the routed design swaps a cell to a slower threshold
+# voltage only where every path through it keeps this setup slack in ps on
+# extracted wires, and no hold slack falls below the ECO's hold aim. The 1 GHz
+# grade keeps 10 ps over its ECO aim, since its sign-off read setup only 3 ps
+# better than the flow (run R15: +37.9 ps in the flow, +40.9 ps signed).
+ifeq ($(GRADE),1ghz)
+export RECOVER_SETUP_AIM      = 40
+else
+export RECOVER_SETUP_AIM      = 55
 endif
 
 # ------------------------------------------------------------------------------

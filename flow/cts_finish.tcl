@@ -223,14 +223,10 @@ estimate_parasitics -placement
 # Repair
 # ------------------------------------------------------------------------------
 
-# The 1 GHz grade repairs only the cells of failing paths. Sizing every cell
-# together swapped about 22,000 cells to faster threshold voltages, most on
-# paths that met, which spends leakage and shortens the paths into the SRAMs.
-if {[info exists ::env(REPAIR_FAILING_ONLY)] && $::env(REPAIR_FAILING_ONLY)} {
-  repair_timing_helper -few_cells
-} else {
-  repair_timing_helper
-}
+# The repair on propagated clocks is the first that may take SLVT in the 1 GHz
+# grade. The cells it speeds up on paths that met go back to slower threshold
+# voltages in the recovery on the routed design (vt_recover.tcl).
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

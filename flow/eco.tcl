@@ -118,6 +118,12 @@ proc count_changes {block kept step delay} {
 
 extract
 set block  [ord::get_db_block]
+
+# The leaf buffers are balanced again on the extracted wires, with threshold
+# voltage swaps only, before the misses are counted.
+set balance_routed 1
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+
 set before [misses]
 set cells_before [llength [$block getInsts]]
 set rerouted 0
@@ -166,6 +172,9 @@ set cells_after [llength [$block getInsts]]
 # ------------------------------------------------------------------------------
 
 set out [open $::env(ECO_REPORT) w]
+dict for {clock result} $balance_results {
+  puts $out [format "leaf balance %s: %d twin swaps, register skew %.1f to %.1f ps" $clock {*}$result]
+}
 puts $out "eco: $action, $rerouted nets routed again"
 puts $out [format "%-10s %12s %12s" figure before after]
 dict for {name value} $before {
