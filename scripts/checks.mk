@@ -102,19 +102,20 @@ check-stats-bad:
 # Netlists are written from the flow's saved databases, each stage that has
 # one, so the SLVT cells can be credited to the stage that added them.
 VT         := $(CHECKS)/vt
-VT_STAGES  := place=3_place tree=4_cts detail=5_2_detail route=5_route final=6_final
+VT_STAGES  := place=3_place tree=4_cts grt=5_1_grt detail=5_2_detail recovered=5_2_recovered route=5_route final=6_final
 VT_CHECK    = $(PYTHON) scripts/vt_mix.py $(LEF_ARGS) $(addprefix --tt-lib ,$(call corner_libs,TT)) \
               $(addprefix --ss-lib ,$(call corner_libs,SS))
 VT_LIMITS  ?= --max-slvt-pct 32 --max-idle-pct 15 --max-quarter-pct 40
 
-# Cell power of the windows of run W8 (release 1.4 at 850 MHz, on the netlist
-# of the hand-off views), used until the power check has run on this build
-VT_W8      := --full-mw 4.698 --idle-mw 0.603 --quarter-mw 1.436 --window-period-ps 1176 --reference views/pcl.v
-power_mw    = $(shell awk '$$1 == "std_cell_mw" { print $$2 }' $(POWER)/$(1).power)
-VT_POWER   ?= $(if $(wildcard $(foreach test,$(POWER_TESTS),$(POWER)/$(test).power)), \
-                --full-mw $(call power_mw,workload) --idle-mw $(call power_mw,idle) \
-                --quarter-mw $(call power_mw,quarter) --window-period-ps $(CORE_PERIOD_PS) --reference $(CHECK_NETLIST), \
-                $(VT_W8))
+# Cell power of the grade's measured windows, run W8 at 850 MHz on the
+# netlist of the hand-off views and run W9 at 1 GHz on that of run R15. The
+# power check's record of this build replaces them when it is of the checked
+# netlist. On any other netlist the ratios are estimates with their error.
+VT_WINDOWS_850mhz := --full-mw 4.698 --idle-mw 0.603 --quarter-mw 1.436 --window-period-ps 1176 \
+                     --reference views/pcl.v --windows-run "run W8"
+VT_WINDOWS_1ghz   := --full-mw 5.781 --idle-mw 0.701 --quarter-mw 1.721 --window-period-ps 1000 \
+                     --reference views/1ghz/pcl_1ghz.v --windows-run "run W9"
+VT_POWER          ?= $(VT_WINDOWS_$(GRADE)) $(addprefix --measured ,$(wildcard $(POWER)/record.txt))
 
 # vt_stage NAME,DATABASE: the stage's netlist, written again when the database
 # is newer
@@ -136,6 +137,9 @@ check-vt:
 
 # The first case has an SLVT hold buffer and an SLVT clock buffer at 25% SLVT,
 # the second 57% SLVT and an idle window at a fifth of the workload.
+# Power records of that netlist follow: one measured at a fifth must fail
+# it, one of another netlist must be left for windows at an eighth, which
+# give an estimate with its error, and one without an idle window must fail.
 check-vt-bad:
 	mkdir -p $(CHECKS)/bad
 	if $(VT_CHECK) $(CHECK_CASES)/vt_bad.v > $(CHECKS)/bad/vt.log; then \
@@ -152,6 +156,27 @@ check-vt-bad:
 	grep -E '^FAIL  power_idle_pct +20\.0  ' $(CHECKS)/bad/vt_heavy.log
 	grep -E '^last +7 +4 +57\.1% +4 ' $(CHECKS)/bad/vt_heavy.log
 	grep -E '^PASS  vt_(clock|hold)_slvt +0  ' $(CHECKS)/bad/vt_heavy.log
+	grep -E '^first .*% \+/-1\.5 +[0-9.]+% \+/-1\.4 *$$' $(CHECKS)/bad/vt_heavy.log
+	grep -E '^last .*% +measured +[0-9.]+% +measured$$' $(CHECKS)/bad/vt_heavy.log
+	digest=$$(sha256sum $(CHECK_CASES)/vt_heavy.v | cut -c1-12); \
+	  printf 'netlist   %s (sha256 %s)\nworkload 4.000\nidle 0.800\nquarter 1.000\n' $(CHECK_CASES)/vt_heavy.v $$digest \
+	  > $(CHECKS)/bad/vt_record.txt
+	sed 's/(sha256 [0-9a-f]*)/(sha256 000000000000)/' $(CHECKS)/bad/vt_record.txt > $(CHECKS)/bad/vt_record_other.txt
+	grep -v '^idle ' $(CHECKS)/bad/vt_record.txt > $(CHECKS)/bad/vt_record_short.txt
+	if $(VT_CHECK) $(CHECK_CASES)/vt_heavy.v --max-slvt-pct 60 --measured $(CHECKS)/bad/vt_record.txt \
+	     > $(CHECKS)/bad/vt_record.log; then \
+	  cat $(CHECKS)/bad/vt_record.log; echo "vt_mix passed a measured idle window at a fifth of the workload"; exit 1; fi
+	grep -E '^FAIL  power_idle_pct +20\.0  measured ' $(CHECKS)/bad/vt_record.log
+	$(VT_CHECK) $(CHECK_CASES)/vt_heavy.v --max-slvt-pct 60 --measured $(CHECKS)/bad/vt_record_other.txt \
+	  --full-mw 4 --idle-mw 0.5 --quarter-mw 1 --reference $(CHECK_CASES)/vt_bad.v > $(CHECKS)/bad/vt_record_other.log \
+	  || { cat $(CHECKS)/bad/vt_record_other.log; exit 1; }
+	grep -E '^power +.*vt_record_other\.txt is of .*, so it is not used$$' $(CHECKS)/bad/vt_record_other.log
+	grep -E '^PASS  power_idle_pct +12\.5  estimated \(\+/-1\.5 points\) ' $(CHECKS)/bad/vt_record_other.log
+	if $(VT_CHECK) $(CHECK_CASES)/vt_heavy.v --max-slvt-pct 60 --measured $(CHECKS)/bad/vt_record_short.txt \
+	     > $(CHECKS)/bad/vt_record_short.log; then \
+	  cat $(CHECKS)/bad/vt_record_short.log; echo "vt_mix passed a power record without an idle window"; exit 1; fi
+	grep -E '^FAIL  vt_power_record +- +power record not read: .* no cell power for the idle window$$' \
+	  $(CHECKS)/bad/vt_record_short.log
 
 # ------------------------------------------------------------------------------
 # Spare cells
@@ -379,25 +404,36 @@ check-clock-bad: $(CLOCK_DEF)
 
 check-xcheck: check-xcheck-rtl check-xcheck-netlist
 
+# The benches on the core clock run at the grade's period and print it, and
+# a run passes only with that period in its verdict.
+CORE_PERIOD_PATTERN := $(subst .,\.,$(CORE_PERIOD_NS))
+XCHECK_PASS          = grep -qE '^PASS  xcheck .*, clk_core period $(CORE_PERIOD_PATTERN) ns$$' $(1)
+
 check-xcheck-rtl:
 	$(call file_list,$(CHECKS)/xcheck/rtl.f,$(RTL_FILES) $(wildcard tb/models/*.sv) \
 	  $(RTL_CELL_MODELS) tb/pcl_xcheck_tb.sv)
-	$(call simulate,$(CHECKS)/xcheck/rtl.f,pcl_xcheck_tb,$(CHECKS)/xcheck/rtl.log,); status=$$?; \
+	$(call simulate,$(CHECKS)/xcheck/rtl.f,pcl_xcheck_tb,$(CHECKS)/xcheck/rtl.log,+period_ns=$(CORE_PERIOD_NS)); status=$$?; \
 	  grep -v '^\s*$$' $(CHECKS)/xcheck/rtl.log | tail -12; \
-	  [ $$status -eq 0 ] && grep -q '^PASS  xcheck' $(CHECKS)/xcheck/rtl.log
+	  [ $$status -eq 0 ] && $(call XCHECK_PASS,$(CHECKS)/xcheck/rtl.log)
 
 check-xcheck-netlist: $(FLAVOUR_MODELS)
 	$(call file_list,$(CHECKS)/xcheck/netlist.f,$(GATE_MODELS) $(CHECK_NETLIST) tb/pcl_xcheck_tb.sv)
 	@echo "netlist   $(CHECK_NETLIST)"
-	$(call simulate,$(CHECKS)/xcheck/netlist.f,pcl_xcheck_tb,$(CHECKS)/xcheck/netlist.log,); status=$$?; \
+	$(call simulate,$(CHECKS)/xcheck/netlist.f,pcl_xcheck_tb,$(CHECKS)/xcheck/netlist.log,+period_ns=$(CORE_PERIOD_NS)); status=$$?; \
 	  grep -v '^\s*$$' $(CHECKS)/xcheck/netlist.log | tail -12; \
-	  [ $$status -eq 0 ] && grep -q '^PASS  xcheck' $(CHECKS)/xcheck/netlist.log
+	  [ $$status -eq 0 ] && $(call XCHECK_PASS,$(CHECKS)/xcheck/netlist.log)
 
+# The unreset valid output must fail at the grade's period, and the bench
+# must stop when it is given no period.
 check-xcheck-bad:
 	$(call file_list,$(CHECKS)/bad/xcheck.f,$(CHECK_CASES)/xcheck_bad.sv tb/pcl_xcheck_tb.sv)
-	if $(call simulate,$(CHECKS)/bad/xcheck.f,pcl_xcheck_tb,$(CHECKS)/bad/xcheck.log,); then \
+	if $(call simulate,$(CHECKS)/bad/xcheck.f,pcl_xcheck_tb,$(CHECKS)/bad/xcheck.log,+period_ns=$(CORE_PERIOD_NS)); then \
 	  cat $(CHECKS)/bad/xcheck.log; echo "xcheck passed an unreset valid output"; exit 1; fi
 	grep '^FAIL  xcheck m_axis_tvalid is x' $(CHECKS)/bad/xcheck.log
+	grep -E '^FAIL  xcheck 1 control outputs unknown, clk_core period $(CORE_PERIOD_PATTERN) ns$$' $(CHECKS)/bad/xcheck.log
+	if $(call simulate,$(CHECKS)/bad/xcheck.f,pcl_xcheck_tb,$(CHECKS)/bad/xcheck_no_period.log,); then \
+	  cat $(CHECKS)/bad/xcheck_no_period.log; echo "xcheck ran without a core period"; exit 1; fi
+	grep '^FAIL  xcheck no clk_core period given' $(CHECKS)/bad/xcheck_no_period.log
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -509,20 +545,27 @@ CFG_RESET_BENCH  = $(wildcard tb/models/*.sv) $(RTL_CELL_MODELS) tb/pcl_cfg_rese
 
 check-cfg-reset:
 	$(call file_list,$(CFG_RESET)/rtl.f,$(RTL_FILES) $(CFG_RESET_BENCH))
-	$(call simulate,$(CFG_RESET)/rtl.f,pcl_cfg_reset_tb,$(CFG_RESET)/rtl.log,); status=$$?; \
+	$(call simulate,$(CFG_RESET)/rtl.f,pcl_cfg_reset_tb,$(CFG_RESET)/rtl.log,+period_ns=$(CORE_PERIOD_NS)); status=$$?; \
 	  grep -E '^(PASS|FAIL)  cfg_reset' $(CFG_RESET)/rtl.log || tail -20 $(CFG_RESET)/rtl.log; \
-	  [ $$status -eq 0 ] && grep -qE '^PASS  cfg_reset [0-9]+ checks in [0-9]+ clk_cfg cycles$$' $(CFG_RESET)/rtl.log
+	  [ $$status -eq 0 ] && grep -qE '^PASS  cfg_reset [0-9]+ checks in [0-9]+ clk_cfg cycles, clk_core period $(CORE_PERIOD_PATTERN) ns$$' \
+	    $(CFG_RESET)/rtl.log
 
-# The copy of the top level never asserts the register port's reset.
+# The copy of the top level never asserts the register port's reset. It must
+# fail at the grade's period, and the bench must stop when given no period.
 check-cfg-reset-bad:
 	mkdir -p $(CFG_RESET_BAD)
 	sed "s/rst_cfg <= !rst_cfg_n;/rst_cfg <= 1'b0;/" rtl/pcl.sv > $(CFG_RESET_BAD)/pcl.sv
 	[ $$(grep -c "rst_cfg <= 1'b0;" $(CFG_RESET_BAD)/pcl.sv) -eq 1 ]
 	$(call file_list,$(CFG_RESET_BAD)/rtl.f,$(patsubst rtl/pcl.sv,$(CFG_RESET_BAD)/pcl.sv,$(RTL_FILES)) $(CFG_RESET_BENCH))
-	if $(call simulate,$(CFG_RESET_BAD)/rtl.f,pcl_cfg_reset_tb,$(CFG_RESET_BAD)/rtl.log,); then \
+	if $(call simulate,$(CFG_RESET_BAD)/rtl.f,pcl_cfg_reset_tb,$(CFG_RESET_BAD)/rtl.log,+period_ns=$(CORE_PERIOD_NS)); then \
 	  cat $(CFG_RESET_BAD)/rtl.log; echo "the port reset checks passed a port reset that never asserts"; exit 1; fi
 	grep -m1 -E '^FAIL  cfg_reset ack_in_reset: cfg_ack is x after edge 1 with rst_cfg_n low' \
 	  $(CFG_RESET_BAD)/rtl.log
+	grep -E '^FAIL  cfg_reset [0-9]+ of [0-9]+ checks in [0-9]+ clk_cfg cycles, clk_core period $(CORE_PERIOD_PATTERN) ns$$' \
+	  $(CFG_RESET_BAD)/rtl.log
+	if $(call simulate,$(CFG_RESET_BAD)/rtl.f,pcl_cfg_reset_tb,$(CFG_RESET_BAD)/no_period.log,); then \
+	  cat $(CFG_RESET_BAD)/no_period.log; echo "the port reset bench ran without a core period"; exit 1; fi
+	grep '^FAIL  cfg_reset no clk_core period given' $(CFG_RESET_BAD)/no_period.log
 
 # ------------------------------------------------------------------------------
 # Binning on dense and receding frames

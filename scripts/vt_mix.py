@@ -6,6 +6,7 @@
 
 import argparse
 import gzip
+import hashlib
 import re
 import sys
 import zlib
@@ -18,6 +19,13 @@ from netlist_stats import FLAVOUR, FLAVOURS
 MAX_SLVT_PCT    = 32.0
 MAX_IDLE_PCT    = 15.0
 MAX_QUARTER_PCT = 40.0
+
+# An estimate carried to a netlist that the windows were not measured on can
+# miss by a layout's difference. Run W8's windows gave 13.6% idle and 31.2%
+# quarter on the netlist of run R15, where run W9 measured 12.1% and 29.8%.
+IDLE_ERROR_PTS    = 1.5
+QUARTER_ERROR_PTS = 1.4
+RUNS              = ("workload", "idle", "quarter")
 
 VTS         = ("SLVT", "LVT", "RVT")
 SUFFIX      = {"SLVT": "SL", "LVT": "L", "RVT": "R"}
@@ -64,6 +72,8 @@ class Design:
         self.no_flavour = sorted({instance.master for instance in self.cells if self.vt[instance.name] not in VTS})
         self.counts = Counter(self.vt[instance.name] for instance in self.cells)
         self.slvt = {instance.name for instance in self.cells if self.vt[instance.name] == "SLVT"}
+        self.signature = frozenset((instance.name, instance.master) for instance in self.netlist.instances
+                                   if instance.master in masters and not masters[instance.master].is_physical)
 
     def leakage(self, table):
         """Leakage in nW by flavour, from one corner's table of masters."""
@@ -157,6 +167,34 @@ def estimate(window_mw, reference_mw, leakage_mw, scale):
     return (window_mw - reference_mw) * scale + leakage_mw
 
 
+def digest(path):
+    with open(path, "rb") as data:
+        return hashlib.sha256(data.read()).hexdigest()[:12]
+
+
+def read_record(path):
+    """Cell power of each window and the netlist's digest from the power
+    check's record."""
+    power = {}
+    netlist = None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if words[:1] == ["netlist"]:
+                match = re.match(r"netlist\s+(\S+) \(sha256 ([0-9a-f]{12})\)$", line.strip())
+                if not match:
+                    raise ValueError(f"{path}: netlist line not understood: {line.strip()}")
+                netlist = match.group(1), match.group(2)
+            elif words[:1] and words[0] in RUNS:
+                power[words[0]] = float(words[1])
+    missing = [name for name in RUNS if name not in power]
+    if missing:
+        raise ValueError(f"{path} has no cell power for the {', '.join(missing)} window")
+    if netlist is None:
+        raise ValueError(f"{path} names no netlist")
+    return power, netlist
+
+
 def ratios(args, reference_mw, leakage_mw, scale):
     full = estimate(args.full_mw, reference_mw, leakage_mw, scale)
     idle = estimate(args.idle_mw, reference_mw, leakage_mw, scale)
@@ -182,6 +220,12 @@ def main():
     parser.add_argument("--idle-mw", type=float, help="cell power of the idle window")
     parser.add_argument("--quarter-mw", type=float, help="cell power of the quarter-rate window")
     parser.add_argument("--window-period-ps", type=float, default=1176.0, help="core period of the windows")
+    parser.add_argument("--windows-run", help="run that measured the windows")
+    parser.add_argument("--measured", help="power check's record of this build, used when it is of this netlist")
+    parser.add_argument("--idle-error", type=float, default=IDLE_ERROR_PTS,
+                        help="error of an estimated idle ratio, in points")
+    parser.add_argument("--quarter-error", type=float, default=QUARTER_ERROR_PTS,
+                        help="error of an estimated quarter ratio, in points")
     parser.add_argument("--period-ps", type=float, default=1176.0, help="core period of the grade")
     parser.add_argument("--plan-slvt-mw", type=float, help="SLVT leakage to express in swapped cells")
     parser.add_argument("--max-slvt-pct", type=float, default=MAX_SLVT_PCT)
@@ -208,6 +252,23 @@ def main():
             return 1
         stages.append((name, path))
 
+    # A power record of another netlist is left for the given windows.
+    if args.measured:
+        try:
+            record, (record_netlist, record_digest) = read_record(args.measured)
+            netlist_digest = digest(args.netlist)
+        except (OSError, UnicodeDecodeError, ValueError, IndexError) as error:
+            verdict("vt_power_record", False, "-", f"power record not read: {error}")
+            return 1
+        if record_digest == netlist_digest:
+            args.full_mw, args.idle_mw, args.quarter_mw = (record[name] for name in RUNS)
+            args.window_period_ps = args.period_ps
+            args.reference = args.netlist
+            args.windows_run = f"the power check of this build ({args.measured})"
+        else:
+            print(f"power     {args.measured} is of {record_netlist} (sha256 {record_digest}), not of "
+                  f"{args.netlist} (sha256 {netlist_digest}), so it is not used")
+
     # --------------------------------------------------------------------------
     # Netlists
     # --------------------------------------------------------------------------
@@ -216,7 +277,10 @@ def main():
         masters = read_lef(args.lef)
         design = Design(args.netlist, masters, args.top, connect=True)
         staged = [(name, Design(path, masters, args.top)) for name, path in stages]
-        reference = Design(args.reference, masters, args.top) if args.reference else None
+        if args.reference == args.netlist:
+            reference = design
+        else:
+            reference = Design(args.reference, masters, args.top) if args.reference else None
     except (OSError, UnicodeDecodeError, ReadError) as error:
         print(f"FAIL  {'vt_read':22s} {'-':>7s}  netlist not read: {error}")
         return 2
@@ -284,9 +348,18 @@ def main():
     scale = args.window_period_ps / args.period_ps
     windows = args.reference is not None and readable["TT"]
     reference_mw = sum(reference.leakage(tables["TT"]).values()) / 1e6 if windows else None
+
+    # A ratio is measured where the netlist holds exactly the cells that the
+    # windows were measured on, and is otherwise given with its error.
+    def ratio_text(item, idle_pct, quarter_pct):
+        measured = item.signature == reference.signature
+        idle_basis = "measured" if measured else f"+/-{args.idle_error:.1f}"
+        quarter_basis = "measured" if measured else f"+/-{args.quarter_error:.1f}"
+        return f"{idle_pct:5.1f}% {idle_basis:8s} {quarter_pct:5.1f}% {quarter_basis}"
+
     if staged:
         print(f"{'stage':10s} {'cells':>7s} {'SLVT':>6s} {'share':>7s} {'added':>6s} {'added uW':>9s} "
-              f"{'TT uW':>9s}" + (f" {'idle':>7s} {'quarter':>8s}" if windows else ""))
+              f"{'TT uW':>9s}" + (f"  {'idle':>6s} {'':8s} {'quarter':>7s}" if windows else ""))
         previous = set()
         for name, stage in staged:
             added = stage.slvt - previous
@@ -300,11 +373,25 @@ def main():
                 line += f"{added_nw / 1e3:9.3f} {stage_mw * 1e3:9.3f}"
                 if windows:
                     _, _, _, idle_pct, quarter_pct = ratios(args, reference_mw, stage_mw, scale)
-                    line += f" {idle_pct:6.1f}% {quarter_pct:7.1f}%"
+                    line += "  " + ratio_text(stage, idle_pct, quarter_pct)
             else:
                 line += f"{'-':>9s} {'-':>9s}"
             print(line)
         print("          SLVT cells added against the stage before, leakage of the added cells at TT")
+        print()
+        corners = [corner for corner in ("TT", "SS") if readable[corner]]
+        print(f"{'stage':10s} {'SLVT':>6s} {'LVT':>6s} {'RVT':>6s}" + "".join(
+            f"  {corner + ' uW SLVT':>12s} {'LVT':>8s} {'RVT':>8s} {'total':>8s}" for corner in corners))
+        for name, stage in staged:
+            line = f"{name:10s}" + "".join(f" {stage.counts[vt]:6d}" for vt in VTS)
+            for corner in corners:
+                leak = stage.leakage(tables[corner])
+                line += f"  {leak['SLVT'] / 1e3:12.3f} {leak['LVT'] / 1e3:8.3f} {leak['RVT'] / 1e3:8.3f} " \
+                        f"{sum(leak.values()) / 1e3:8.3f}"
+            print(line)
+        print("          cells and their leakage by threshold voltage after each stage")
+        if windows:
+            print(f"          idle and quarter ratios from the windows of {args.windows_run or 'the command line'}")
         print()
 
     # --------------------------------------------------------------------------
@@ -341,14 +428,18 @@ def main():
     else:
         design_mw = sum(leakage["TT"].values()) / 1e6
         full, idle, quarter, idle_pct, quarter_pct = ratios(args, reference_mw, design_mw, scale)
+        measured = design.signature == reference.signature
         print(f"power     windows {args.full_mw:.3f}, {args.idle_mw:.3f}, {args.quarter_mw:.3f} mW at "
-              f"{args.window_period_ps:g} ps on {args.reference}, cell leakage {reference_mw * 1e3:.3f} uW at TT")
-        print(f"power     estimate at {args.period_ps:g} ps, cell leakage {design_mw * 1e3:.3f} uW at TT: "
-              f"workload {full:.3f}, idle {idle:.3f}, quarter {quarter:.3f} mW")
-        verdict("power_idle_pct", idle_pct <= args.max_idle_pct, f"{idle_pct:.1f}",
-                f"estimated cell power of the idle window over the workload's, at most {args.max_idle_pct:g}%")
-        verdict("power_quarter_pct", quarter_pct <= args.max_quarter_pct, f"{quarter_pct:.1f}",
-                f"estimated cell power of the quarter window over the workload's, at most {args.max_quarter_pct:g}%")
+              f"{args.window_period_ps:g} ps on {args.reference} from {args.windows_run or 'the command line'}, "
+              f"cell leakage {reference_mw * 1e3:.3f} uW at TT")
+        print(f"power     {'measured' if measured else 'estimate'} at {args.period_ps:g} ps, cell leakage "
+              f"{design_mw * 1e3:.3f} uW at TT: workload {full:.3f}, idle {idle:.3f}, quarter {quarter:.3f} mW"
+              + ("" if measured else f", {args.reference} holds other cells than this netlist"))
+        for name, pct, limit, error in (("idle", idle_pct, args.max_idle_pct, args.idle_error),
+                                        ("quarter", quarter_pct, args.max_quarter_pct, args.quarter_error)):
+            basis = "measured" if measured else f"estimated (+/-{error:.1f} points)"
+            verdict(f"power_{name}_pct", pct <= limit, f"{pct:.1f}",
+                    f"{basis} cell power of the {name} window over the workload's, at most {limit:g}%")
 
         # ----------------------------------------------------------------------
         # Planning figures

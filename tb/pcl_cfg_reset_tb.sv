@@ -7,7 +7,6 @@
 
 module pcl_cfg_reset_tb;
 
-  localparam real CORE_PERIOD_NS = 1.176;
   localparam real CFG_PERIOD_NS  = 5.0;
   localparam int  POWER_UP_CYCLES = 8;
   localparam int  ACCESS_LIMIT    = 40;
@@ -43,9 +42,20 @@ module pcl_cfg_reset_tb;
 
   logic clk_core = 1'b0;
   logic clk_cfg  = 1'b0;
+  real  core_period_ns;
 
-  always #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
-  always #(CFG_PERIOD_NS / 2.0)  clk_cfg  = ~clk_cfg;
+  // The core period has no default, so that a run cannot fall back to the
+  // other grade's clock.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || core_period_ns <= 0.0) begin
+      $display("FAIL  cfg_reset no clk_core period given (+period_ns)");
+      $fatal(1, "cfg_reset: no clk_core period");
+    end
+    $display("cfg_reset clk_core period %0.3f ns, clk_cfg period %0.3f ns", core_period_ns, CFG_PERIOD_NS);
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  always #(CFG_PERIOD_NS / 2.0) clk_cfg = ~clk_cfg;
 
   logic        rst_core_n    = 1'b0;
   logic        rst_cfg_n     = 1'b0;
@@ -505,7 +515,7 @@ module pcl_cfg_reset_tb;
       send_beat(1'b1, 1'b1);
       while (reset_edges < 2) tick();
     join
-    while (trailer_beats < 4 && reset_edges < DRAIN_LIMIT * CORE_PERIOD_NS / CFG_PERIOD_NS + 2)
+    while (trailer_beats < 4 && reset_edges < DRAIN_LIMIT * core_period_ns / CFG_PERIOD_NS + 2)
       tick();
     tick();
     rst_cfg_n = 1'b1;
@@ -527,9 +537,11 @@ module pcl_cfg_reset_tb;
       if (reported[name] > REPORT_LIMIT)
         $display("FAIL  cfg_reset %s: %0d more not printed", name, reported[name] - REPORT_LIMIT);
     if (failures == 0) begin
-      $display("PASS  cfg_reset %0d checks in %0d clk_cfg cycles", checks, cfg_cycles);
+      $display("PASS  cfg_reset %0d checks in %0d clk_cfg cycles, clk_core period %0.3f ns",
+               checks, cfg_cycles, core_period_ns);
     end else begin
-      $display("FAIL  cfg_reset %0d of %0d checks in %0d clk_cfg cycles", failures, checks, cfg_cycles);
+      $display("FAIL  cfg_reset %0d of %0d checks in %0d clk_cfg cycles, clk_core period %0.3f ns",
+               failures, checks, cfg_cycles, core_period_ns);
       $error("cfg_reset: %0d failures", failures);
     end
     $finish;

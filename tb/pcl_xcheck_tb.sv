@@ -7,7 +7,6 @@
 
 module pcl_xcheck_tb;
 
-  localparam real CORE_PERIOD_NS = 1.176;
   localparam real CFG_PERIOD_NS  = 5.0;
   localparam int  RESET_CYCLES   = 8;
   localparam int  SETTLE_CYCLES  = 4;
@@ -20,9 +19,20 @@ module pcl_xcheck_tb;
   logic clk_cfg    = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_cfg_n  = 1'b0;
+  real  core_period_ns;
 
-  always #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
-  always #(CFG_PERIOD_NS / 2.0)  clk_cfg  = ~clk_cfg;
+  // The core period has no default, so that a run cannot fall back to the
+  // other grade's clock.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || core_period_ns <= 0.0) begin
+      $display("FAIL  xcheck no clk_core period given (+period_ns)");
+      $fatal(1, "xcheck: no clk_core period");
+    end
+    $display("xcheck clk_core period %0.3f ns, clk_cfg period %0.3f ns", core_period_ns, CFG_PERIOD_NS);
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  always #(CFG_PERIOD_NS / 2.0) clk_cfg = ~clk_cfg;
 
   logic [63:0] m_axis_tdata;
   logic        m_axis_tvalid;
@@ -122,10 +132,12 @@ module pcl_xcheck_tb;
     repeat (idle_cycles) @(negedge clk_core);
 
     if (failures == 0)
-      $display("PASS  xcheck control outputs known from %0d cycles into reset through %0d idle cycles after it",
-               SETTLE_CYCLES, idle_cycles);
-    else
+      $display("PASS  xcheck control outputs known from %0d cycles into reset through %0d idle cycles after it, clk_core period %0.3f ns",
+               SETTLE_CYCLES, idle_cycles, core_period_ns);
+    else begin
+      $display("FAIL  xcheck %0d control outputs unknown, clk_core period %0.3f ns", failures, core_period_ns);
       $error("xcheck: %0d control outputs unknown", failures);
+    end
     $finish;
   end
 
