@@ -107,14 +107,14 @@ VT_CHECK    = $(PYTHON) scripts/vt_mix.py $(LEF_ARGS) $(addprefix --tt-lib ,$(ca
               $(addprefix --ss-lib ,$(call corner_libs,SS))
 VT_LIMITS  ?= --max-slvt-pct 32 --max-idle-pct 15 --max-quarter-pct 40
 
-# Cell power of the grade's measured windows, run W8 at 850 MHz on the
-# netlist of the hand-off views and run W9 at 1 GHz on that of run R15. The
+# Cell power of the grade's measured windows, runs W10 (850 MHz) and W11
+# (1 GHz) on the netlists of the hand-off views. The
 # power check's record of this build replaces them when it is of the checked
 # netlist. On any other netlist the ratios are estimates with their error.
-VT_WINDOWS_850mhz := --full-mw 4.698 --idle-mw 0.603 --quarter-mw 1.436 --window-period-ps 1176 \
-                     --reference views/pcl.v --windows-run "run W8"
-VT_WINDOWS_1ghz   := --full-mw 5.781 --idle-mw 0.701 --quarter-mw 1.721 --window-period-ps 1000 \
-                     --reference views/1ghz/pcl_1ghz.v --windows-run "run W9"
+VT_WINDOWS_850mhz := --full-mw 4.678 --idle-mw 0.595 --quarter-mw 1.427 --window-period-ps 1176 \
+                     --reference views/pcl.v --windows-run "run W10"
+VT_WINDOWS_1ghz   := --full-mw 5.807 --idle-mw 0.751 --quarter-mw 1.783 --window-period-ps 1000 \
+                     --reference views/1ghz/pcl_1ghz.v --windows-run "run W11"
 VT_POWER          ?= $(VT_WINDOWS_$(GRADE)) $(addprefix --measured ,$(wildcard $(POWER)/record.txt))
 
 # vt_stage NAME,DATABASE: the stage's netlist, written again when the database
