@@ -523,3 +523,82 @@ A review of release 1.4 found the points below.
      - minor
      - The congestion figures and picture are reported for each grade, and the route is kept free of overflow.
      - ``runs/pcl_1ghz_congestion.png``, run R15
+
+13. Review of release 1.5
+=========================
+
+A review of release 1.5 found the points below in its leakage, clock and
+checks. Release 1.6 answers them with no change to the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F16
+     - The 1 GHz grade's SLVT cells leaked 52.3 uW at TT (63% of the cells' 82.8 uW) against the 40 uW that the budget gives them: the timing-driven placement swapped 2,279 cells to SLVT on ideal clocks and the repair after global route 2,272 more, and the router's power recovery with footprint matching changed no cell.
+     - moderate
+     - The placement of the 1 GHz grade may not use SLVT. A recovery stage on the routed database swaps cells of both grades to a slower threshold voltage of the same size (SLVT to LVT, LVT to RVT) while each path keeps the grade's setup aim at SS on extracted wires and hold at FF, and leaves the clock tree, macro taps and gates, hold buffers, spares and ties as they are. The router's recovery swaps no threshold voltage with or without footprint matching, since the kit's libraries carry no cell footprint (tool notes). The repair that touches failing paths only stopped short of the grade's aim, so both repairs after placement stay full and the recovery stage takes back what they swap (run G3).
+     - ``make check-vt`` (each stage, TT and SS), runs G3, R21, R22, W10, W11
+   * - F17
+     - The 1 GHz grade's register skew was 34.6 ps at SS against the project's 30 ps, and the README placed its late end behind three clock gates, while the RTL gates those registers in two levels.
+     - minor
+     - The write-back buffer's mark registers sit behind the unit gate and their entry's gate, two levels of the RTL's clock gate and no third. The late end came from the tree stage's leaf balance, which resized two of their leaf buffers on the placement's estimate, whose per-leaf error is several times the skew it corrects. A second balance on the routed database swaps leaf buffers only between the L and R twins of one size, which changes no wire.
+     - ``make check-clock`` on both grades, runs G3, R21, R22
+   * - F18
+     - The register port's reset bench and the X-propagation bench ran the core clock at 1.176 ns in both grades, so the 1 GHz ratio of the two clocks was never simulated.
+     - minor
+     - Both benches take the grade's core period and fail without it.
+     - ``make check-cfg-reset``, ``make check-xcheck`` (both grades)
+   * - F19
+     - ``make check-vt``'s idle estimate (13.6%) overstated the measured 12.1% by the whole spread that the budget allows between layouts.
+     - minor
+     - The estimate starts from the grade's own measured windows on the hand-off netlist, uses the power check's record where it is of the checked netlist, and states its error beside each figure.
+     - ``make check-vt`` (both grades), runs W10 and W11
+
+14. Narrow-wall binning
+=======================
+
+A review of a first plan to bin the ``narrow8`` frame of run F2 at 0.9
+pixels per lane per cycle, which changed the write-back buffer, found the
+faults below. Release 1.6 measures the limit with a cycle model and leaves
+the RTL as it is; run F3 answers each fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - With both lanes missing in one bank every cycle and one read a cycle, a queued read can leave after its entry is taken again: entry 9 allocated in cycle 4, read in cycle 9, due in 13 and evicted in 12, whose write-back zeroes the bank word's other counts. The flush waited only for reads in flight.
+     - serious
+     - Every variant of the model keeps the rule that an entry whose read is queued or in flight is never taken, allocation waiting instead, and the flush waits for queued reads. The RTL is unchanged.
+     - Run F3, section 3
+   * - N2
+     - Two allocations to different banks in one cycle return their reads together four cycles later, and the buffer's one fill port fills only one entry.
+     - serious
+     - Every variant keeps one fill a cycle; a second fill port is priced apart and moves the ``narrow8`` rate by -0.009 to +0.001.
+     - Run F3, section 3
+   * - N3
+     - Each wall stands in one lateral column, so both lanes' misses fall in one single-port bank; lifting the allocation rate alone gains nothing there, and an unlimited queue with the same credits is not the bank bound.
+     - moderate
+     - Every variant keeps one access a bank a cycle and lifts the allocation rate with queued reads, the write-back queue (up to 64 slots) and the point queues; the bound is each wall run's bank accesses against its input time; the model equals the RTL cause by cause on the five frames of run F2.
+     - Run F3, sections 2 to 4
+   * - N4
+     - With Q write-backs parked across a wall run the walls alone lose several thousand cycles for Q of 2 to 24 against 3,558 allowed, so 0.9 needs 16 to 24 parked words, more storage than a modest area allows.
+     - moderate
+     - No RTL change in release 1.6. The bound, the smallest variant that reaches 0.9 (two allocations a cycle, a read backlog of 4, 16 slots, 80-point queues) and its synthesized area (2,378 um2 more at 1.176 ns) are given; the die ceiling stays.
+     - Run F3, sections 4 and 5
+   * - N5
+     - ``u_wbuf.g_look[1].tag[6]`` to ``g_slot[0].u_cg_slot`` is the worst gate enable, -93.6 ps at 1.000 ns before the grade's repair (run G1), and a second allocation or deeper queue lengthens this one-cycle loop.
+     - moderate
+     - Each candidate is synthesized at both periods and its slack on that path and on the worst slot gate reported; the 16-slot candidate's worst slot gate falls to -131.1 ps at 1.176 ns.
+     - Run F3, section 5

@@ -1348,6 +1348,32 @@ The frames held to the rate have up to 0.10 misses a pixel. The harsher
 because its misses come in bursts on two banks and its lanes often miss
 different words in one cycle.
 
+Run F3 measured that frame's bound with a cycle model of the input, the
+point queues and the buffer (``model/wbuf_bound.py``), which equals the
+RTL's lost cycles cause by cause on all five frames. Every binned point of
+``narrow8`` lies in lateral column 24 (bank 1) or 39 (bank 2), so a wall
+run, a stretch of one line in one bank, needs its reads and the write-backs
+of its own words in that bank, one access a cycle, and at most as many
+write-backs as the queue parks can wait past its end. At 0.9 the frame has
+35,556 cycles, 31,997 of which issue pixels, so it may lose 3,559. With the
+queues' slack of 32 points a lane and the RTL's own 15,283 misses, the
+present buffer (two slots) loses at least 3,988 cycles, so the frame takes
+at least 35,985 cycles and bins at 0.8893 at most, whatever the order of
+its accesses; the RTL loses 9,516. Counting each run's input time alone,
+with the misses in pixel order, the walls lose at least 5,462, 4,502,
+3,332 and 2,300 cycles with 2, 8, 16 and 24 parked write-backs.
+
+One allocation a cycle stays near 0.775 at any queue depth up to 64 slots,
+since a word missed again waits behind the whole queue. The smallest
+variant of the model that reached 0.9 allocates two misses a cycle with a
+backlog of four queued reads, keeps one fill a cycle, parks 16 write-backs
+and holds 80 points a lane in the point queues (0.9008, every other frame
+at 1.0001). Synthesized from a variant RTL kept out of the release, it adds
+about 4,250 flops and 2,378 um2 at 1.176 ns, 29% of the standard cells and
+more than the die ceiling leaves, and its worst slot gate falls from
++195.3 to -131.1 ps at 1.176 ns. The buffer therefore stays as it is; a
+later release that changes it starts from run F3's candidate table.
+
 15. RTL freeze
 ==============
 
