@@ -1531,7 +1531,12 @@ netlist differed by 1.5 points (run V1), so a layout not yet built may
 spend 0.7 points, about 40 uW at TT, on SLVT. The 32% of cells is the outer
 bound.
 
-SLVT enters only in the layout. Synthesis maps to LVT and RVT, and the
+Release 1.6 keeps SLVT out of the placement, which times ideal clocks,
+and adds a recovery stage on the routed database that swaps cells back to
+a slower threshold voltage of the same size wherever each path keeps the
+grade's setup aim; run R22 ends with 1,229 SLVT cells leaking 17.7 uW at TT
+and 46.4 uW of cell leakage in all (release 1.5, described below: 4,132
+and 82.8 uW). SLVT enters only in the layout. Synthesis maps to LVT and RVT, and the
 layout's timing repairs may swap a cell to SLVT where sizing and LVT do not
 make its path, since sizing costs area and LVT a tenth of SLVT's leakage.
 The timing-driven placement repairs on ideal clocks. The repair after the
@@ -1598,14 +1603,14 @@ record 3, read     71.3 ps      38.1 ps      81.5      34.3     217.2      93.3
 record 3, write    71.6 ps      37.6 ps      602.1     24.8     -          583.9
 ================== ============ ============ ========= ======== ========== ======
 
-The register skew of ``clk_core`` is 34.6 ps at SS, over the 30 ps target.
-The leaf balance measured 18.8 ps at the tree stage, and the late end after
-routing is the mark registers of the write-back buffer's entry store,
-behind three clock gates, and the descriptor's trailer registers. A second
-balance on the extracted wires came to 27.4 ps but gave 34.4 ps once its
-471 resized buffers were routed again (run G2). The tree has 1,279 buffers
-and inverters on up to 12 levels, with insertion delays of 365.9 to 400.4 ps
-(mean 381.1 ps) at SS. The timer charges up to 40.6 ps of the period to the
+Release 1.5's register skew was 34.6 ps at SS. Its late end was the write-back
+buffer's mark registers, which sit behind two levels of the RTL's clock gate
+(the unit gate and their entry's gate), where the tree stage's leaf balance
+had resized two leaf buffers on the placement's estimate. Release 1.6 adds a
+leaf balance on the routed database that swaps leaf buffers only between
+the L and R twins of one size, which changes no wire: the register skew is
+24.8 ps at SS in run R22 (25.1 ps at 850 MHz, run R21), with insertion
+delays of 393.7 to 418.6 ps (mean 404.9 ps) at SS. The timer charges up to 40.6 ps of the period to the
 clock on the 100 worst setup paths, 30.6 ps on average.
 
 16.6 Views

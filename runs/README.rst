@@ -59,6 +59,17 @@ R16   0d565e0   full sign-off  +61.8 ps   0         +10.5 ps   0          0     
 W9    0d565e0   power check    n/a        n/a       n/a        n/a        n/a    n/a         power-9
 R17   43b1dc3   release run    +61.8 ps   0         +10.5 ps   0          0      16,577      release-6
 R18   43b1dc3   release run    +40.9 ps   0         +11.1 ps   0          0      16,699      release-6
+F3    5a72344   cycle model    n/a        n/a       n/a        n/a        n/a    n/a         frames-3
+G3    5a72344   layouts        n/a        n/a       n/a        n/a        n/a    n/a         grade-3
+R19   86ef10a   full sign-off  +61.5 ps   0         +10.7 ps   0          0      16,581      release-7
+R20   86ef10a   full sign-off  +35.8 ps   0         +11.8 ps   0          0      16,736      release-7
+W10   86ef10a   power check    n/a        n/a       n/a        n/a        n/a    n/a         release-7
+W11   86ef10a   power check    n/a        n/a       n/a        n/a        n/a    n/a         release-7
+R21   5c3ce18   full sign-off  +61.5 ps   0         +10.7 ps   0          0      16,581      release-7
+R22   5c3ce18   full sign-off  +35.8 ps   0         +11.8 ps   0          0      16,736      release-7
+D4    5c3ce18   metal ECO      +61.5 ps   0         +10.7 ps   n/a        0      16,581      release-7
+R23   2d2981c   release run    +61.5 ps   0         +10.7 ps   0          0      16,581      release-7
+R24   2d2981c   release run    +35.8 ps   0         +11.8 ps   0          0      16,736      release-7
 ===== ========= ============== ========== ========= ========== ========== ====== =========== ==========
 
 Run G1 read the layout of run R12 at the 1 GHz grade's core period of
