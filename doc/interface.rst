@@ -361,11 +361,21 @@ dropped until the next commit. The staged and active registers and the
 status counters are cleared, and the frame number starts again from 0.
 
 The core reset is reported to the ``clk_cfg`` side by a level that the reset
-sets and that stays set until the ``clk_cfg`` side has answered, so that a
-reset of one ``clk_core`` cycle is never missed. While the report or its
-answer stands, no access is performed and no new access is captured. A
-register access that has not been acknowledged when the report arrives is
-abandoned without an acknowledge. The master still holds it, so it is
+sets. The ``clk_cfg`` side holds a second level, the answer, high while it is
+out of reset, has waited out the quiet time of section 7.2 and sees no
+report. It answers a report by lowering the answer and clearing its request
+in the same cycle. The report stays set until the core sees the answer and
+the request both low, so that a reset of one ``clk_core`` cycle is never
+missed, and a level that the ``clk_cfg`` side held before it saw the report
+cannot end it. The answer rises again once the report has been seen low. The
+core performs no access while the report is set or the answer is seen low,
+and the ``clk_cfg`` side captures no new access while it sees the report or
+its answer is low. A register port reset lowers the answer too, so the
+exchange starts again after either reset, whatever their order and whatever
+the ``clk_cfg`` side's unreset flops held at power-up, and no access is
+performed from fields that were never captured. A register access that has
+not been acknowledged when the report arrives is abandoned without an
+acknowledge. The master still holds it, so it is
 captured afresh once the exchange has completed, and it is then performed on
 the reset registers. An access that the core performed before the reset can
 still be acknowledged after the reset starts, and a write that was performed
@@ -380,7 +390,9 @@ before the core reset is lost to the reset.
 core keeps its registers and goes on with its frames. An access that had not
 been acknowledged when ``rst_cfg_n`` went low may or may not have been
 performed. After the reset the ``clk_cfg`` side captures no request until it
-has seen the acknowledge low in seven consecutive ``clk_cfg`` cycles. A
+has seen the acknowledge low in seven consecutive ``clk_cfg`` cycles, and
+its answer (section 7.1) stays low until then, so the core performs no
+access either. A
 request cleared by a short reset can still reach the core and return an
 acknowledge after the reset ends, and the wait lets that acknowledge rise and
 fall before a new request can take it. The wait holds while ``clk_core`` is

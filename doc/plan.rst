@@ -304,9 +304,9 @@ presents the next request. Every request gets exactly one acknowledge with its
 own data.
 
 The crossing is a four-phase level handshake. On the ``clk_cfg`` side a
-request flop captures a request only while the synchronized acknowledge is low
-and no core reset is being reported, and is cleared when the acknowledge is
-seen high. The request flop, not the pin, crosses into ``clk_core`` through a
+request flop captures a request only while the synchronized acknowledge is
+low, no core reset is being reported and the answer below is high, and is
+cleared when the acknowledge is seen high. The request flop, not the pin, crosses into ``clk_core`` through a
 two-flop synchronizer. The address and data cross as held data qualified by
 the synchronized request. The core performs the access once on the rising
 request, and returns the acknowledge as a level through a second two-flop
@@ -315,11 +315,16 @@ the next request is captured only after the acknowledge is seen low again. One
 access takes about six ``clk_cfg`` cycles.
 
 A core reset is reported to the ``clk_cfg`` side by a level that the core
-reset sets and that stays set until the ``clk_cfg`` side has seen it and
-answered. That answer is itself a level, which the core sees and which is
-withdrawn once the report has fallen. The core serves no request until this
-exchange has completed, so a short core reset can never be missed or leave a
-stale acknowledge.
+reset sets. The ``clk_cfg`` side's answer is a level that it holds high while
+it is out of reset, past its quiet time and sees no report. It answers the
+report by lowering the answer in the same cycle as it clears its request,
+and raises it again once the report has fallen. The core drops the report
+only when it sees the answer and the request both low, and serves a request
+only while the report is low and the answer is seen high. The port reset
+lowers the answer as well, so either reset restarts the exchange, and a
+level that the ``clk_cfg`` side's unreset flops held at power-up can neither
+end the report nor start an access. A short core reset is never missed and
+leaves no stale acknowledge.
 
 6. Labeling pass
 ================

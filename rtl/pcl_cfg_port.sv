@@ -73,7 +73,7 @@ module pcl_cfg_port (
   end
 
   // Request flop
-  assign capture = cfg_req && !request && !ack_seen && !report_seen && !answer && quiet;
+  assign capture = cfg_req && !request && !ack_seen && !report_seen && answer && quiet;
   assign accept  = request && ack_seen && !report_seen;
 
   always_ff @(posedge clk_cfg) begin
@@ -101,12 +101,17 @@ module pcl_cfg_port (
 
   assign cfg_ack = ack_pulse && !rst_cfg;
 
-  // Answer to a core reset report
+  // Answer level
+  // High while this side is out of reset, has waited out the quiet time and
+  // sees no core reset report; its fall answers a report. It falls in the
+  // same cycle as a request that the report clears, and it is low from the
+  // port reset until the quiet time has passed, so that either reset starts
+  // the exchange with the core again.
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin
       answer <= 1'b0;
     end else begin
-      answer <= report_seen;
+      answer <= quiet && !report_seen;
     end
   end
 
@@ -164,18 +169,23 @@ module pcl_cfg_port (
   );
 
   // Reset report
-  // Set by the core reset and held until the port side answers. No access
-  // is served while the report or its answer stands.
+  // Set by the core reset and held until the answer and the request are both
+  // seen low. The register port side lowers both together, when it sees the
+  // report or when it is reset, and raises the answer again only after the
+  // report has fallen, so the report is never taken as answered by a level
+  // that the register port side held before it saw the report or its own
+  // reset. The core serves a request only while the report is low and the
+  // answer is seen high.
   always_ff @(posedge clk) begin
     if (rst) begin
       report <= 1'b1;
-    end else if (answer_seen) begin
+    end else if (!answer_seen && !request_seen) begin
       report <= 1'b0;
     end
   end
 
   // Access on the rising request
-  assign acc_valid = request_seen && !ack && !report && !answer_seen && !rst;
+  assign acc_valid = request_seen && answer_seen && !ack && !report && !rst;
   assign acc_write = held_we;
   assign acc_addr  = held_addr;
   assign acc_wdata = held_wdata;

@@ -409,23 +409,42 @@ check-xcheck: check-xcheck-rtl check-xcheck-netlist
 CORE_PERIOD_PATTERN := $(subst .,\.,$(CORE_PERIOD_NS))
 XCHECK_PASS          = grep -qE '^PASS  xcheck .*, clk_core period $(CORE_PERIOD_PATTERN) ns$$' $(1)
 
+# Each view runs once for each order of the resets, and the orders with the
+# core reset ended first make register accesses after both.
+XCHECK_RESETS := together core_first core_then_port core_before_clock
+
+# xcheck_runs FILE_LIST,LOG_STEM,PLUSARGS: every order of the resets, each
+# held to its verdict. The RTL runs also compare the read data.
+xcheck_runs = failed=0; for resets in $(XCHECK_RESETS); do \
+	  log=$(2)_$$resets.log; \
+	  $(call simulate,$(1),pcl_xcheck_tb,$$log,+period_ns=$(CORE_PERIOD_NS) +resets=$$resets $(3)); status=$$?; \
+	  echo "resets    $$resets"; grep -E '^(PASS|FAIL)  xcheck' $$log || tail -12 $$log; \
+	  [ $$status -eq 0 ] && $(call XCHECK_PASS,$$log) || failed=1; \
+	done; [ $$failed -eq 0 ]
+
 check-xcheck-rtl:
 	$(call file_list,$(CHECKS)/xcheck/rtl.f,$(RTL_FILES) $(wildcard tb/models/*.sv) \
 	  $(RTL_CELL_MODELS) tb/pcl_xcheck_tb.sv)
-	$(call simulate,$(CHECKS)/xcheck/rtl.f,pcl_xcheck_tb,$(CHECKS)/xcheck/rtl.log,+period_ns=$(CORE_PERIOD_NS)); status=$$?; \
-	  grep -v '^\s*$$' $(CHECKS)/xcheck/rtl.log | tail -12; \
-	  [ $$status -eq 0 ] && $(call XCHECK_PASS,$(CHECKS)/xcheck/rtl.log)
+	$(call xcheck_runs,$(CHECKS)/xcheck/rtl.f,$(CHECKS)/xcheck/rtl,+check_data)
 
 check-xcheck-netlist: $(FLAVOUR_MODELS)
 	$(call file_list,$(CHECKS)/xcheck/netlist.f,$(GATE_MODELS) $(CHECK_NETLIST) tb/pcl_xcheck_tb.sv)
 	@echo "netlist   $(CHECK_NETLIST)"
-	$(call simulate,$(CHECKS)/xcheck/netlist.f,pcl_xcheck_tb,$(CHECKS)/xcheck/netlist.log,+period_ns=$(CORE_PERIOD_NS)); status=$$?; \
-	  grep -v '^\s*$$' $(CHECKS)/xcheck/netlist.log | tail -12; \
-	  [ $$status -eq 0 ] && $(call XCHECK_PASS,$(CHECKS)/xcheck/netlist.log)
+	$(call xcheck_runs,$(CHECKS)/xcheck/netlist.f,$(CHECKS)/xcheck/netlist)
+
+# The bad register port takes the answer level that it powers up with as the
+# answer to a core reset. Its netlist leaves cfg_ack unknown after a core
+# reset that ends while clk_cfg is stopped, and no access is acknowledged.
+CFG_PORT_BAD       := $(CHECK_CASES)/cfg_port_power_up_bad.sv
+XCHECK_BAD_NETLIST := $(CHECKS)/bad/xcheck_netlist/pcl.v
+
+$(XCHECK_BAD_NETLIST): RTL_FILES := $(patsubst rtl/pcl_cfg_port.sv,$(CFG_PORT_BAD),$(RTL_FILES))
+$(XCHECK_BAD_NETLIST): $(RTL_FILES) $(CFG_PORT_BAD) $(FLOW_SDC) tools/synth.tcl tools/tools.mk
+	$(call synthesize,$@)
 
 # The unreset valid output must fail at the grade's period, and the bench
-# must stop when it is given no period.
-check-xcheck-bad:
+# must stop when it is given no period or an unknown order of the resets.
+check-xcheck-bad: $(FLAVOUR_MODELS) $(XCHECK_BAD_NETLIST)
 	$(call file_list,$(CHECKS)/bad/xcheck.f,$(CHECK_CASES)/xcheck_bad.sv tb/pcl_xcheck_tb.sv)
 	if $(call simulate,$(CHECKS)/bad/xcheck.f,pcl_xcheck_tb,$(CHECKS)/bad/xcheck.log,+period_ns=$(CORE_PERIOD_NS)); then \
 	  cat $(CHECKS)/bad/xcheck.log; echo "xcheck passed an unreset valid output"; exit 1; fi
@@ -434,6 +453,14 @@ check-xcheck-bad:
 	if $(call simulate,$(CHECKS)/bad/xcheck.f,pcl_xcheck_tb,$(CHECKS)/bad/xcheck_no_period.log,); then \
 	  cat $(CHECKS)/bad/xcheck_no_period.log; echo "xcheck ran without a core period"; exit 1; fi
 	grep '^FAIL  xcheck no clk_core period given' $(CHECKS)/bad/xcheck_no_period.log
+	if $(call simulate,$(CHECKS)/bad/xcheck.f,pcl_xcheck_tb,$(CHECKS)/bad/xcheck_no_order.log,+period_ns=$(CORE_PERIOD_NS) +resets=none); then \
+	  cat $(CHECKS)/bad/xcheck_no_order.log; echo "xcheck ran with an unknown order of the resets"; exit 1; fi
+	grep '^FAIL  xcheck reset order none unknown' $(CHECKS)/bad/xcheck_no_order.log
+	$(call file_list,$(CHECKS)/bad/xcheck_netlist.f,$(GATE_MODELS) $(XCHECK_BAD_NETLIST) tb/pcl_xcheck_tb.sv)
+	if $(call simulate,$(CHECKS)/bad/xcheck_netlist.f,pcl_xcheck_tb,$(CHECKS)/bad/xcheck_netlist.log,+period_ns=$(CORE_PERIOD_NS) +resets=core_before_clock); then \
+	  cat $(CHECKS)/bad/xcheck_netlist.log; echo "xcheck passed an unknown cfg_ack after the core reset"; exit 1; fi
+	grep '^FAIL  xcheck cfg_ack is x' $(CHECKS)/bad/xcheck_netlist.log
+	grep -E '^FAIL  xcheck 3 of 3 register accesses failed, clk_core period $(CORE_PERIOD_PATTERN) ns$$' $(CHECKS)/bad/xcheck_netlist.log
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -542,16 +569,28 @@ check-macro-clock-bad:
 CFG_RESET       := $(CHECKS)/cfg_reset
 CFG_RESET_BAD   := $(CHECKS)/bad/cfg_reset
 CFG_RESET_BENCH  = $(wildcard tb/models/*.sv) $(RTL_CELL_MODELS) tb/pcl_cfg_reset_tb.sv
+CFG_RESET_PASS   = grep -qE '^PASS  cfg_reset [0-9]+ checks in [0-9]+ clk_cfg cycles, clk_core period $(CORE_PERIOD_PATTERN) ns$$' $(1)
+
+# Each run starts from its own power-up state of the port's unreset flops:
+# a held write of COMMIT or of IMAGE with the answer high, or a held write of
+# HEIGHT with the answer low.
+CFG_RESET_POWER_UP := commit image answer
 
 check-cfg-reset:
 	$(call file_list,$(CFG_RESET)/rtl.f,$(RTL_FILES) $(CFG_RESET_BENCH))
-	$(call simulate,$(CFG_RESET)/rtl.f,pcl_cfg_reset_tb,$(CFG_RESET)/rtl.log,+period_ns=$(CORE_PERIOD_NS)); status=$$?; \
-	  grep -E '^(PASS|FAIL)  cfg_reset' $(CFG_RESET)/rtl.log || tail -20 $(CFG_RESET)/rtl.log; \
-	  [ $$status -eq 0 ] && grep -qE '^PASS  cfg_reset [0-9]+ checks in [0-9]+ clk_cfg cycles, clk_core period $(CORE_PERIOD_PATTERN) ns$$' \
-	    $(CFG_RESET)/rtl.log
+	failed=0; for state in $(CFG_RESET_POWER_UP); do \
+	  log=$(CFG_RESET)/rtl_$$state.log; \
+	  $(call simulate,$(CFG_RESET)/rtl.f,pcl_cfg_reset_tb,$$log,+period_ns=$(CORE_PERIOD_NS) +power_up=$$state); status=$$?; \
+	  grep -E '^(PASS|FAIL)  cfg_reset' $$log || tail -20 $$log; \
+	  [ $$status -eq 0 ] && $(call CFG_RESET_PASS,$$log) || failed=1; \
+	done; [ $$failed -eq 0 ]
 
-# The copy of the top level never asserts the register port's reset. It must
-# fail at the grade's period, and the bench must stop when given no period.
+# The copy of the top level never asserts the register port's reset, so the
+# request that the port powers up with is never cleared and the first read
+# is never acknowledged. It must fail at the grade's period, and the bench
+# must stop when given no period or an unknown power-up state. The bad
+# register port performs the held write before the port reset, so it must
+# fail the power-up reads alone from the COMMIT and IMAGE states.
 check-cfg-reset-bad:
 	mkdir -p $(CFG_RESET_BAD)
 	sed "s/rst_cfg <= !rst_cfg_n;/rst_cfg <= 1'b0;/" rtl/pcl.sv > $(CFG_RESET_BAD)/pcl.sv
@@ -559,13 +598,26 @@ check-cfg-reset-bad:
 	$(call file_list,$(CFG_RESET_BAD)/rtl.f,$(patsubst rtl/pcl.sv,$(CFG_RESET_BAD)/pcl.sv,$(RTL_FILES)) $(CFG_RESET_BENCH))
 	if $(call simulate,$(CFG_RESET_BAD)/rtl.f,pcl_cfg_reset_tb,$(CFG_RESET_BAD)/rtl.log,+period_ns=$(CORE_PERIOD_NS)); then \
 	  cat $(CFG_RESET_BAD)/rtl.log; echo "the port reset checks passed a port reset that never asserts"; exit 1; fi
-	grep -m1 -E '^FAIL  cfg_reset ack_in_reset: cfg_ack is x after edge 1 with rst_cfg_n low' \
+	grep -m1 -E '^FAIL  cfg_reset no_ack: no acknowledge for the read of 0x001 within [0-9]+ cycles' \
 	  $(CFG_RESET_BAD)/rtl.log
 	grep -E '^FAIL  cfg_reset [0-9]+ of [0-9]+ checks in [0-9]+ clk_cfg cycles, clk_core period $(CORE_PERIOD_PATTERN) ns$$' \
 	  $(CFG_RESET_BAD)/rtl.log
 	if $(call simulate,$(CFG_RESET_BAD)/rtl.f,pcl_cfg_reset_tb,$(CFG_RESET_BAD)/no_period.log,); then \
 	  cat $(CFG_RESET_BAD)/no_period.log; echo "the port reset bench ran without a core period"; exit 1; fi
 	grep '^FAIL  cfg_reset no clk_core period given' $(CFG_RESET_BAD)/no_period.log
+	if $(call simulate,$(CFG_RESET_BAD)/rtl.f,pcl_cfg_reset_tb,$(CFG_RESET_BAD)/no_state.log,+period_ns=$(CORE_PERIOD_NS) +power_up=none); then \
+	  cat $(CFG_RESET_BAD)/no_state.log; echo "the port reset bench ran from an unknown power-up state"; exit 1; fi
+	grep '^FAIL  cfg_reset power-up state none unknown' $(CFG_RESET_BAD)/no_state.log
+	$(call file_list,$(CFG_RESET_BAD)/power_up.f,$(patsubst rtl/pcl_cfg_port.sv,$(CFG_PORT_BAD),$(RTL_FILES)) $(CFG_RESET_BENCH))
+	for state in commit image; do \
+	  log=$(CFG_RESET_BAD)/power_up_$$state.log; \
+	  if $(call simulate,$(CFG_RESET_BAD)/power_up.f,pcl_cfg_reset_tb,$$log,+period_ns=$(CORE_PERIOD_NS) +power_up=$$state); then \
+	    cat $$log; echo "the port reset checks passed a write held from power-up state $$state"; exit 1; fi; \
+	  grep -E "^FAIL  cfg_reset no access from power-up state $$state: 1 failures$$" $$log || exit 1; \
+	  grep -E '^FAIL  cfg_reset 1 of [0-9]+ checks in [0-9]+ clk_cfg cycles, clk_core period $(CORE_PERIOD_PATTERN) ns$$' $$log || exit 1; \
+	done
+	grep '^FAIL  cfg_reset power_up: read of 0x001 is 0x00000001, expected 0x00000000 ' $(CFG_RESET_BAD)/power_up_commit.log
+	grep '^FAIL  cfg_reset power_up: read of 0x010 is 0x01230456, expected 0x00000000 ' $(CFG_RESET_BAD)/power_up_image.log
 
 # ------------------------------------------------------------------------------
 # Binning on dense and receding frames

@@ -7,13 +7,21 @@
 
 module pcl_cfg_reset_tb;
 
-  localparam real CFG_PERIOD_NS  = 5.0;
-  localparam int  POWER_UP_CYCLES = 8;
-  localparam int  ACCESS_LIMIT    = 40;
-  localparam int  QUIET_CYCLES    = 7;
-  localparam int  DRAIN_LIMIT     = 2600;
-  localparam int  CLEAR_LIMIT     = 400;
-  localparam int  REPORT_LIMIT    = 3;
+  localparam real CFG_PERIOD_NS    = 5.0;
+  localparam int  RESET_CYCLES     = 8;
+  localparam int  ACCESS_LIMIT     = 40;
+  localparam int  QUIET_CYCLES     = 7;
+  localparam int  DRAIN_LIMIT      = 2600;
+  localparam int  CLEAR_LIMIT      = 400;
+  localparam int  REPORT_LIMIT     = 3;
+
+  // Power-up timing: a core reset of two clk_core edges from CORE_RESET_NS,
+  // and clk_cfg stopped until its first rising edge at CFG_START_NS
+  localparam real CORE_RESET_NS    = 3.0;
+  localparam real CFG_START_NS     = 17.5;
+  localparam int  CORE_RESET_EDGES = 2;
+  localparam int  EARLY_CFG_EDGES  = 4;
+  localparam int  PORT_RESET_EDGES = 4;
 
   // Register map
   localparam logic [11:0] ADDR_ID        = 12'h000;
@@ -27,6 +35,7 @@ module pcl_cfg_reset_tb;
   localparam logic [11:0] ADDR_HEIGHT    = 12'h012;
   localparam logic [11:0] ADDR_CLUSTER   = 12'h013;
   localparam logic [11:0] ADDR_CELL      = 12'h014;
+  localparam logic [11:0] ADDR_CAMERA    = 12'h020;
   localparam logic [11:0] ADDR_FB1       = 12'h028;
   localparam logic [11:0] ADDR_PLANE_Z3  = 12'h03C;
 
@@ -55,10 +64,17 @@ module pcl_cfg_reset_tb;
     forever #(core_period_ns / 2.0) clk_core = ~clk_core;
   end
 
-  always #(CFG_PERIOD_NS / 2.0) clk_cfg = ~clk_cfg;
+  // clk_cfg is stopped low at power-up.
+  initial begin
+    #(CFG_START_NS);
+    forever begin
+      clk_cfg = ~clk_cfg;
+      #(CFG_PERIOD_NS / 2.0);
+    end
+  end
 
-  logic        rst_core_n    = 1'b0;
-  logic        rst_cfg_n     = 1'b0;
+  logic        rst_core_n    = 1'b1;
+  logic        rst_cfg_n     = 1'b1;
   logic [63:0] s_axis_tdata  = '0;
   logic        s_axis_tvalid = 1'b0;
   logic        s_axis_tready;
@@ -365,6 +381,56 @@ module pcl_cfg_reset_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Power-up state
+  // ---------------------------------------------------------------------------
+
+  // The port's unreset clk_cfg flops power up holding a write that was never
+  // presented. The core side's synchronizers settle from them while clk_cfg
+  // is stopped.
+  string       power_up = "commit";
+  logic        power_up_answer;
+  logic [11:0] power_up_addr;
+  logic [31:0] power_up_wdata;
+
+  task automatic power_up_state();
+    void'($value$plusargs("power_up=%s", power_up));
+    case (power_up)
+      "commit": begin
+        power_up_answer = 1'b1;
+        power_up_addr   = ADDR_COMMIT;
+        power_up_wdata  = 32'h0;
+      end
+      "image": begin
+        power_up_answer = 1'b1;
+        power_up_addr   = ADDR_IMAGE;
+        power_up_wdata  = 32'h0123_0456;
+      end
+      "answer": begin
+        power_up_answer = 1'b0;
+        power_up_addr   = ADDR_HEIGHT;
+        power_up_wdata  = 32'hFF38_0BB8;
+      end
+      default: begin
+        $display("FAIL  cfg_reset power-up state %s unknown (+power_up=commit|image|answer)", power_up);
+        $fatal(1, "cfg_reset: unknown power-up state");
+      end
+    endcase
+    $display("cfg_reset power-up state %s: request 1, answer %b, held write of 0x%08x to 0x%03x",
+             power_up, power_up_answer, power_up_wdata, power_up_addr);
+
+    // Every flop starts unknown in the simulator, so the state is deposited.
+    dut.u_cfg_port.request            = 1'b1;
+    dut.u_cfg_port.answer             = power_up_answer;
+    dut.u_cfg_port.u_sync_ack.meta    = 1'b0;
+    dut.u_cfg_port.u_sync_ack.q       = 1'b0;
+    dut.u_cfg_port.u_sync_report.meta = 1'b0;
+    dut.u_cfg_port.u_sync_report.q    = 1'b0;
+    dut.u_cfg_port.held_we            = 1'b1;
+    dut.u_cfg_port.held_addr          = power_up_addr;
+    dut.u_cfg_port.held_wdata         = power_up_wdata;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
@@ -426,8 +492,31 @@ module pcl_cfg_reset_tb;
   initial begin
     int wait_cycles;
 
-    // Power-up reset of both domains
-    repeat (POWER_UP_CYCLES) tick();
+    // Core reset ended before clk_cfg starts, then the port reset
+    power_up_state();
+    scenario_begin();
+    #(CORE_RESET_NS);
+    rst_core_n = 1'b0;
+    repeat (CORE_RESET_EDGES) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+
+    // cfg_ack is not valid before the port reset, so it goes unwatched.
+    repeat (EARLY_CFG_EDGES) @(negedge clk_cfg);
+    port_reset(PORT_RESET_EDGES);
+    idle(2 * QUIET_CYCLES);
+    read_check("power_up", ADDR_STATUS, 32'h0);
+    for (int address = ADDR_IMAGE; address <= ADDR_CELL; address++)
+      read_check("power_up", address, 32'h0);
+    for (int camera = 0; camera < 4; camera++)
+      for (int offset = 0; offset < 5; offset++)
+        read_check("power_up", ADDR_CAMERA + 8 * camera + offset, 32'h0);
+    scenario_end($sformatf("no access from power-up state %s", power_up));
+
+    // Reset of both domains
+    rst_core_n = 1'b0;
+    rst_cfg_n  = 1'b0;
+    repeat (RESET_CYCLES) tick();
     rst_core_n = 1'b1;
     rst_cfg_n  = 1'b1;
 

@@ -1,15 +1,28 @@
 // =============================================================================
 // pcl_xcheck_tb.sv
-// Unknown control outputs after reset, inputs idle
+// Unknown control outputs after reset in either order
 // =============================================================================
 
 `timescale 1ns/1ps
 
 module pcl_xcheck_tb;
 
-  localparam real CFG_PERIOD_NS  = 5.0;
-  localparam int  RESET_CYCLES   = 8;
-  localparam int  SETTLE_CYCLES  = 4;
+  localparam real CFG_PERIOD_NS    = 5.0;
+  localparam int  RESET_CYCLES     = 8;
+  localparam int  SETTLE_CYCLES    = 4;
+  localparam int  PORT_LAG_CYCLES  = 16;
+  localparam int  ACCESS_LIMIT     = 40;
+
+  // Core reset of two clk_core edges from CORE_RESET_NS ahead of the port
+  // reset. Where clk_cfg is stopped, its first rising edge is at CFG_START_NS.
+  localparam real CORE_RESET_NS    = 3.0;
+  localparam int  CORE_RESET_EDGES = 2;
+  localparam real CFG_START_NS     = 17.5;
+  localparam int  EARLY_CFG_EDGES  = 4;
+
+  localparam logic [11:0] ADDR_STATUS = 12'h001;
+  localparam logic [11:0] ADDR_IMAGE  = 12'h010;
+  localparam logic [31:0] IMAGE_VALUE = 32'h0123_0456;
 
   // ---------------------------------------------------------------------------
   // Clocks and idle inputs
@@ -32,8 +45,20 @@ module pcl_xcheck_tb;
     forever #(core_period_ns / 2.0) clk_core = ~clk_core;
   end
 
-  always #(CFG_PERIOD_NS / 2.0) clk_cfg = ~clk_cfg;
+  logic cfg_clock_on = 1'b0;
 
+  initial begin
+    wait (cfg_clock_on);
+    forever begin
+      #(CFG_PERIOD_NS / 2.0);
+      clk_cfg = ~clk_cfg;
+    end
+  end
+
+  logic        cfg_req   = 1'b0;
+  logic        cfg_we    = 1'b0;
+  logic [11:0] cfg_addr  = '0;
+  logic [31:0] cfg_wdata = '0;
   logic [63:0] m_axis_tdata;
   logic        m_axis_tvalid;
   logic        m_axis_tuser;
@@ -59,10 +84,10 @@ module pcl_xcheck_tb;
     .m_axis_tready (1'b1),
     .m_axis_tuser  (m_axis_tuser),
     .m_axis_tlast  (m_axis_tlast),
-    .cfg_req       (1'b0),
-    .cfg_we        (1'b0),
-    .cfg_addr      (12'd0),
-    .cfg_wdata     (32'd0),
+    .cfg_req       (cfg_req),
+    .cfg_we        (cfg_we),
+    .cfg_addr      (cfg_addr),
+    .cfg_wdata     (cfg_wdata),
     .cfg_ack       (cfg_ack),
     .cfg_rdata     (cfg_rdata),
     .scan_en       (1'b0),
@@ -107,36 +132,136 @@ module pcl_xcheck_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Register accesses
+  // ---------------------------------------------------------------------------
+
+  int accesses        = 0;
+  int access_failures = 0;
+
+  // Read data is compared only where +check_data is given. In a netlist run
+  // the registers can stay unknown after a core reset that ends before the
+  // port reset, because the core's enables depend on the port's unreset
+  // levels until then, although no access can be performed.
+  bit check_data = 1'b0;
+
+  // Inputs change and outputs are read at the falling edge of clk_cfg.
+  task automatic access(input logic we, input logic [11:0] addr, input logic [31:0] wdata,
+                        input logic [31:0] want);
+    int cycles;
+
+    accesses++;
+    @(negedge clk_cfg);
+    cfg_req   = 1'b1;
+    cfg_we    = we;
+    cfg_addr  = addr;
+    cfg_wdata = wdata;
+    cycles    = 0;
+    do begin
+      @(negedge clk_cfg);
+      cycles++;
+    end while (cfg_ack !== 1'b1 && cycles < ACCESS_LIMIT);
+
+    if (cfg_ack !== 1'b1) begin
+      access_failures++;
+      $display("FAIL  xcheck %s of 0x%03x not acknowledged within %0d clk_cfg cycles, cfg_ack %b at %0.3f ns",
+               we ? "write" : "read", addr, ACCESS_LIMIT, cfg_ack, $realtime);
+    end else if (check_data && cfg_rdata !== want) begin
+      access_failures++;
+      $display("FAIL  xcheck %s of 0x%03x acknowledged with 0x%08x, expected 0x%08x at %0.3f ns",
+               we ? "write" : "read", addr, cfg_rdata, want, $realtime);
+    end
+    cfg_req = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
-  int idle_cycles = 1000;
+  // The resets are released together, or the core reset ends first. In
+  // core_first both are low from power-up. In core_then_port a short core
+  // reset ends before the port reset is asserted, and in core_before_clock
+  // it also ends before clk_cfg starts. A read of STATUS and a write and read
+  // of IMAGE follow the last reset.
+  int    idle_cycles = 1000;
+  string resets      = "together";
 
   initial begin
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
+    void'($value$plusargs("resets=%s", resets));
+    check_data = $test$plusargs("check_data");
 
-    fork
-      begin
-        repeat (SETTLE_CYCLES) @(negedge clk_core);
-        core_watch = 1'b1;
+    case (resets)
+      "together", "core_first": begin
+        cfg_clock_on = 1'b1;
+        fork
+          begin
+            repeat (SETTLE_CYCLES) @(negedge clk_core);
+            core_watch = 1'b1;
+          end
+          begin
+            repeat (SETTLE_CYCLES) @(negedge clk_cfg);
+            cfg_watch = 1'b1;
+          end
+        join
+
+        repeat (RESET_CYCLES) @(negedge clk_cfg);
+        rst_core_n = 1'b1;
+        if (resets == "core_first")
+          repeat (PORT_LAG_CYCLES) @(negedge clk_cfg);
+        rst_cfg_n = 1'b1;
       end
-      begin
+
+      "core_then_port", "core_before_clock": begin
+        rst_core_n   = 1'b1;
+        rst_cfg_n    = 1'b1;
+        cfg_clock_on = resets == "core_then_port";
+        #(CORE_RESET_NS);
+        rst_core_n = 1'b0;
+        repeat (CORE_RESET_EDGES) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        core_watch = 1'b1;
+
+        // Port reset after the core reset has ended
+        if (!cfg_clock_on) begin
+          #(CFG_START_NS - CFG_PERIOD_NS / 2.0 - $realtime);
+          cfg_clock_on = 1'b1;
+        end
+        repeat (EARLY_CFG_EDGES) @(negedge clk_cfg);
+        rst_cfg_n = 1'b0;
         repeat (SETTLE_CYCLES) @(negedge clk_cfg);
         cfg_watch = 1'b1;
+        repeat (RESET_CYCLES - SETTLE_CYCLES) @(negedge clk_cfg);
+        rst_cfg_n = 1'b1;
       end
-    join
 
-    repeat (RESET_CYCLES) @(negedge clk_cfg);
-    rst_cfg_n  = 1'b1;
-    rst_core_n = 1'b1;
+      default: begin
+        $display("FAIL  xcheck reset order %s unknown (+resets=together|core_first|core_then_port|core_before_clock)", resets);
+        $fatal(1, "xcheck: unknown reset order");
+      end
+    endcase
+
+    if (resets != "together") begin
+      access(1'b0, ADDR_STATUS, '0, '0);
+      access(1'b1, ADDR_IMAGE, IMAGE_VALUE, '0);
+      access(1'b0, ADDR_IMAGE, '0, IMAGE_VALUE);
+    end
     repeat (idle_cycles) @(negedge clk_core);
 
-    if (failures == 0)
-      $display("PASS  xcheck control outputs known from %0d cycles into reset through %0d idle cycles after it, clk_core period %0.3f ns",
-               SETTLE_CYCLES, idle_cycles, core_period_ns);
-    else begin
-      $display("FAIL  xcheck %0d control outputs unknown, clk_core period %0.3f ns", failures, core_period_ns);
-      $error("xcheck: %0d control outputs unknown", failures);
+    if (failures == 0 && access_failures == 0) begin
+      if (resets == "together")
+        $display("PASS  xcheck control outputs known from %0d cycles into reset through %0d idle cycles after it, clk_core period %0.3f ns",
+                 SETTLE_CYCLES, idle_cycles, core_period_ns);
+      else
+        $display("PASS  xcheck resets %s, control outputs known from early in each reset through %0d idle cycles after both, %0d register accesses acknowledged, read data %s, clk_core period %0.3f ns",
+                 resets, idle_cycles, accesses, check_data ? "checked" : "not checked", core_period_ns);
+    end else begin
+      if (failures > 0)
+        $display("FAIL  xcheck %0d control outputs unknown, clk_core period %0.3f ns", failures, core_period_ns);
+      if (access_failures > 0)
+        $display("FAIL  xcheck %0d of %0d register accesses failed, clk_core period %0.3f ns",
+                 access_failures, accesses, core_period_ns);
+      $error("xcheck: %0d control outputs unknown, %0d register accesses failed", failures, access_failures);
     end
     $finish;
   end
