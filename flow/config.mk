@@ -147,8 +147,9 @@ endif
 # The leakage recovery on the routed design swaps a cell to a slower threshold
 # voltage only where every path through it keeps this setup slack in ps on
 # extracted wires, and no hold slack falls below the ECO's hold aim. The 1 GHz
-# grade keeps 10 ps over its ECO aim, since its sign-off read setup only 3 ps
-# better than the flow (run R15: +37.9 ps in the flow, +40.9 ps signed).
+# grade keeps 5 ps over its ECO aim, so that the ECO has only the routed leaf
+# balance's loss to repair (about 10 ps in run R22) and not the recovery's,
+# since its sign-off reads setup only a few ps better than the flow.
 ifeq ($(GRADE),1ghz)
 export RECOVER_SETUP_AIM      = 40
 else

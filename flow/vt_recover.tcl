@@ -33,13 +33,16 @@ set batch     500
 # ------------------------------------------------------------------------------
 
 # Every cell met on the way back from a clock pin, through buffers, inverters
-# and the clock pins of clock gates, is part of a clock path.
+# and the clock pins of clock gates, is part of a clock path. The search starts
+# from the clock pins of registers and macros alike, which the record macros
+# name rclk and wclk.
 proc clock_cells {block} {
   set found [dict create]
   set pending {}
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getName] in {CLK clk} && [$iterm getNet] ne "NULL"} {
+      if {[regexp -nocase {^[rw]?clk$} [[$iterm getMTerm] getName]] && [$iterm isInputSignal]
+          && [$iterm getNet] ne "NULL"} {
         lappend pending [$iterm getNet]
       }
     }
@@ -83,6 +86,19 @@ proc vt_of {master} {
 }
 
 set clock [clock_cells $block]
+
+# The gates that drive macro clock pins, listed in the report with their
+# masters after recovery
+set macro_gates [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![regexp -nocase {^[rw]?clk$} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} { dict set macro_gates [[$load getInst] getName] 1 }
+    }
+  }
+}
 set kept_by [dict create]
 set candidates {}
 foreach inst [$block getInsts] {
@@ -92,6 +108,8 @@ foreach inst [$block getInsts] {
   if {[vt_of $master] ni {SL L}} continue
   if {[dict exists $clock $name]} {
     dict incr kept_by "clock path"
+  } elseif {[string match ICG* $master]} {
+    dict incr kept_by "clock gate"
   } elseif {[string match hold* $name]} {
     dict incr kept_by "hold buffer"
   } elseif {[string match spare_* $name]} {
@@ -252,6 +270,10 @@ puts $out "\nmoves"
 dict for {move count} $moves { puts $out [format "  %-12s %8d" $move $count] }
 puts $out "kept"
 dict for {reason count} $kept_by { puts $out [format "  %-12s %8d" $reason $count] }
+puts $out "macro clock gates"
+foreach gate [lsort [dict keys $macro_gates]] {
+  puts $out [format "  %-60s %s" $gate [[[$block findInst $gate] getMaster] getName]]
+}
 close $out
 set file [open $::env(RECOVER_REPORT)]
 puts [read $file]

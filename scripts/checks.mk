@@ -359,8 +359,9 @@ $(CHECKS)/clock/cts.def: $(FLOW_RESULTS)/4_cts.odb
 # Parasitics are read only with the layout that they were extracted from.
 CLOCK_DEF  ?= $(or $(wildcard $(FINAL_DEF)),$(CHECKS)/clock/cts.def)
 CLOCK_SPEF ?= $(if $(filter $(FINAL_DEF),$(CLOCK_DEF)),$(wildcard $(FINAL_SPEF)))
+MACRO_GATE := $(shell sed -n 's/^export MACRO_CLOCK_GATE *= *//p' flow/config.mk)
 CLOCK_ENV   = LEFS="$(CHECK_LEFS)" DEF=$(CLOCK_DEF) SDC=$(FLOW_SDC) SPEF="$(CLOCK_SPEF)" \
-              RC_TCL=$(PLATFORM)/setRC.tcl
+              RC_TCL=$(PLATFORM)/setRC.tcl MACRO_GATE=$(MACRO_GATE)
 
 check-clock: $(CLOCK_DEF)
 	mkdir -p $(CHECKS)/clock
@@ -375,8 +376,9 @@ check-clock: $(CLOCK_DEF)
 
 # The clock report must fail a clock with no tree, a clock that enters on two
 # ports, so that a path's two clock branches share no point, and macro clock
-# gates held to 0.5 um. The last run also takes every path into one record
-# macro's write inputs away, so that its write side has no path.
+# gates held to 0.5 um. That run also takes every path into one record
+# macro's write inputs away, so that its write side has no path. The last
+# run holds the macro clock gates to the RVT twin of MACRO_CLOCK_GATE.
 check-clock-bad: $(CLOCK_DEF)
 	mkdir -p $(CHECKS)/bad
 	if LEFS="$(CHECK_LEFS)" LIBS="$(call corner_libs,SS)" DEF=$(CHECK_CASES)/layout_bad.def \
@@ -397,6 +399,11 @@ check-clock-bad: $(CLOCK_DEF)
 	grep -E '^FAIL  macro_inputs +- +g_record\[2\]\.u_record_bank\.u_regfile/wclk: no setup path ends at its inputs$$' \
 	  $(CHECKS)/bad/clock_gate.log
 	grep -E '^INFO  macro_inputs +-?[0-9.]+  ps setup, .* g_record\[2\]\.u_record_bank\.u_regfile/rclk ' $(CHECKS)/bad/clock_gate.log
+	if $(CLOCK_ENV) MACRO_GATE=$(subst _L,_R,$(MACRO_GATE)) LIBS="$(call corner_libs,SS)" CORNER=slow \
+	     $(OPENROAD_RUN) scripts/clock_report.tcl > $(CHECKS)/bad/clock_gate_master.log 2>&1; then \
+	  cat $(CHECKS)/bad/clock_gate_master.log; echo "clock_report passed macro clock gates of another master"; exit 1; fi
+	grep -E '^FAIL  macro_gate_master +- +g_record.{1,2}0.{1,2}\.u_record_bank\.u_cg_read\.u_icg to .*/rclk is $(MACRO_GATE), must be $(subst _L,_R,$(MACRO_GATE))$$' \
+	  $(CHECKS)/bad/clock_gate_master.log
 
 # ------------------------------------------------------------------------------
 # Unknown control outputs

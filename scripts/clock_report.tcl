@@ -227,6 +227,16 @@ foreach clock [all_clocks] {
       continue
     }
     lappend gated $pin
+    set master [[$gate getMaster] getName]
+    if {![info exists ::env(MACRO_GATE)]} {
+      puts "FAIL  [format %-20s macro_gate_master]       -  no MACRO_GATE given for [$gate getName] ($master)"
+      incr failures
+    } else {
+      set verdict [expr {$master eq $::env(MACRO_GATE) ? "PASS" : "FAIL"}]
+      if {$verdict eq "FAIL"} { incr failures }
+      puts [format "%s  %-20s %7s  %s to %s is %s, must be %s" $verdict macro_gate_master - \
+        [$gate getName] [get_full_name $pin] $master $::env(MACRO_GATE)]
+    }
     lassign [centre [$iterm getBBox]] pin_x pin_y
     lassign [centre [$gate getBBox]] gate_x gate_y
     set distance [expr {(abs($pin_x - $gate_x) + abs($pin_y - $gate_y)) / double([$block getDbUnitsPerMicron])}]
