@@ -129,7 +129,11 @@ The labeling pass of a frame starts only once the previous frame's trailer has
 been taken, so a stalled output also stalls the input after the end of the
 next frame. With ``s_axis_tvalid`` held high and the output unstalled, the
 block takes at least 0.9 pixels per lane per cycle on average over a
-64,000-pixel frame.
+64,000-pixel frame for the workload frame of the requirements and for frames
+like those that the PCL Point Clusterer Specification, section 14.3, holds to
+that rate (up to 0.10 misses a pixel). Frames whose points crowd into few
+grid words of one bank, such as road scenes with walls near the camera's
+axis, bin lower, and no floor is stated for them.
 
 3. Descriptor output
 ====================
@@ -385,7 +389,8 @@ before the core reset is lost to the reset.
 -----------------------
 
 ``cfg_ack`` is low from the first rising edge of ``clk_cfg`` at which
-``rst_cfg_n`` is low, and ``cfg_rdata`` is 0 from the second. While
+``rst_cfg_n`` is low, and ``cfg_rdata`` is 0 from the next rising edge, also
+after a reset of one cycle. While
 ``rst_cfg_n`` is low, the request flop is clear and no request crosses. The
 core keeps its registers and goes on with its frames. An access that had not
 been acknowledged when ``rst_cfg_n`` went low may or may not have been

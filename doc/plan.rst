@@ -28,7 +28,10 @@ and the descriptors are sent. The next pass starts only once the previous
 frame's trailer has been accepted, because it reuses the record store and the
 equivalence table.
 
-The parameter ``LANES`` sets the number of reprojection lanes. It is 2.
+The parameter ``LANES`` sets the number of reprojection lanes. Only 2 is
+supported. The values 1 and 3 elaborate for sizing studies only: the input
+still hands out one beat of four pixels every two cycles, so three lanes
+would take at most 0.67 pixels per lane per cycle.
 
 All figures below are exact unless marked as an estimate. Integer division
 ``>>`` is an arithmetic shift (floor), and ``>>>`` is not used in this
@@ -1306,10 +1309,12 @@ entries and the two queued words one a cycle, and reports one cycle after the
 queue empties. The table gives the usual case. In the worst case the 64 points that the
 lanes' credits allow after the last beat all miss in one bank, which serves
 a miss every two cycles, so the queues take about 130 cycles and the total
-is about 2,470 cycles, still within 2,600. The bound holds when the frame's
-binning phase is at least as long as the previous frame's resolution and
-output, about 270 cycles with the output unstalled, since the pass waits for
-the previous trailer.
+is about 2,470 cycles, still within 2,600. A frame whose binning phase is
+shorter than the previous frame's resolution and output waits for the
+previous trailer before its pass. The worst such case, a frame of 64
+single-cell clusters in 16 beats taken as soon as input is accepted after a
+frame of 64 descriptors, with the output unstalled, takes about 2,560
+cycles, also within 2,600.
 
 14.3 Throughput
 ---------------
@@ -1351,7 +1356,11 @@ The frames held to the rate have up to 0.10 misses a pixel. The harsher
 ``narrow8`` (walls 2 m from the camera's axis, 256 mm cells) falls below
 0.9 at 0.24 misses a pixel, below the bank bound averaged over its frame,
 because its misses come in bursts on two banks and its lanes often miss
-different words in one cycle.
+different words in one cycle. Its 0.7708 is the figure of that one frame, and
+other frames with walls at that distance can bin lower: a 320 x 200 road
+frame with walls 2.5 m high at 2 m on either side of the axis, every binned
+point in column 24 or 39, bins at 0.6235 by a figure from outside the
+project's runs.
 
 Run F3 measured that frame's bound with a cycle model of the input, the
 point queues and the buffer (``model/wbuf_bound.py``), which equals the
