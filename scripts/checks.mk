@@ -107,15 +107,26 @@ VT_CHECK    = $(PYTHON) scripts/vt_mix.py $(LEF_ARGS) $(addprefix --tt-lib ,$(ca
               $(addprefix --ss-lib ,$(call corner_libs,SS))
 VT_LIMITS  ?= --max-slvt-pct 32 --max-idle-pct 15 --max-quarter-pct 40
 
-# Cell power of the grade's measured windows, runs W10 (850 MHz) and W11
-# (1 GHz) on the netlists of the hand-off views. The
+# Cell power at SS 0.63 V 100 C of the grade's windows, in mW for the
+# workload, idle and quarter windows, as the power check measures it on the
+# netlist of the hand-off views in runs W12 (850 MHz) and W13 (1 GHz). The
 # power check's record of this build replaces them when it is of the checked
-# netlist. On any other netlist the ratios are estimates with their error.
-VT_WINDOWS_850mhz := --full-mw 4.678 --idle-mw 0.595 --quarter-mw 1.427 --window-period-ps 1176 \
-                     --reference views/pcl.v --windows-run "run W10"
-VT_WINDOWS_1ghz   := --full-mw 5.807 --idle-mw 0.751 --quarter-mw 1.783 --window-period-ps 1000 \
-                     --reference views/1ghz/pcl_1ghz.v --windows-run "run W11"
-VT_POWER          ?= $(VT_WINDOWS_$(GRADE)) $(addprefix --measured ,$(wildcard $(POWER)/record.txt))
+# netlist and corner. On any other netlist the ratios are estimates with
+# their error. check-vt fails while the grade has neither figures here nor a
+# record of the checked netlist at SS, because the TT windows of runs W10
+# and W11 cannot stand in for them.
+VT_SS_WINDOWS_850mhz :=
+VT_SS_WINDOWS_1ghz   :=
+VT_SS_RUN_850mhz     := run W12
+VT_SS_RUN_1ghz       := run W13
+VT_REFERENCE_850mhz  := views/pcl.v
+VT_REFERENCE_1ghz    := views/1ghz/pcl_1ghz.v
+
+# vt_windows FIGURES,REFERENCE,RUN: the options of the grade's windows
+vt_windows = $(if $(1),--full-mw $(word 1,$(1)) --idle-mw $(word 2,$(1)) --quarter-mw $(word 3,$(1)) \
+               --window-period-ps $(CORE_PERIOD_PS) --reference $(2) --windows-run "$(3)")
+VT_POWER  ?= --require-windows $(call vt_windows,$(VT_SS_WINDOWS_$(GRADE)),$(VT_REFERENCE_$(GRADE)),$(VT_SS_RUN_$(GRADE))) \
+             $(addprefix --measured ,$(wildcard $(POWER)/record.txt))
 
 # vt_stage NAME,DATABASE: the stage's netlist, written again when the database
 # is newer
@@ -140,6 +151,8 @@ check-vt:
 # Power records of that netlist follow: one measured at a fifth must fail
 # it, one of another netlist must be left for windows at an eighth, which
 # give an estimate with its error, and one without an idle window must fail.
+# One at TT must be left too, so that without SS windows the check fails, and
+# one that names no corner must fail.
 check-vt-bad:
 	mkdir -p $(CHECKS)/bad
 	if $(VT_CHECK) $(CHECK_CASES)/vt_bad.v > $(CHECKS)/bad/vt.log; then \
@@ -159,10 +172,12 @@ check-vt-bad:
 	grep -E '^first .*% \+/-1\.5 +[0-9.]+% \+/-1\.4 *$$' $(CHECKS)/bad/vt_heavy.log
 	grep -E '^last .*% +measured +[0-9.]+% +measured$$' $(CHECKS)/bad/vt_heavy.log
 	digest=$$(sha256sum $(CHECK_CASES)/vt_heavy.v | cut -c1-12); \
-	  printf 'netlist   %s (sha256 %s)\nworkload 4.000\nidle 0.800\nquarter 1.000\n' $(CHECK_CASES)/vt_heavy.v $$digest \
-	  > $(CHECKS)/bad/vt_record.txt
+	  printf 'corner    SS 0.63 V 100 C for the standard cells\nnetlist   %s (sha256 %s)\nworkload 4.000\nidle 0.800\nquarter 1.000\n' \
+	  $(CHECK_CASES)/vt_heavy.v $$digest > $(CHECKS)/bad/vt_record.txt
 	sed 's/(sha256 [0-9a-f]*)/(sha256 000000000000)/' $(CHECKS)/bad/vt_record.txt > $(CHECKS)/bad/vt_record_other.txt
 	grep -v '^idle ' $(CHECKS)/bad/vt_record.txt > $(CHECKS)/bad/vt_record_short.txt
+	sed 's/^corner .*/corner    TT 0.7 V 25 C for the standard cells/' $(CHECKS)/bad/vt_record.txt > $(CHECKS)/bad/vt_record_tt.txt
+	grep -v '^corner ' $(CHECKS)/bad/vt_record.txt > $(CHECKS)/bad/vt_record_no_corner.txt
 	if $(VT_CHECK) $(CHECK_CASES)/vt_heavy.v --max-slvt-pct 60 --measured $(CHECKS)/bad/vt_record.txt \
 	     > $(CHECKS)/bad/vt_record.log; then \
 	  cat $(CHECKS)/bad/vt_record.log; echo "vt_mix passed a measured idle window at a fifth of the workload"; exit 1; fi
@@ -177,6 +192,18 @@ check-vt-bad:
 	  cat $(CHECKS)/bad/vt_record_short.log; echo "vt_mix passed a power record without an idle window"; exit 1; fi
 	grep -E '^FAIL  vt_power_record +- +power record not read: .* no cell power for the idle window$$' \
 	  $(CHECKS)/bad/vt_record_short.log
+	if $(VT_CHECK) $(CHECK_CASES)/vt_heavy.v --max-slvt-pct 60 --measured $(CHECKS)/bad/vt_record_tt.txt --require-windows \
+	     > $(CHECKS)/bad/vt_record_tt.log; then \
+	  cat $(CHECKS)/bad/vt_record_tt.log; echo "vt_mix passed without power windows at SS"; exit 1; fi
+	grep -E '^power +.*vt_record_tt\.txt is at TT 0\.7 V 25 C, not SS 0\.63 V 100 C, so it is not used$$' \
+	  $(CHECKS)/bad/vt_record_tt.log
+	grep -E '^FAIL  vt_windows_ss +0  no windows .* at SS 0\.63 V 100 C given$$' $(CHECKS)/bad/vt_record_tt.log
+	grep -E '^FAIL  power_idle_pct +-  not estimated, no power windows at SS 0\.63 V 100 C given$$' \
+	  $(CHECKS)/bad/vt_record_tt.log
+	if $(VT_CHECK) $(CHECK_CASES)/vt_heavy.v --max-slvt-pct 60 --measured $(CHECKS)/bad/vt_record_no_corner.txt \
+	     > $(CHECKS)/bad/vt_record_no_corner.log; then \
+	  cat $(CHECKS)/bad/vt_record_no_corner.log; echo "vt_mix passed a power record without a corner"; exit 1; fi
+	grep -E '^FAIL  vt_power_record +- +power record not read: .* names no corner$$' $(CHECKS)/bad/vt_record_no_corner.log
 
 # ------------------------------------------------------------------------------
 # Spare cells
@@ -685,9 +712,14 @@ POWER_TESTS := workload idle quarter
 POWER_SCOPE := pcl_power_tb/bench/dut
 POWER_DEF   ?= $(if $(filter $(FINAL_NETLIST),$(CHECK_NETLIST)),$(wildcard $(FINAL_DEF)))
 POWER_SPEF  ?= $(if $(POWER_DEF),$(wildcard $(FINAL_SPEF)))
-POWER_ENV    = LEFS="$(CHECK_LEFS)" LIBS="$(call corner_libs,TT)" SDC=$(FLOW_SDC) \
-               DEF="$(POWER_DEF)" SPEF="$(POWER_SPEF)" NETLIST=$(CHECK_NETLIST) TOP=pcl \
-               RC_TCL=$(PLATFORM)/setRC.tcl SCOPE=$(POWER_SCOPE)
+
+# The ratios are judged at the corner of the targets. Every window must be
+# reported at it, and the record names it.
+POWER_CORNER := SS 0.63 V 100 C
+POWER_ENV     = LEFS="$(CHECK_LEFS)" LIBS="$(call corner_libs,$(firstword $(POWER_CORNER)))" \
+                MACRO_LIBS="$(MACRO_LIBS)" CORNER=$(firstword $(POWER_CORNER)) SDC=$(FLOW_SDC) \
+                DEF="$(POWER_DEF)" SPEF="$(POWER_SPEF)" NETLIST=$(CHECK_NETLIST) TOP=pcl \
+                RC_TCL=$(PLATFORM)/setRC.tcl SCOPE=$(POWER_SCOPE)
 
 .SECONDARY: $(POWER)/gates.v $(foreach test,$(POWER_TESTS),$(POWER)/timing_$(test).log $(POWER)/$(test).window \
               $(POWER)/$(test).nets.saif $(POWER)/$(test).pins.saif)
@@ -724,7 +756,7 @@ $(POWER)/%.pins.saif $(POWER)/%.unknown: $(POWER)/%.nets.saif
 	$(PYTHON) scripts/power_ratios.py pins --netlist $(CHECK_NETLIST) $(LEF_ARGS) --saif $< --scope $(POWER_SCOPE) \
 	  --out $(POWER)/$*.pins.saif --test $* --unknown $(POWER)/$*.unknown
 
-$(POWER)/%.power: $(POWER)/%.pins.saif $(POWER)/%.unknown
+$(POWER)/%.power: $(POWER)/%.pins.saif $(POWER)/%.unknown scripts/power_report.tcl
 	$(POWER_ENV) SAIF=$< RUN=$* OUT=$@ $(OPENROAD_RUN) scripts/power_report.tcl > $(POWER)/power_$*.log 2>&1; \
 	  status=$$?; $(call show_report,$(POWER)/power_$*.log); exit $$status
 
@@ -733,22 +765,25 @@ $(POWER)/%.edges: $(POWER)/%.power $(POWER)/%.pins.saif
 	$(PYTHON) scripts/power_ratios.py edges --power $< --saif $(POWER)/$*.pins.saif --scope $(POWER_SCOPE) \
 	  --test $* --out $@
 
-POWER_RELEASE := tests/cases/power_release1.txt
+POWER_RELEASE        := tests/cases/power_release1.txt
+POWER_RELEASE_CORNER := TT 0.7 V 25 C
 
 check-power: $(foreach test,$(POWER_TESTS),$(POWER)/$(test).unknown $(POWER)/$(test).power $(POWER)/$(test).edges)
 	$(PYTHON) scripts/power_ratios.py ratios --full $(POWER)/workload.power --idle $(POWER)/idle.power \
 	  --quarter $(POWER)/quarter.power --netlist $(CHECK_NETLIST) $(addprefix --layout ,$(POWER_DEF)) \
 	  $(addprefix --spef ,$(POWER_SPEF)) $(foreach test,$(POWER_TESTS),--window $(POWER)/$(test).window) \
 	  $(foreach test,$(POWER_TESTS),--unknown $(POWER)/$(test).unknown) \
-	  $(foreach test,$(POWER_TESTS),--edges $(POWER)/$(test).edges) --release $(POWER_RELEASE) \
-	  --record $(POWER)/record.txt
+	  $(foreach test,$(POWER_TESTS),--edges $(POWER)/$(test).edges) --corner "$(POWER_CORNER)" \
+	  --release $(POWER_RELEASE) --release-corner "$(POWER_RELEASE_CORNER)" --record $(POWER)/record.txt
 
+# Copies of the windows at TT and at no corner must not be taken, and the
+# report must stop on a TT Liberty file among those of SS.
 check-power-bad:
 	mkdir -p $(CHECKS)/bad
 	if $(PYTHON) scripts/power_ratios.py ratios --full $(CHECK_CASES)/power_full.txt --idle $(CHECK_CASES)/power_idle.txt \
 	     --quarter $(CHECK_CASES)/power_quarter.txt > $(CHECKS)/bad/power.log; then \
 	  cat $(CHECKS)/bad/power.log; echo "power_ratios passed an idle run at a fifth of full load"; exit 1; fi
-	grep -E '^FAIL  power_idle_pct +20\.0 ' $(CHECKS)/bad/power.log
+	grep -E '^FAIL  power_idle_pct +20\.0  standard-cell power at SS 0\.63 V 100 C ' $(CHECKS)/bad/power.log
 	if $(PYTHON) scripts/power_ratios.py ratios --full $(CHECK_CASES)/power_full.txt \
 	     --idle $(CHECK_CASES)/power_idle_macro.txt --quarter $(CHECK_CASES)/power_quarter.txt \
 	     > $(CHECKS)/bad/power_idle_macro.log; then \
@@ -783,6 +818,23 @@ check-power-bad:
 	  --saif $(CHECK_CASES)/power_register.saif --scope bench/dut --out $(CHECKS)/bad/power_register.saif \
 	  --test register --unknown $(CHECKS)/bad/power_register.unknown | grep -E '^unknown   by unit u_unit 25\.71$$'
 	grep -E '^register  u_unit\.state +1 +60\.0$$' $(CHECKS)/bad/power_register.unknown
+	sed 's/^corner .*/corner      TT 0.7 V 25 C/' $(CHECK_CASES)/power_quarter.txt > $(CHECKS)/bad/power_quarter_tt.txt
+	grep -v '^corner ' $(CHECK_CASES)/power_full.txt > $(CHECKS)/bad/power_full_no_corner.txt
+	if $(PYTHON) scripts/power_ratios.py ratios --full $(CHECK_CASES)/power_full.txt --idle $(CHECK_CASES)/power_idle.txt \
+	     --quarter $(CHECKS)/bad/power_quarter_tt.txt --max-idle-pct 25 > $(CHECKS)/bad/power_tt.log; then \
+	  cat $(CHECKS)/bad/power_tt.log; echo "power_ratios took a quarter window at TT"; exit 1; fi
+	grep -E '^FAIL  power_ratios ratios: .*power_quarter_tt\.txt is at TT 0\.7 V 25 C, not SS 0\.63 V 100 C, so its power is not taken$$' \
+	  $(CHECKS)/bad/power_tt.log
+	if $(PYTHON) scripts/power_ratios.py ratios --full $(CHECKS)/bad/power_full_no_corner.txt --idle $(CHECK_CASES)/power_idle.txt \
+	     --quarter $(CHECK_CASES)/power_quarter.txt --max-idle-pct 25 > $(CHECKS)/bad/power_no_corner.log; then \
+	  cat $(CHECKS)/bad/power_no_corner.log; echo "power_ratios took a workload window without a corner"; exit 1; fi
+	grep -E '^FAIL  power_ratios ratios: .*power_full_no_corner\.txt names no corner, so its power is not taken$$' \
+	  $(CHECKS)/bad/power_no_corner.log
+	if LIBS="$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib" \
+	     MACRO_LIBS= LEFS= CORNER=SS $(OPENROAD_RUN) scripts/power_report.tcl > $(CHECKS)/bad/power_libs.log 2>&1; then \
+	  cat $(CHECKS)/bad/power_libs.log; echo "power_report went on with a TT Liberty file at SS"; exit 1; fi
+	grep -E 'power_report: .*asap7sc7p5t_SEQ_RVT_TT_nldm_220123\.lib is not a Liberty file of the SS corner' \
+	  $(CHECKS)/bad/power_libs.log
 
 # ------------------------------------------------------------------------------
 # Setup paths by class

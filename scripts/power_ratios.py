@@ -18,6 +18,7 @@ MAX_QUARTER_PCT       = 40.0
 MIN_PIN_PCT           = 95.0
 MAX_IDLE_MACRO_FACTOR = 1.1
 MACRO_SUM_TOLERANCE   = 0.005
+CORNER                = "SS 0.63 V 100 C"
 
 FLOP       = re.compile(r"^(DFF|SDF)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -466,6 +467,8 @@ def read_power(path):
                                               "internal": internal, "switching": switching}
             elif words[0] == "macro_clock" and len(words) == 5:
                 values["clock_pins"].append(tuple(words[1:]))
+            elif words[0] in ("corner", "macro_corner"):
+                values[words[0]] = " ".join(words[1:])
             elif len(words) == 2 and words[0] not in ("macro", "macro_clock"):
                 values[words[0]] = float(words[1])
             else:
@@ -473,6 +476,14 @@ def read_power(path):
     if "std_cell_mw" not in values:
         raise Failure(f"{path} has no std_cell_mw")
     return values
+
+
+# A window of another corner, or of none, is never mixed into the ratios.
+def check_corner(path, values, corner):
+    if "corner" not in values:
+        raise Failure(f"{path} names no corner, so its power is not taken")
+    if values["corner"] != corner:
+        raise Failure(f"{path} is at {values['corner']}, not {corner}, so its power is not taken")
 
 
 # The listed macros must add up to the timer's own macro total, so that a
@@ -599,7 +610,9 @@ def ratios(args):
     if full["std_cell_mw"] <= 0:
         raise Failure("full-load standard-cell power is not positive")
     for path, values in ((args.full, full), (args.idle, idle), (args.quarter, quarter)):
+        check_corner(path, values, args.corner)
         check_macros(path, values)
+    macro_corner = full.get("macro_corner") or "conditions not given"
 
     unknown = {}
     for path in args.unknown or []:
@@ -623,18 +636,21 @@ def ratios(args):
             raise Failure(f"the macro clock edges of the {name} run name other macros than its power report")
     if args.record and not args.release:
         raise Failure("no release figures to compare with, so the record would be incomplete")
+    if args.release and not args.release_corner:
+        raise Failure(f"no corner given for the release figures of {args.release}")
 
     window_of = {path.rsplit("/", 1)[-1].removesuffix(".window"): read_window(path) for path in args.window or []}
 
     def block_mw(values):
         return values["std_cell_mw"] + values["macro_mw"]
 
-    lines = [f"{'run':10s} {'cells mW':>9s} {'clock mW':>9s} {'macros mW':>10s} {'block mW':>9s} {'window ns':>10s}"
-             + (f" {'unknown %':>10s}" if unknown else "")]
+    lines = [f"corner    {args.corner} for the standard cells, macros at their one Liberty view, {macro_corner}",
+             f"{'run':10s} {'cells mW':>9s} {'clock mW':>9s} {'macros mW':>10s} {'block mW':>9s} {'window ns':>10s}"
+             + (f" {'unknown %':>10s}" if unknown else "") + "  cells at"]
     for name, values in windows.items():
         lines.append(f"{name:10s} {values['std_cell_mw']:9.3f} {values.get('clock_mw', 0):9.3f} "
                      f"{values['macro_mw']:10.3f} {block_mw(values):9.3f} {values.get('window_ns', 0):10.1f}"
-                     + (f" {unknown[name]['share']:10.2f}" if unknown else ""))
+                     + (f" {unknown[name]['share']:10.2f}" if unknown else "") + f"  {values['corner']}")
 
     # Macros with the share of clock edges on each clock pin
     width = max(len(instance) for values in windows.values() for instance in values["macros"])
@@ -650,8 +666,8 @@ def ratios(args):
         share = 100.0 * values["std_cell_mw"] / full["std_cell_mw"]
         ok = share <= limit
         failed |= not ok
-        lines.append(f"{'PASS' if ok else 'FAIL'}  {'power_' + name + '_pct':20s} {share:7.1f}  standard-cell power of the {name} "
-                     f"window over the workload's, at most {limit:g}%")
+        lines.append(f"{'PASS' if ok else 'FAIL'}  {'power_' + name + '_pct':20s} {share:7.1f}  standard-cell power at "
+                     f"{args.corner} of the {name} window over the workload's, at most {limit:g}%")
 
     # The leakage comes from the idle report itself, so the limit follows the
     # macros' Liberty views and the corner.
@@ -662,21 +678,26 @@ def ratios(args):
     failed |= not ok
     lines.append(f"{'PASS' if ok else 'FAIL'}  {'power_idle_macro_mw':20s} {idle_macro_mw:7.3f}  power of the "
                  f"{len(idle['macros'])} macros in the idle window, at most {limit:.3f} mW "
-                 f"({args.max_idle_macro_factor:g} times their leakage of {idle_leakage_mw:.3f} mW)")
+                 f"({args.max_idle_macro_factor:g} times their leakage of {idle_leakage_mw:.3f} mW), "
+                 f"both at {macro_corner}")
 
     for name, values in (("idle", idle), ("quarter", quarter)):
         share = 100.0 * block_mw(values) / block_mw(full)
-        lines.append(f"INFO  {'block_' + name + '_pct':20s} {share:7.1f}  block power (cells and macros) of the "
-                     f"{name} window over the workload's, no limit")
+        lines.append(f"INFO  {'block_' + name + '_pct':20s} {share:7.1f}  block power (cells at {args.corner}, "
+                     f"macros at {macro_corner}) of the {name} window over the workload's, no limit")
 
     if args.release:
         release = read_release(args.release)
-        lines.append("release   run W4 of release 1.0 against this run")
+        same_corner = args.release_corner == args.corner
+        lines.append(f"release   run W4 of release 1.0, cells at {args.release_corner}, "
+                     f"against this run at {args.corner}"
+                     + ("" if same_corner else ", so no change is given"))
         lines.append(f"{'release':9s} {'run':9s} {'cells mW':>16s}  {'macros mW':>18s}  {'block mW':>18s}  "
                      f"{'change':>7s}  window ns")
         for name, values in windows.items():
             before = release[name]
             before_block = before["cells"] + before["macros"]
+            change = f"{100.0 * (block_mw(values) / before_block - 1):+6.1f}%" if same_corner else "-"
             window = window_of.get(name)
             if window is None:
                 seen = "not given for this run"
@@ -687,7 +708,7 @@ def ratios(args):
             lines.append(f"{'release':9s} {name:9s} {before['cells']:6.3f} -> {values['std_cell_mw']:6.3f}  "
                          f"{before['macros']:7.3f} -> {values['macro_mw']:7.3f}  "
                          f"{before_block:7.3f} -> {block_mw(values):7.3f}  "
-                         f"{100.0 * (block_mw(values) / before_block - 1):+6.1f}%  "
+                         f"{change:>7s}  "
                          f"{before['start']:,.1f} to {before['end']:,.1f}, {seen}")
     print("\n".join(lines))
 
@@ -699,6 +720,8 @@ def ratios(args):
                 if path:
                     digest = hashlib.sha256(open(path, "rb").read()).hexdigest()[:12]
                     record.write(f"{kind:9s} {path} (sha256 {digest})\n")
+            if not args.spef:
+                record.write(f"spef      none, {'placement estimate' if args.layout else 'pin loads only'}\n")
             for name, (start, end) in window_of.items():
                 record.write(f"window    {name} {start:.3f} to {end:.3f} ns\n")
             record.write("\n".join(lines) + "\n")
@@ -769,6 +792,7 @@ def main():
     command.add_argument("--max-quarter-pct", type=float, default=MAX_QUARTER_PCT)
     command.add_argument("--max-idle-macro-factor", type=float, default=MAX_IDLE_MACRO_FACTOR,
                          help="idle macro power over the macros' leakage")
+    command.add_argument("--corner", default=CORNER, help="corner that every window's cell power must be at")
     command.add_argument("--netlist", help="netlist named in the record")
     command.add_argument("--layout", help="layout named in the record")
     command.add_argument("--spef", help="parasitics named in the record")
@@ -776,6 +800,7 @@ def main():
     command.add_argument("--unknown", action="append", help="unknown-time file of a run, from pins")
     command.add_argument("--edges", action="append", help="macro clock edge file of a run, from edges")
     command.add_argument("--release", help="power and windows of the last release, for comparison")
+    command.add_argument("--release-corner", help="corner of the release figures")
     command.add_argument("--record", help="file for the table and the netlist's name")
 
     args = parser.parse_args()

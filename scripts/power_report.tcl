@@ -4,11 +4,52 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
-# Design
+# Libraries
 # ------------------------------------------------------------------------------
 
 foreach lef $::env(LEFS) { read_lef $lef }
 foreach lib $::env(LIBS) { read_liberty $lib }
+
+# ------------------------------------------------------------------------------
+# Corner
+# ------------------------------------------------------------------------------
+
+# The corner is taken from the operating conditions that the timer read, so
+# that cells of two corners, or of a corner other than the one named, stop
+# the run. The macros have one view and are reported at its conditions.
+set cell_conditions {}
+set macro_conditions {}
+set libraries [sta::liberty_library_iterator]
+while {[$libraries has_next]} {
+  set library [$libraries next]
+  set file [get_property $library filename]
+  set conditions [$library default_operating_conditions]
+  if {$conditions eq "NULL"} {
+    error "power_report: $file gives no operating conditions"
+  }
+  set pvt [format "%g V %g C" [$conditions voltage] [$conditions temperature]]
+  if {$file in $::env(MACRO_LIBS)} {
+    dict lappend macro_conditions $pvt $file
+  } elseif {![string match "*_$::env(CORNER)_*" [file tail $file]]} {
+    error "power_report: $file is not a Liberty file of the $::env(CORNER) corner"
+  } else {
+    dict lappend cell_conditions $pvt $file
+  }
+}
+$libraries finish
+if {[dict size $cell_conditions] != 1} {
+  set found [join [dict keys $cell_conditions] ", "]
+  error "power_report: the standard-cell Liberty files are at $found, one corner expected"
+}
+set cell_pvt [lindex [dict keys $cell_conditions] 0]
+set corner "$::env(CORNER) $cell_pvt"
+set macro_corner [join [dict keys $macro_conditions] ", "]
+puts "power     corner $corner for the standard cells ([llength [dict get $cell_conditions $cell_pvt]] Liberty files),\
+  macros at their one view, $macro_corner"
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
 
 if {[info exists ::env(DEF)] && $::env(DEF) ne ""} {
   read_def $::env(DEF)
@@ -22,7 +63,7 @@ read_sdc $::env(SDC)
 
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
-  set parasitics "extracted"
+  set parasitics "extracted ([file tail $::env(SPEF)])"
 } elseif {[info exists ::env(DEF)] && $::env(DEF) ne ""} {
   source $::env(RC_TCL)
   estimate_parasitics -placement
@@ -74,9 +115,9 @@ set clock_mw [expr {[lindex $power 15] * 1e3}]
 set leak_mw  [expr {([lindex $power 2] - [lindex $power 18]) * 1e3}]
 
 set window_ns [expr {$duration / 1000.0}]
-puts "power     $::env(RUN): $source, parasitics $parasitics, window [format %.1f $window_ns] ns"
-puts [format "power     cells %.3f mW (clock network %.3f, leakage %.3f), macros %.3f mW" \
-  $cell_mw $clock_mw $leak_mw $macro_mw]
+puts "power     $::env(RUN) at $corner: $source, parasitics $parasitics, window [format %.1f $window_ns] ns"
+puts [format "power     cells %.3f mW at %s (clock network %.3f, leakage %.3f), macros %.3f mW at %s" \
+  $cell_mw $corner $clock_mw $leak_mw $macro_mw $macro_corner]
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -125,9 +166,11 @@ foreach macro $macros {
     error "power_report: $name ($master) has no clock pin in its Liberty view"
   }
 }
-puts [format "power     %d macros, leakage %.3f mW" [llength $macros] $macro_leak_mw]
+puts [format "power     %d macros, leakage %.3f mW at %s" [llength $macros] $macro_leak_mw $macro_corner]
 
 set out [open $::env(OUT) w]
+puts $out "corner      $corner"
+puts $out "macro_corner $macro_corner"
 puts $out "std_cell_mw $cell_mw"
 puts $out "clock_mw    $clock_mw"
 puts $out "leakage_mw  $leak_mw"

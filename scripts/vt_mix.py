@@ -20,9 +20,15 @@ MAX_SLVT_PCT    = 32.0
 MAX_IDLE_PCT    = 15.0
 MAX_QUARTER_PCT = 40.0
 
+# The ratios are judged at SS, so the windows, the records and the leakage
+# that carries a window to another netlist are all of that corner.
+CORNER          = "SS 0.63 V 100 C"
+CORNER_PVT      = (0.63, 100.0)
+
 # An estimate carried to a netlist that the windows were not measured on can
 # miss by a layout's difference. Run W8's windows gave 13.6% idle and 31.2%
 # quarter on the netlist of run R15, where run W9 measured 12.1% and 29.8%.
+# Both runs were at TT, and no such pair has been measured at SS.
 IDLE_ERROR_PTS    = 1.5
 QUARTER_ERROR_PTS = 1.4
 RUNS              = ("workload", "idle", "quarter")
@@ -160,8 +166,8 @@ def corner_table(paths, wanted):
 # ------------------------------------------------------------------------------
 
 # Each window's cell power at the grade is the reference's measured power
-# less its Liberty leakage at TT, scaled by the window's period over the
-# grade's, plus the netlist's own Liberty leakage at TT. Leakage does not
+# at SS less its Liberty leakage at SS, scaled by the window's period over the
+# grade's, plus the netlist's own Liberty leakage at SS. Leakage does not
 # depend on the clock, and an SLVT swap adds to it in every window alike.
 def estimate(window_mw, reference_mw, leakage_mw, scale):
     return (window_mw - reference_mw) * scale + leakage_mw
@@ -173,14 +179,20 @@ def digest(path):
 
 
 def read_record(path):
-    """Cell power of each window and the netlist's digest from the power
-    check's record."""
+    """Cell power of each window, their corner and the netlist's digest from
+    the power check's record."""
     power = {}
     netlist = None
+    corner = None
     with open(path) as text:
         for line in text:
             words = line.split()
-            if words[:1] == ["netlist"]:
+            if words[:1] == ["corner"]:
+                match = re.match(r"corner\s+(\S+ \S+ V \S+ C)\b", line.strip())
+                if not match:
+                    raise ValueError(f"{path}: corner line not understood: {line.strip()}")
+                corner = match.group(1)
+            elif words[:1] == ["netlist"]:
                 match = re.match(r"netlist\s+(\S+) \(sha256 ([0-9a-f]{12})\)$", line.strip())
                 if not match:
                     raise ValueError(f"{path}: netlist line not understood: {line.strip()}")
@@ -192,7 +204,9 @@ def read_record(path):
         raise ValueError(f"{path} has no cell power for the {', '.join(missing)} window")
     if netlist is None:
         raise ValueError(f"{path} names no netlist")
-    return power, netlist
+    if corner is None:
+        raise ValueError(f"{path} names no corner")
+    return power, netlist, corner
 
 
 def ratios(args, reference_mw, leakage_mw, scale):
@@ -216,18 +230,20 @@ def main():
                         help="netlist after a stage of the flow, in flow order")
     parser.add_argument("--top")
     parser.add_argument("--reference", help="netlist that the power windows were measured on")
-    parser.add_argument("--full-mw", type=float, help="cell power of the workload window")
-    parser.add_argument("--idle-mw", type=float, help="cell power of the idle window")
-    parser.add_argument("--quarter-mw", type=float, help="cell power of the quarter-rate window")
+    parser.add_argument("--full-mw", type=float, help=f"cell power of the workload window at {CORNER}")
+    parser.add_argument("--idle-mw", type=float, help=f"cell power of the idle window at {CORNER}")
+    parser.add_argument("--quarter-mw", type=float, help=f"cell power of the quarter-rate window at {CORNER}")
     parser.add_argument("--window-period-ps", type=float, default=1176.0, help="core period of the windows")
     parser.add_argument("--windows-run", help="run that measured the windows")
+    parser.add_argument("--require-windows", action="store_true",
+                        help=f"fail when no windows at {CORNER} are given")
     parser.add_argument("--measured", help="power check's record of this build, used when it is of this netlist")
     parser.add_argument("--idle-error", type=float, default=IDLE_ERROR_PTS,
                         help="error of an estimated idle ratio, in points")
     parser.add_argument("--quarter-error", type=float, default=QUARTER_ERROR_PTS,
                         help="error of an estimated quarter ratio, in points")
     parser.add_argument("--period-ps", type=float, default=1176.0, help="core period of the grade")
-    parser.add_argument("--plan-slvt-mw", type=float, help="SLVT leakage to express in swapped cells")
+    parser.add_argument("--plan-slvt-mw", type=float, help="SLVT leakage at SS to express in swapped cells")
     parser.add_argument("--max-slvt-pct", type=float, default=MAX_SLVT_PCT)
     parser.add_argument("--max-idle-pct", type=float, default=MAX_IDLE_PCT)
     parser.add_argument("--max-quarter-pct", type=float, default=MAX_QUARTER_PCT)
@@ -244,6 +260,8 @@ def main():
     if any(value is not None for value in power) and None in power:
         verdict("vt_power_inputs", False, "-", "--full-mw, --idle-mw, --quarter-mw and --reference go together")
         return 1
+    given_windows = args.full_mw is not None
+    given_run = args.windows_run or "an unnamed run"
     stages = []
     for stage in args.stage:
         name, _, path = stage.partition("=")
@@ -252,22 +270,27 @@ def main():
             return 1
         stages.append((name, path))
 
-    # A power record of another netlist is left for the given windows.
+    # A power record of another netlist or another corner is left for the
+    # given windows.
     if args.measured:
         try:
-            record, (record_netlist, record_digest) = read_record(args.measured)
+            record, (record_netlist, record_digest), record_corner = read_record(args.measured)
             netlist_digest = digest(args.netlist)
         except (OSError, UnicodeDecodeError, ValueError, IndexError) as error:
             verdict("vt_power_record", False, "-", f"power record not read: {error}")
             return 1
-        if record_digest == netlist_digest:
+        if record_digest != netlist_digest:
+            print(f"power     {args.measured} is of {record_netlist} (sha256 {record_digest}), not of "
+                  f"{args.netlist} (sha256 {netlist_digest}), so it is not used")
+        elif record_corner != CORNER:
+            print(f"power     {args.measured} is at {record_corner}, not {CORNER}, so it is not used")
+        else:
             args.full_mw, args.idle_mw, args.quarter_mw = (record[name] for name in RUNS)
             args.window_period_ps = args.period_ps
             args.reference = args.netlist
             args.windows_run = f"the power check of this build ({args.measured})"
-        else:
-            print(f"power     {args.measured} is of {record_netlist} (sha256 {record_digest}), not of "
-                  f"{args.netlist} (sha256 {netlist_digest}), so it is not used")
+            given_windows = True
+            given_run = args.windows_run
 
     # --------------------------------------------------------------------------
     # Netlists
@@ -301,6 +324,11 @@ def main():
     for corner, paths in (("TT", args.tt_lib), ("SS", args.ss_lib)):
         tables[corner], methods[corner], found, headers[corner] = corner_table(paths, wanted)
         faults[corner] = [fault for fault in found if fault.split()[0] not in wanted - used]
+    other = [f"{voltage:g} V {temperature:g} C in {path}" if voltage is not None and temperature is not None
+             else f"conditions not given in {path}" for (voltage, temperature), path in headers["SS"].items()
+             if (voltage, temperature) != CORNER_PVT]
+    if other:
+        faults["SS"].append(f"Liberty given as SS is not at {CORNER}: {other[0]}")
 
     print(f"netlist   {args.netlist} (module {design.netlist.name})")
     print(f"cells     {len(design.cells)} standard cells, {design.physical} fill and tap cells, {design.macros} macros")
@@ -346,8 +374,8 @@ def main():
     # --------------------------------------------------------------------------
 
     scale = args.window_period_ps / args.period_ps
-    windows = args.reference is not None and readable["TT"]
-    reference_mw = sum(reference.leakage(tables["TT"]).values()) / 1e6 if windows else None
+    windows = args.reference is not None and readable["SS"]
+    reference_mw = sum(reference.leakage(tables["SS"]).values()) / 1e6 if windows else None
 
     # A ratio is measured where the netlist holds exactly the cells that the
     # windows were measured on, and is otherwise given with its error.
@@ -359,17 +387,17 @@ def main():
 
     if staged:
         print(f"{'stage':10s} {'cells':>7s} {'SLVT':>6s} {'share':>7s} {'added':>6s} {'added uW':>9s} "
-              f"{'TT uW':>9s}" + (f"  {'idle':>6s} {'':8s} {'quarter':>7s}" if windows else ""))
+              f"{'SS uW':>9s}" + (f"  {'idle':>6s} {'':8s} {'quarter':>7s}" if windows else ""))
         previous = set()
         for name, stage in staged:
             added = stage.slvt - previous
             previous = stage.slvt
             line = (f"{name:10s} {len(stage.cells):7d} {len(stage.slvt):6d} "
                     f"{100.0 * len(stage.slvt) / len(stage.cells) if stage.cells else 0.0:6.1f}% {len(added):6d} ")
-            if readable["TT"]:
+            if readable["SS"]:
                 by_name = {instance.name: instance.master for instance in stage.cells}
-                added_nw = sum(tables["TT"][by_name[cell]] for cell in added)
-                stage_mw = sum(stage.leakage(tables["TT"]).values()) / 1e6
+                added_nw = sum(tables["SS"][by_name[cell]] for cell in added)
+                stage_mw = sum(stage.leakage(tables["SS"]).values()) / 1e6
                 line += f"{added_nw / 1e3:9.3f} {stage_mw * 1e3:9.3f}"
                 if windows:
                     _, _, _, idle_pct, quarter_pct = ratios(args, reference_mw, stage_mw, scale)
@@ -377,7 +405,8 @@ def main():
             else:
                 line += f"{'-':>9s} {'-':>9s}"
             print(line)
-        print("          SLVT cells added against the stage before, leakage of the added cells at TT")
+        print("          SLVT cells added against the stage before, leakage of the added cells and the stage "
+              f"at {CORNER}")
         print()
         corners = [corner for corner in ("TT", "SS") if readable[corner]]
         print(f"{'stage':10s} {'SLVT':>6s} {'LVT':>6s} {'RVT':>6s}" + "".join(
@@ -391,7 +420,8 @@ def main():
             print(line)
         print("          cells and their leakage by threshold voltage after each stage")
         if windows:
-            print(f"          idle and quarter ratios from the windows of {args.windows_run or 'the command line'}")
+            print(f"          idle and quarter ratios at {CORNER} from the windows of "
+                  f"{args.windows_run or 'the command line'}")
         print()
 
     # --------------------------------------------------------------------------
@@ -420,37 +450,47 @@ def main():
         if len(found) > 20:
             print(f"          and {len(found) - 20} more")
 
-    if args.reference is None:
-        print(f"INFO  {'power_idle_pct':22s} {'-':>7s}  not estimated, no power windows given")
+    if args.require_windows:
+        verdict("vt_windows_ss", given_windows, "3" if given_windows else "0",
+                f"windows of {given_run} with their cell power at {CORNER}" if given_windows
+                else f"no windows with their cell power at {CORNER} given")
+    if args.reference is None and args.require_windows:
+        verdict("power_idle_pct", False, "-", f"not estimated, no power windows at {CORNER} given")
+        verdict("power_quarter_pct", False, "-", f"not estimated, no power windows at {CORNER} given")
+    elif args.reference is None:
+        print(f"INFO  {'power_idle_pct':22s} {'-':>7s}  not estimated, no power windows at {CORNER} given")
     elif not windows:
-        verdict("power_idle_pct", False, "-", "not estimated, leakage at TT not known for every cell")
-        verdict("power_quarter_pct", False, "-", "not estimated, leakage at TT not known for every cell")
+        verdict("power_idle_pct", False, "-", "not estimated, leakage at SS not known for every cell")
+        verdict("power_quarter_pct", False, "-", "not estimated, leakage at SS not known for every cell")
     else:
-        design_mw = sum(leakage["TT"].values()) / 1e6
+        design_mw = sum(leakage["SS"].values()) / 1e6
         full, idle, quarter, idle_pct, quarter_pct = ratios(args, reference_mw, design_mw, scale)
         measured = design.signature == reference.signature
-        print(f"power     windows {args.full_mw:.3f}, {args.idle_mw:.3f}, {args.quarter_mw:.3f} mW at "
+        print(f"power     windows at {CORNER} {args.full_mw:.3f}, {args.idle_mw:.3f}, {args.quarter_mw:.3f} mW at "
               f"{args.window_period_ps:g} ps on {args.reference} from {args.windows_run or 'the command line'}, "
-              f"cell leakage {reference_mw * 1e3:.3f} uW at TT")
-        print(f"power     {'measured' if measured else 'estimate'} at {args.period_ps:g} ps, cell leakage "
-              f"{design_mw * 1e3:.3f} uW at TT: workload {full:.3f}, idle {idle:.3f}, quarter {quarter:.3f} mW"
+              f"cell leakage {reference_mw * 1e3:.3f} uW at SS")
+        print(f"power     {'measured' if measured else 'estimate'} at {CORNER} and {args.period_ps:g} ps, cell leakage "
+              f"{design_mw * 1e3:.3f} uW at SS: workload {full:.3f}, idle {idle:.3f}, quarter {quarter:.3f} mW"
               + ("" if measured else f", {args.reference} holds other cells than this netlist"))
+        if not measured:
+            print(f"power     errors of +/-{args.idle_error:.1f} and +/-{args.quarter_error:.1f} points "
+                  "from a pair of TT runs, W8 against W9")
         for name, pct, limit, error in (("idle", idle_pct, args.max_idle_pct, args.idle_error),
                                         ("quarter", quarter_pct, args.max_quarter_pct, args.quarter_error)):
             basis = "measured" if measured else f"estimated (+/-{error:.1f} points)"
             verdict(f"power_{name}_pct", pct <= limit, f"{pct:.1f}",
-                    f"{basis} cell power of the {name} window over the workload's, at most {limit:g}%")
+                    f"{basis} cell power at {CORNER} of the {name} window over the workload's, at most {limit:g}%")
 
         # ----------------------------------------------------------------------
         # Planning figures
         # ----------------------------------------------------------------------
 
         # Each LVT cell of the netlist is a candidate for a swap to its SLVT twin.
-        pairs = [(tables["TT"].get(twin(instance.master, "SLVT")), tables["TT"][instance.master],
-                  tables["TT"].get(twin(instance.master, "RVT")))
+        pairs = [(tables["SS"].get(twin(instance.master, "SLVT")), tables["SS"][instance.master],
+                  tables["SS"].get(twin(instance.master, "RVT")))
                  for instance in design.cells if design.vt[instance.name] == "LVT"]
         paired = [pair for pair in pairs if pair[0] is not None and pair[2] is not None]
-        print(f"plan      cell leakage at TT {design_mw * 1e3:.3f} uW, {design_mw * 1e6 / total:.3f} nW a cell")
+        print(f"plan      cell leakage at {CORNER} {design_mw * 1e3:.3f} uW, {design_mw * 1e6 / total:.3f} nW a cell")
         if not paired:
             print("plan      no LVT cell with SLVT and RVT twins, so no swap figures")
         else:
@@ -458,18 +498,27 @@ def main():
             lvt_nw = sum(pair[1] for pair in paired) / len(paired)
             rvt_nw = sum(pair[2] for pair in paired) / len(paired)
             step_nw = slvt_nw - lvt_nw
-            print(f"plan      {len(paired)} of {len(pairs)} LVT cells have both twins; mean TT leakage "
+            print(f"plan      {len(paired)} of {len(pairs)} LVT cells have both twins; mean SS leakage "
                   f"SLVT {slvt_nw:.3f}, LVT {lvt_nw:.3f}, RVT {rvt_nw:.3f} nW "
                   f"(SLVT {slvt_nw / lvt_nw:.1f} times LVT, {slvt_nw / rvt_nw:.1f} times RVT)")
             if args.plan_slvt_mw is not None:
-                print(f"plan      {args.plan_slvt_mw:g} mW of added leakage is {args.plan_slvt_mw * 1e6 / step_nw:,.0f} "
+                print(f"plan      {args.plan_slvt_mw:g} mW of added SS leakage is "
+                      f"{args.plan_slvt_mw * 1e6 / step_nw:,.0f} "
                       f"LVT cells swapped to SLVT, or {args.plan_slvt_mw * 1e6 / slvt_nw:,.0f} SLVT cells' own leakage")
             # Added leakage x lifts the ratio to r where (idle + x) / (full + x) = r.
             for text, target in ((f"one idle point more ({idle_pct:.1f}% to {idle_pct + 1.0:.1f}%)", idle_pct + 1.0),
                                  (f"the idle limit of {args.max_idle_pct:g}%", args.max_idle_pct)):
                 extra_mw = (target / 100.0 * full - idle) / (1.0 - target / 100.0)
-                print(f"plan      {text} at {args.period_ps:g} ps is {extra_mw * 1e3:.1f} uW of leakage, "
-                      f"{extra_mw * 1e6 / step_nw:,.0f} LVT cells swapped to SLVT")
+                if extra_mw >= 0:
+                    print(f"plan      {text} at {args.period_ps:g} ps is {extra_mw * 1e3:.1f} uW of SS leakage, "
+                          f"{extra_mw * 1e6 / step_nw:,.0f} LVT cells swapped to SLVT")
+                    continue
+                # Over the limit, the figure is the leakage to remove, as LVT
+                # cells swapped to their RVT twins.
+                swaps = -extra_mw * 1e6 / (lvt_nw - rvt_nw)
+                print(f"plan      {text} at {args.period_ps:g} ps needs {-extra_mw * 1e3:.1f} uW less SS leakage, "
+                      f"{swaps:,.0f} LVT cells swapped to RVT"
+                      + (f", more than the {len(paired):,} that have an RVT twin" if swaps > len(paired) else ""))
 
     return 1 if failures else 0
 
