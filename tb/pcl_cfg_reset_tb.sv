@@ -14,6 +14,7 @@ module pcl_cfg_reset_tb;
   localparam int  DRAIN_LIMIT      = 2600;
   localparam int  CLEAR_LIMIT      = 400;
   localparam int  REPORT_LIMIT     = 3;
+  localparam real WATCHDOG_NS      = 100_000.0;
 
   // Power-up timing: a core reset of two clk_core edges from CORE_RESET_NS,
   // and clk_cfg stopped until its first rising edge at CFG_START_NS
@@ -369,11 +370,14 @@ module pcl_cfg_reset_tb;
     s_axis_tlast  = 1'b0;
   endtask
 
+  // Output beats count only after the reset of both domains, since a
+  // two-state simulator starts the core from random contents.
+  bit          powered_up    = 1'b0;
   int          trailer_beats = 0;
   logic [63:0] trailer [4];
 
   always @(posedge clk_core) begin
-    if (rst_core_n && m_axis_tvalid === 1'b1 && m_axis_tuser === 1'b1) begin
+    if (powered_up && rst_core_n && m_axis_tvalid === 1'b1 && m_axis_tuser === 1'b1) begin
       if (trailer_beats < 4)
         trailer[trailer_beats] <= m_axis_tdata;
       trailer_beats <= trailer_beats + 1;
@@ -519,6 +523,7 @@ module pcl_cfg_reset_tb;
     repeat (RESET_CYCLES) tick();
     rst_core_n = 1'b1;
     rst_cfg_n  = 1'b1;
+    powered_up = 1'b1;
 
     scenario_begin();
     read_check("reads", ADDR_ID, ID_VALUE);
@@ -634,6 +639,13 @@ module pcl_cfg_reset_tb;
       $error("cfg_reset: %0d failures", failures);
     end
     $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(WATCHDOG_NS);
+    $display("FAIL  cfg_reset watchdog at %0.3f ns", $realtime);
+    $fatal(1, "cfg_reset: watchdog");
   end
 
 endmodule
