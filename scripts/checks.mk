@@ -115,8 +115,8 @@ VT_LIMITS  ?= --max-slvt-pct 32 --max-idle-pct 15 --max-quarter-pct 40
 # their error. check-vt fails while the grade has neither figures here nor a
 # record of the checked netlist at SS, because the TT windows of runs W10
 # and W11 cannot stand in for them.
-VT_SS_WINDOWS_850mhz :=
-VT_SS_WINDOWS_1ghz   :=
+VT_SS_WINDOWS_850mhz := 3.913 0.755 1.369
+VT_SS_WINDOWS_1ghz   := 5.034 1.025 1.800
 VT_SS_RUN_850mhz     := run W12
 VT_SS_RUN_1ghz       := run W13
 VT_REFERENCE_850mhz  := views/pcl.v
