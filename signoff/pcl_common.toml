@@ -14,6 +14,17 @@ stage  = "layout"
 reason = "the chains are stitched after global placement, and the RTL ties the scan outputs low"
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The main bench never sees the register port reset act at the ports, so a
+# port reset that never took effect would pass without this bench.
+[[extra_bench]]
+top      = "pcl_port_reset_tb"
+files    = ["tb/models/fakeram_256x128.sv", "tb/models/fakeregfile_64x64.sv", "tb/pcl_port_reset_tb.sv"]
+plusargs = ["+reset_cycles=4"]
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 
