@@ -493,12 +493,13 @@ ci:
 # ------------------------------------------------------------------------------
 
 # The checks read the layout that was signed off, even where the sources
-# changed during the run. SIGNOFF_ARGS=--record writes runs/signoff.csv.
+# changed during the run, and every check runs whatever the ones before it
+# gave. SIGNOFF_ARGS=--record writes runs/signoff.csv.
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) all
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) $(addprefix -o ,$(wildcard $(STAMPS)/*.sum)) checks && exit $$status
+	  $(MAKE) -k $(addprefix -o ,$(wildcard $(STAMPS)/*.sum)) checks && exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
