@@ -131,7 +131,10 @@ endif
 # The hold repair's cost rises steeply with its aim: on one routed layout of
 # this netlist it added 148, 495 and 1,040 buffers for 2, 6 and 10 ps, and
 # 1,152 of release 1.1's 1,560 ECO cells were hold buffers at 10 ps. These
-# aims keep release 1.0's margins at sign-off (+50.2 ps setup, +7.3 ps hold).
+# aims keep release 1.0's margins at sign-off (+50.2 ps setup, +7.3 ps hold):
+# at 5 ps the 850 MHz layout signed off at +3.4 ps hold on the register
+# port's write data inputs (run R25), and 7 ps gave +9.5 ps for 159 more
+# hold buffers.
 # The 1 GHz grade aims 5 ps over its +30 ps target: once the recovery has
 # spent the slack above its own aim and the leaf balance has moved clocks,
 # the ECO's aim is what sign-off reads (+30.1 ps signed on a layout of run G3
@@ -141,7 +144,7 @@ export ECO_SETUP_AIM          = 35
 export ECO_HOLD_AIM           = 7
 else
 export ECO_SETUP_AIM          = 55
-export ECO_HOLD_AIM           = 5
+export ECO_HOLD_AIM           = 7
 endif
 
 # The leakage recovery on the routed design swaps a cell to a slower threshold
