@@ -68,6 +68,16 @@ W11   86ef10a   power check    n/a        n/a       n/a        n/a        n/a   
 R21   5c3ce18   full sign-off  +61.5 ps   0         +10.7 ps   0          0      16,581      release-7
 R22   5c3ce18   full sign-off  +35.8 ps   0         +11.8 ps   0          0      16,736      release-7
 D4    5c3ce18   metal ECO      +61.5 ps   0         +10.7 ps   n/a        0      16,581      release-7
+C1    4218efd   port benches   n/a        n/a       n/a        n/a        n/a    n/a         signoff-16
+G4    d63ac6d   recovery, ECO  +54.1 ps   n/a       n/a        n/a        n/a    n/a         signoff-16
+W12   d63ac6d   power check    n/a        n/a       n/a        n/a        n/a    n/a         signoff-16
+W13   d63ac6d   power check    n/a        n/a       n/a        n/a        n/a    n/a         signoff-16
+R25   04ab706   full sign-off  +58.0 ps   0         +3.4 ps    0          0      16,538      signoff-16
+R26   04ab706   full sign-off  +37.8 ps   0         +11.2 ps   0          0      16,788      signoff-16
+R27   43f3653   full sign-off  +57.9 ps   0         +9.5 ps    0          0      16,550      signoff-16
+R28   43f3653   full sign-off  +37.8 ps   0         +11.2 ps   0          0      16,788      signoff-16
+W14   43f3653   power check    n/a        n/a       n/a        n/a        n/a    n/a         signoff-16
+W15   43f3653   power check    n/a        n/a       n/a        n/a        n/a    n/a         signoff-16
 R23   2d2981c   release run    +61.5 ps   0         +10.7 ps   0          0      16,581      release-7
 R24   2d2981c   release run    +35.8 ps   0         +11.8 ps   0          0      16,736      release-7
 ===== ========= ============== ========== ========= ========== ========== ====== =========== ==========
