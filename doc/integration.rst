@@ -157,10 +157,13 @@ The static drop inside the block, from the feed sites to any cell or macro
 pin, is at most 3% of the supply on each rail at the workload's power. The
 top level's drop up to the feed sites adds to it, so the top level must hold
 its own share within the chip's budget less these 3% (for a chip budget of
-5%, 2% or 14 mV). In run R12 of release 1.4 the block dropped 5.13 mV
-(0.73%) on VDD, at the record macro ``g_record[2]`` (225.04, 76.56 um), and
-6.82 mV (0.97%) on VSS, at the record macro ``g_record[3]`` (225.04,
-44.16 um), for 29.0 mW of workload power. Run R10 of release 1.3 dropped
+5%, 2% or 14 mV). In run R27 the 850 MHz layout dropped 5.12 mV (0.73%)
+on VDD, at the record macro ``g_record[2]`` (225.04, 76.56 um), and
+7.14 mV (1.02%) on VSS, at the clock buffer ``clkbuf_3_5_0_clk_core``
+(231.66, 55.62 um), for 29.0 mW of workload power, and in run R28 the 1 GHz
+layout dropped 0.86% and 1.19% for 34.5 mW. In run R12 of release 1.4 the
+block dropped 5.13 mV (0.73%) on VDD and 6.82 mV (0.97%) on VSS, at the
+record macros ``g_record[2]`` and ``g_record[3]``. Run R10 of release 1.3 dropped
 5.12 mV and 6.82 mV at the same places, run R7 of release 1.2 dropped
 0.79% and 0.86%, run R5 of release 1.1 dropped 0.79% and 0.77%,
 and run R3 of release 1.0 1.72% and 1.64%, when the record macros counted
@@ -198,7 +201,10 @@ power of 4.70 mW, 2.7 mW above the stated figure.
 other. The block builds its own clock trees, and its Liberty views carry the
 insertion delay of each clock, so the top level balances its own registers
 against the views. Each reset is registered once at its pin, and the top may
-drive it from any register of the same clock. In the ``shift`` mode both
+drive it from any register of the same clock. After power-up both resets
+must be asserted before any output is valid, in either order, and each
+clock must run while its own reset is low; ``clk_cfg`` need not run during
+the core reset (PCL Interface Specification, section 7). In the ``shift`` mode both
 clocks run at 10 ns, ``scan_en`` is high, and eight chains on ``clk_core``
 and one on ``clk_cfg`` shift between ``scan_in`` and ``scan_out``. Every flop
 of a chain inverts the shifted data.
@@ -397,10 +403,11 @@ Kind             Held
 The drill's configuration is ``signoff/pcl_drill.toml``. The drill sets the
 revision to ``0x02`` and sets the line error flag of the frame results for a
 truncated frame too, with a spare NAND2 and a spare buffer. It is not
-released. Its patch names the netlist, spare cells and hold buffers of the
-layout of release 1.4 (run D3), and its run
-covers the checks that a metal change can break, which ``make signoff-eco``
-runs:
+released. Its patch names the netlist, spare cells and hold buffers of
+release 1.6's 850 MHz layout, and it runs on a checkout of commit
+``5c3ce18`` (run D4). The present layout was not drilled, and its generated
+names can differ. The drill's run covers the checks that a metal change can
+break, which ``make signoff-eco`` runs:
 
 .. code-block:: text
 
@@ -423,7 +430,7 @@ Item                     850 MHz grade                   1 GHz grade
 views                    ``views/pcl*``                  ``views/1ghz/pcl_1ghz*``
 Liberty library names    ``pcl_ss``, ``pcl_ff``          ``pcl_1ghz_ss``, ``pcl_1ghz_ff``
 crossing bound           1,176 ps                        1,000 ps
-cells in the layout      LVT and RVT                     LVT, RVT and 6.6% SLVT
+cells in the layout      LVT and RVT                     LVT, RVT and 2.2% SLVT (R28)
 grid bank clock lead     80 ps                           100 ps
 sign-off configuration   ``signoff/pcl.toml``            ``signoff/pcl_1ghz.toml``
 ======================== =============================== ===============================

@@ -564,8 +564,9 @@ multipliers would add cells and delay without removing any switching, so none
 are used. The test enable of every clock gate is ``scan_en``, so shift reaches
 every flop.
 
-The power targets are ratios of standard-cell power at the typical corner,
-from testbench activity on the final netlist, with the macros left out. Full
+The power targets are ratios of standard-cell power at the SS corner
+(0.63 V, 100 C), from testbench activity on the final netlist with its
+extracted parasitics, with the macros left out. Full
 load is the 64,000-pixel frame with ``s_axis_tvalid`` held high and the output
 unstalled. Idle is the clock running with no input after a frame. At quarter
 rate every line arrives at the full rate and is followed by an idle gap three
@@ -1544,6 +1545,13 @@ of leakage kept. The limit of 15% leaves 2.2 points. Two layouts of one
 netlist differed by 1.5 points (run V1), so a layout not yet built may
 spend 0.7 points, about 40 uW at TT, on SLVT. The 32% of cells is the outer
 bound.
+
+That budget rests on the idle ratio at TT. At SS, the corner of the power
+targets (section 10), the idle ratio of the 1 GHz grade is 20.4% (run W15),
+over its limit before any SLVT, and its 1,404 SLVT cells leak 122.7 uW at
+SS (``make check-vt``) of the idle window's 456 uW of leakage. The layout
+therefore keeps SLVT only where a path needs it, and the 40 uW at TT stays
+as the grade's own bound.
 
 Release 1.6 keeps SLVT out of the placement, which times ideal clocks,
 and adds a recovery stage on the routed database that swaps cells back to
