@@ -161,6 +161,16 @@ SLVT cells                      0                       1,404 (2.2%)
 cell leakage at TT, SS          25.8, 285.2 uW          49.8, 443.6 uW
 =============================== ======================= =======================
 
+The routed layouts of R27 and R28 (``make pictures``):
+
+.. image:: pcl_layout.png
+   :width: 600
+   :alt: Routed layout of pcl at 850 MHz, run R27
+
+.. image:: pcl_1ghz_layout.png
+   :width: 600
+   :alt: Routed layout of pcl at 1 GHz, run R28
+
 The worst paths of each check:
 
 .. code-block:: text
