@@ -364,26 +364,39 @@ the four banks in parallel) before ``s_axis_tready`` rises, and every beat is
 dropped until the next commit. The staged and active registers and the
 status counters are cleared, and the frame number starts again from 0.
 
-The core reset is reported to the ``clk_cfg`` side by a level that the reset
-sets. The ``clk_cfg`` side holds a second level, the answer, high while it is
-out of reset, has waited out the quiet time of section 7.2 and sees no
-report. It answers a report by lowering the answer and clearing its request
-in the same cycle. The report stays set until the core sees the answer and
-the request both low, so that a reset of one ``clk_core`` cycle is never
-missed, and a level that the ``clk_cfg`` side held before it saw the report
-cannot end it. The answer rises again once the report has been seen low. The
-core performs no access while the report is set or the answer is seen low,
-and the ``clk_cfg`` side captures no new access while it sees the report or
-its answer is low. A register port reset lowers the answer too, so the
-exchange starts again after either reset, whatever their order and whatever
-the ``clk_cfg`` side's unreset flops held at power-up, and no access is
-performed from fields that were never captured. A register access that has
-not been acknowledged when the report arrives is abandoned without an
-acknowledge. The master still holds it, so it is
-captured afresh once the exchange has completed, and it is then performed on
-the reset registers. An access that the core performed before the reset can
-still be acknowledged after the reset starts, and a write that was performed
-before the core reset is lost to the reset.
+The core reset is reported to the ``clk_cfg`` side by a level, the report,
+and the ``clk_cfg`` side replies with a second level, the answer. The answer
+is high while the ``clk_cfg`` side is out of reset, has waited out the quiet
+time of section 7.2 and sees no report. The ``clk_cfg`` side answers a report
+by lowering the answer and clearing its request in the same cycle, and raises
+the answer again once it sees the report low. The core performs no access
+while the report is set or the answer is seen low, and the ``clk_cfg`` side
+captures no new access while it sees the report or its answer is low.
+
+A core reset sets the report only while the core sees the answer or the
+request high, and a report that is set stays set through further resets. The
+report falls when the core sees the answer and the request both low. It is
+therefore never ended by the answer to an earlier report, nor by a level that
+the ``clk_cfg`` side held before it saw the report or its own reset. A reset
+that finds both levels low comes while the ``clk_cfg`` side is answering an
+earlier report or is in its own reset. That side then holds no request and
+captures none before its answer rises, so nothing is left to abandon, and the
+core waits for the answer to rise as it does after every report. The core
+looks at both levels again in the first cycle after the reset, which covers
+a reset whose first edge still meets the power-up contents of the
+synchronizers. A register port reset lowers the answer as well, so the
+exchange completes after either reset, whatever their order and spacing and
+whatever the ``clk_cfg`` side's unreset flops held at power-up, and no access
+is performed from fields that were never captured.
+
+A register access that has not been acknowledged when the report arrives
+is abandoned without an acknowledge. The master still holds it, so it is
+captured afresh once the exchange has completed, and it is then performed
+once, on the reset registers. An access that the ``clk_cfg`` side captured
+just before a reset that finds both levels low is performed after that reset,
+on the reset registers. An access that the core performed before the reset
+can still be acknowledged after the reset starts, and a write that was
+performed before the core reset is lost to the reset.
 
 7.2 Register port reset
 -----------------------

@@ -318,16 +318,25 @@ the next request is captured only after the acknowledge is seen low again. One
 access takes about six ``clk_cfg`` cycles.
 
 A core reset is reported to the ``clk_cfg`` side by a level that the core
-reset sets. The ``clk_cfg`` side's answer is a level that it holds high while
-it is out of reset, past its quiet time and sees no report. It answers the
-report by lowering the answer in the same cycle as it clears its request,
-and raises it again once the report has fallen. The core drops the report
-only when it sees the answer and the request both low, and serves a request
-only while the report is low and the answer is seen high. The port reset
-lowers the answer as well, so either reset restarts the exchange, and a
-level that the ``clk_cfg`` side's unreset flops held at power-up can neither
-end the report nor start an access. A short core reset is never missed and
-leaves no stale acknowledge.
+holds until it is answered. The ``clk_cfg`` side's answer is a level that it
+holds high while it is out of reset, past its quiet time and sees no report.
+It answers the report by lowering the answer in the same cycle as it clears
+its request, and raises it again once the report has fallen. The core serves
+a request only while the report is low and the answer is seen high.
+
+The report keeps its level through a core reset. A reset raises it only
+while the core sees the answer or the request high, and the report falls when
+the core sees both low, so a report is never ended by the answer to the one
+before it. A reset that sees both levels low finds the ``clk_cfg`` side
+answering an earlier report or held in its own reset, with no request and
+none to come before the answer rises, so it raises no report and the core
+waits for the answer as after any report. A pending mark set by the reset
+repeats that decision in the first cycle after it, when the synchronizers
+have settled from power-up. The port reset lowers the answer as well, so
+either reset restarts the exchange, and a level that the ``clk_cfg`` side's
+unreset flops held at power-up can neither end the report nor start an
+access. Resets of either domain in any order and spacing leave no access
+performed twice and no stale acknowledge.
 
 6. Labeling pass
 ================

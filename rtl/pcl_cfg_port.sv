@@ -169,23 +169,28 @@ module pcl_cfg_port (
   );
 
   // Reset report
-  // Set by the core reset and held until the answer and the request are both
-  // seen low. The register port side lowers both together, when it sees the
-  // report or when it is reset, and raises the answer again only after the
-  // report has fallen, so the report is never taken as answered by a level
-  // that the register port side held before it saw the report or its own
-  // reset. The core serves a request only while the report is low and the
-  // answer is seen high.
+  // A report that has just fallen may not yet have been seen low on the
+  // clk_cfg side, so the report keeps its level through a core reset and a
+  // reset raises it only while the answer or the request is seen high. Both
+  // low means the clk_cfg side is answering an earlier report or is in its
+  // own reset, and holds nothing to abandon. The pending mark repeats that
+  // decision after the reset, since a clk_core that starts with its reset
+  // meets the synchronizers' power-up contents at the reset's own edge.
+  logic pending;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      report <= 1'b1;
-    end else if (!answer_seen && !request_seen) begin
-      report <= 1'b0;
+      report  <= report || answer_seen || request_seen;
+      pending <= 1'b1;
+    end else begin
+      report <= report ? answer_seen || request_seen : pending && answer_seen;
+      if (report || (!answer_seen && !request_seen))
+        pending <= 1'b0;
     end
   end
 
   // Access on the rising request
-  assign acc_valid = request_seen && answer_seen && !ack && !report && !rst;
+  assign acc_valid = request_seen && answer_seen && !ack && !report && !pending && !rst;
   assign acc_write = held_we;
   assign acc_addr  = held_addr;
   assign acc_wdata = held_wdata;
