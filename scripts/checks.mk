@@ -555,6 +555,10 @@ check-intent-bad:
 	if $(call intent_run,$(CHECKS)/bad/intent.f,intent_bad_tb,$(CHECKS)/bad/intent.log,idle); then \
 	  echo "the intent checks passed a lane gate held open"; exit 1; fi
 	grep -m1 'lane 0 unit clock enabled while the lane is idle' $(CHECKS)/bad/intent.log
+	$(call file_list,$(CHECKS)/bad/intent_busy.f,$(INTENT_FILES) $(CHECK_CASES)/intent_busy_bad_tb.sv)
+	if $(call intent_run,$(CHECKS)/bad/intent_busy.f,intent_busy_bad_tb,$(CHECKS)/bad/intent_busy.log,idle); then \
+	  echo "the intent checks passed a lane that reports busy while idle"; exit 1; fi
+	grep -m1 'lane 0 unit clock enabled while the lane is idle' $(CHECKS)/bad/intent_busy.log
 	$(call file_list,$(CHECKS)/bad/intent_hit.f,$(INTENT_FILES) $(CHECK_CASES)/intent_hit_bad_tb.sv)
 	if $(call intent_run,$(CHECKS)/bad/intent_hit.f,intent_hit_bad_tb,$(CHECKS)/bad/intent_hit.log,wbuf); then \
 	  echo "the intent checks passed a write-back buffer that holds hits"; exit 1; fi
@@ -621,10 +625,19 @@ check-cfg-reset:
 
 # The copy of the top level never asserts the register port's reset, so the
 # request that the port powers up with is never cleared and the first read
-# is never acknowledged. It must fail at the grade's period, and the bench
-# must stop when given no period or an unknown power-up state. The bad
-# register port performs the held write before the port reset, so it must
-# fail the power-up reads alone from the COMMIT and IMAGE states.
+# is never acknowledged, nor is the write held through two core resets, and
+# the random accesses hang. It must fail at the grade's period, and the bench
+# must stop when given no period, an unknown power-up state or an unknown
+# choice of scenarios. The bad register port performs the held write before
+# the port reset, so it must fail the power-up reads alone from the COMMIT
+# and IMAGE states. It also has the fault of the previous port below, so
+# these runs leave out the core reset scenarios.
+#
+# The previous register port performs a write twice when a second core reset
+# follows the first within the exchange, and acknowledges it once with its
+# own data. Both core reset scenarios must fail on it with that acknowledge.
+CFG_PORT_CORE_RESET_BAD := $(CHECK_CASES)/cfg_port_core_reset_bad.sv
+
 check-cfg-reset-bad:
 	mkdir -p $(CFG_RESET_BAD)
 	sed "s/rst_cfg <= !rst_cfg_n;/rst_cfg <= 1'b0;/" rtl/pcl.sv > $(CFG_RESET_BAD)/pcl.sv
@@ -634,6 +647,9 @@ check-cfg-reset-bad:
 	  cat $(CFG_RESET_BAD)/rtl.log; echo "the port reset checks passed a port reset that never asserts"; exit 1; fi
 	grep -m1 -E '^FAIL  cfg_reset no_ack: no acknowledge for the read of 0x001 within [0-9]+ cycles' \
 	  $(CFG_RESET_BAD)/rtl.log
+	grep -m1 -E '^FAIL  cfg_reset held_write: write of 0x[0-9a-f]{8} not acknowledged, ' $(CFG_RESET_BAD)/rtl.log
+	grep -E '^FAIL  cfg_reset random_hang: no acknowledge for the (read|write) of 0x0[0-9a-f]{2} in [0-9]+ clk_cfg cycles' \
+	  $(CFG_RESET_BAD)/rtl.log
 	grep -E '^FAIL  cfg_reset [0-9]+ of [0-9]+ checks in [0-9]+ clk_cfg cycles, clk_core period $(CORE_PERIOD_PATTERN) ns$$' \
 	  $(CFG_RESET_BAD)/rtl.log
 	if $(call simulate,$(CFG_RESET_BAD)/rtl.f,pcl_cfg_reset_tb,$(CFG_RESET_BAD)/no_period.log,); then \
@@ -642,16 +658,29 @@ check-cfg-reset-bad:
 	if $(call simulate,$(CFG_RESET_BAD)/rtl.f,pcl_cfg_reset_tb,$(CFG_RESET_BAD)/no_state.log,+period_ns=$(CORE_PERIOD_NS) +power_up=none); then \
 	  cat $(CFG_RESET_BAD)/no_state.log; echo "the port reset bench ran from an unknown power-up state"; exit 1; fi
 	grep '^FAIL  cfg_reset power-up state none unknown' $(CFG_RESET_BAD)/no_state.log
+	if $(call simulate,$(CFG_RESET_BAD)/rtl.f,pcl_cfg_reset_tb,$(CFG_RESET_BAD)/no_scenarios.log,+period_ns=$(CORE_PERIOD_NS) +scenarios=none); then \
+	  cat $(CFG_RESET_BAD)/no_scenarios.log; echo "the port reset bench ran an unknown choice of scenarios"; exit 1; fi
+	grep '^FAIL  cfg_reset scenarios none unknown' $(CFG_RESET_BAD)/no_scenarios.log
 	$(call file_list,$(CFG_RESET_BAD)/power_up.f,$(patsubst rtl/pcl_cfg_port.sv,$(CFG_PORT_BAD),$(RTL_FILES)) $(CFG_RESET_BENCH))
 	for state in commit image; do \
 	  log=$(CFG_RESET_BAD)/power_up_$$state.log; \
-	  if $(call simulate,$(CFG_RESET_BAD)/power_up.f,pcl_cfg_reset_tb,$$log,+period_ns=$(CORE_PERIOD_NS) +power_up=$$state); then \
+	  if $(call simulate,$(CFG_RESET_BAD)/power_up.f,pcl_cfg_reset_tb,$$log,+period_ns=$(CORE_PERIOD_NS) +power_up=$$state +scenarios=port); then \
 	    cat $$log; echo "the port reset checks passed a write held from power-up state $$state"; exit 1; fi; \
 	  grep -E "^FAIL  cfg_reset no access from power-up state $$state: 1 failures$$" $$log || exit 1; \
 	  grep -E '^FAIL  cfg_reset 1 of [0-9]+ checks in [0-9]+ clk_cfg cycles, clk_core period $(CORE_PERIOD_PATTERN) ns$$' $$log || exit 1; \
 	done
 	grep '^FAIL  cfg_reset power_up: read of 0x001 is 0x00000001, expected 0x00000000 ' $(CFG_RESET_BAD)/power_up_commit.log
 	grep '^FAIL  cfg_reset power_up: read of 0x010 is 0x01230456, expected 0x00000000 ' $(CFG_RESET_BAD)/power_up_image.log
+	$(call file_list,$(CFG_RESET_BAD)/core_reset.f,$(patsubst rtl/pcl_cfg_port.sv,$(CFG_PORT_CORE_RESET_BAD),$(RTL_FILES)) $(CFG_RESET_BENCH))
+	if $(call simulate,$(CFG_RESET_BAD)/core_reset.f,pcl_cfg_reset_tb,$(CFG_RESET_BAD)/core_reset.log,+period_ns=$(CORE_PERIOD_NS)); then \
+	  cat $(CFG_RESET_BAD)/core_reset.log; echo "the core reset checks passed a write acknowledged with its own data"; exit 1; fi
+	grep -E '^FAIL  cfg_reset held_write_own_data: write of 0x[0-9a-f]{8} acknowledged with its own data, ' $(CFG_RESET_BAD)/core_reset.log
+	grep -E '^FAIL  cfg_reset two core resets around a held write: [0-9]+ failures$$' $(CFG_RESET_BAD)/core_reset.log
+	grep -E '^FAIL  cfg_reset random_own_data: write of 0x[0-9a-f]{8} to 0x0[0-9a-f]{2} acknowledged with its own data, ' \
+	  $(CFG_RESET_BAD)/core_reset.log
+	grep -E '^FAIL  cfg_reset random core resets during back-to-back accesses: [0-9]+ failures$$' $(CFG_RESET_BAD)/core_reset.log
+	grep -E '^FAIL  cfg_reset [0-9]+ of [0-9]+ checks in [0-9]+ clk_cfg cycles, clk_core period $(CORE_PERIOD_PATTERN) ns$$' \
+	  $(CFG_RESET_BAD)/core_reset.log
 
 # ------------------------------------------------------------------------------
 # Binning on dense and receding frames

@@ -14,7 +14,7 @@ module pcl_cfg_reset_tb;
   localparam int  DRAIN_LIMIT      = 2600;
   localparam int  CLEAR_LIMIT      = 400;
   localparam int  REPORT_LIMIT     = 3;
-  localparam real WATCHDOG_NS      = 100_000.0;
+  localparam real WATCHDOG_NS      = 200_000.0;
 
   // Power-up timing: a core reset of two clk_core edges from CORE_RESET_NS,
   // and clk_cfg stopped until its first rising edge at CFG_START_NS
@@ -23,6 +23,23 @@ module pcl_cfg_reset_tb;
   localparam int  CORE_RESET_EDGES = 2;
   localparam int  EARLY_CFG_EDGES  = 4;
   localparam int  PORT_RESET_EDGES = 4;
+
+  // Two core resets around a held write: the first reset edge lands within
+  // PHASE_WINDOW_PS of each of PHASES offsets after a clk_cfg rising edge
+  localparam int  PHASES           = 5;
+  localparam int  PHASE_WINDOW_PS  = 300;
+  localparam int  PHASE_LIMIT      = 1000;
+  localparam int  GAP_MIN          = 18;
+  localparam int  GAP_MAX          = 32;
+  localparam int  SETTLE_CYCLES    = 20;
+  localparam int  REPORT_CYCLES    = 3;
+
+  // Random core resets of one clk_core edge during back-to-back accesses
+  localparam int  RANDOM_RESETS    = 700;
+  localparam int  RANDOM_GAP_MIN   = 5;
+  localparam int  RANDOM_GAP_MAX   = 124;
+  localparam int  RANDOM_SEED      = 5;
+  localparam int  HANG_LIMIT       = 400;
 
   // Register map
   localparam logic [11:0] ADDR_ID        = 12'h000;
@@ -37,6 +54,7 @@ module pcl_cfg_reset_tb;
   localparam logic [11:0] ADDR_CLUSTER   = 12'h013;
   localparam logic [11:0] ADDR_CELL      = 12'h014;
   localparam logic [11:0] ADDR_CAMERA    = 12'h020;
+  localparam logic [11:0] ADDR_PLANE_XY0 = 12'h023;
   localparam logic [11:0] ADDR_FB1       = 12'h028;
   localparam logic [11:0] ADDR_PLANE_Z3  = 12'h03C;
 
@@ -435,6 +453,328 @@ module pcl_cfg_reset_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Core resets around accesses
+  // ---------------------------------------------------------------------------
+
+  // Rising edges of clk_core at which rst_core_n was low
+  realtime core_reset_times [$];
+
+  // Offset of a time after the last rising edge of clk_cfg, in ps
+  function automatic int cfg_phase_ps(input realtime at);
+    longint at_ps;
+
+    at_ps = longint'(at * 1000.0) - longint'(CFG_START_NS * 1000.0);
+    return int'(at_ps % longint'(CFG_PERIOD_NS * 1000.0));
+  endfunction
+
+  // Core reset low across exactly one rising edge of clk_core, from one
+  // falling edge to the next
+  task automatic core_reset_pulse();
+    rst_core_n = 1'b0;
+    @(posedge clk_core);
+    core_reset_times.push_back($realtime);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+  endtask
+
+  // Seeded streams, one for the resets and one for the accesses, so that
+  // neither depends on the order in which the simulator runs the processes
+  int unsigned reset_random  = 0;
+  int unsigned access_random = 0;
+
+  function automatic int unsigned next_random(inout int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic int uniform(inout int unsigned state, input int low, input int high);
+    return low + int'(next_random(state) % (high - low + 1));
+  endfunction
+
+  // Two core resets gap clk_core cycles apart, the first at the given phase
+  // after a rising edge of clk_cfg
+  logic    pair_done        = 1'b0;
+  realtime first_reset_time = 0.0;
+
+  task automatic core_reset_pair(input int phase, input int gap);
+    int target;
+    int offset;
+    int wait_cycles;
+
+    pair_done   = 1'b0;
+    target      = int'(phase * CFG_PERIOD_NS * 1000.0 / PHASES);
+    wait_cycles = 0;
+    do begin
+      @(negedge clk_core);
+      wait_cycles++;
+      offset = cfg_phase_ps($realtime + core_period_ns / 2.0) - target;
+    end while (!(offset >= 0 && offset < PHASE_WINDOW_PS) && wait_cycles < PHASE_LIMIT);
+    if (wait_cycles >= PHASE_LIMIT)
+      fail("held_write", $sformatf("no clk_core edge within %0d ps after %0d ps of the clk_cfg cycle",
+                                   PHASE_WINDOW_PS, target));
+
+    core_reset_pulse();
+    first_reset_time = core_reset_times[$];
+    repeat (gap - 1) @(negedge clk_core);
+    core_reset_pulse();
+    pair_done = 1'b1;
+  endtask
+
+  // A write of IMAGE presented as the first of two core resets ends and held
+  // until its acknowledge. Each report abandons it, so it is performed on the
+  // reset registers and acknowledged once, with 0. A write acknowledged before
+  // the second reset is lost to it, and one acknowledged within REPORT_CYCLES
+  // after it may be.
+  int held_case = 0;
+
+  task automatic held_write(input int phase, input int gap);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] readback;
+    logic        done;
+    logic        early;
+    logic        lost;
+    int          acks;
+    int          cycles;
+    realtime     ack_time;
+    string       where;
+
+    value = 32'h00AB_0123 + held_case * 32'h0001_0001;
+    held_case++;
+    acks     = 0;
+    data     = 'x;
+    ack_time = 0.0;
+
+    fork
+      core_reset_pair(phase, gap);
+      begin
+        @(posedge rst_core_n);
+        cfg_req     = 1'b1;
+        cfg_we      = 1'b1;
+        cfg_addr    = ADDR_IMAGE;
+        cfg_wdata   = value;
+        outstanding = 1'b1;
+        cycles      = 0;
+        while (!(pair_done && cycles >= (acks == 0 ? ACCESS_LIMIT : SETTLE_CYCLES))) begin
+          tick();
+          if (pair_done)
+            cycles++;
+          if (acked) begin
+            acks++;
+            cycles = 0;
+            if (acks == 1) begin
+              data     = cfg_rdata;
+              ack_time = $realtime;
+            end
+            outstanding = 1'b0;
+            cfg_req     = 1'b0;
+          end
+        end
+        outstanding = 1'b0;
+        cfg_req     = 1'b0;
+      end
+    join
+
+    where = $sformatf("core resets at %0.3f ns (%0d ps after clk_cfg) and %0d cycles later",
+                      first_reset_time, cfg_phase_ps(first_reset_time), gap);
+    if (acks > 0)
+      where = {where, $sformatf(", acknowledge at %0.3f ns", ack_time)};
+    checks++;
+    if (acks == 0)
+      fail("held_write", $sformatf("write of 0x%08x not acknowledged, %s", value, where));
+    else if (data === value)
+      fail("held_write_own_data", $sformatf("write of 0x%08x acknowledged with its own data, %s", value, where));
+    else if (data !== '0)
+      fail("held_write", $sformatf("write of 0x%08x acknowledged with 0x%08x, expected 0, %s", value, data, where));
+    if (acks > 1)
+      fail("held_write", $sformatf("write of 0x%08x acknowledged %0d times, %s", value, acks, where));
+
+    early = acks == 1 && ack_time < core_reset_times[$];
+    lost  = acks == 1 && ack_time < core_reset_times[$] + 2.0 * core_period_ns + REPORT_CYCLES * CFG_PERIOD_NS;
+    access(1'b0, ADDR_IMAGE, '0, -1, 0, 1'b0, done, readback);
+    checks++;
+    if (done && (early ? readback !== '0 : readback !== value && !(lost && readback === '0)))
+      fail("held_write", $sformatf("IMAGE is 0x%08x after the write of 0x%08x, %s", readback, value, where));
+  endtask
+
+  // Fully writable staged registers for the random accesses, with the values
+  // each can hold: model_value, and 0 as well when model_zero is set
+  localparam int RANDOM_REGISTERS = 3;
+
+  logic [11:0] random_addr [RANDOM_REGISTERS] = '{ADDR_HEIGHT, ADDR_PLANE_XY0, ADDR_PLANE_Z3};
+  logic [31:0] model_value [RANDOM_REGISTERS];
+  logic        model_zero  [RANDOM_REGISTERS];
+  logic        random_stop = 1'b0;
+
+  task automatic random_core_resets();
+    repeat (RANDOM_RESETS) begin
+      if (random_stop)
+        break;
+      repeat (uniform(reset_random, RANDOM_GAP_MIN, RANDOM_GAP_MAX) - 1) @(negedge clk_core);
+      core_reset_pulse();
+    end
+    random_stop = 1'b1;
+  endtask
+
+  // Reads and writes held back to back, each access presented in the cycle
+  // after the previous acknowledge. A core reset from two clk_core cycles
+  // before an access is presented until its acknowledge may fall before or
+  // after the access is performed, and clears every other register.
+  task automatic random_accesses();
+    int          serial;
+    int          index;
+    int          cycles;
+    int          quiet;
+    int          resets_seen;
+    int          last_resets;
+    int          in_window;
+    int          final_reads;
+    int          first_reset;
+    int          writes;
+    int          in_flight;
+    logic        write;
+    logic        allowed;
+    logic        zero_held;
+    logic [31:0] value;
+    logic [31:0] data;
+    realtime     presented;
+
+    serial      = 0;
+    writes      = 0;
+    in_flight   = 0;
+    final_reads = 0;
+    resets_seen = core_reset_times.size();
+    first_reset = resets_seen;
+    foreach (model_value[i]) begin
+      model_value[i] = '0;
+      model_zero[i]  = 1'b0;
+    end
+
+    while (final_reads < RANDOM_REGISTERS) begin
+      if (!random_stop) begin
+        index = uniform(access_random, 0, RANDOM_REGISTERS - 1);
+        write = uniform(access_random, 0, 1);
+      end else begin
+        index = final_reads;
+        write = 1'b0;
+        final_reads++;
+      end
+      value = 32'hC000_0000 | (index << 24) | serial;
+      serial++;
+
+      cfg_req     = 1'b1;
+      cfg_we      = write;
+      cfg_addr    = random_addr[index];
+      cfg_wdata   = write ? value : '0;
+      outstanding = 1'b1;
+      presented   = $realtime;
+      cycles      = 0;
+      quiet       = 0;
+      last_resets = core_reset_times.size();
+      while (outstanding) begin
+        tick();
+        cycles++;
+        quiet++;
+        if (core_reset_times.size() != last_resets) begin
+          last_resets = core_reset_times.size();
+          quiet       = 0;
+        end
+        if (acked)
+          break;
+        if (quiet > ACCESS_LIMIT || cycles > HANG_LIMIT) begin
+          fail("random_hang", $sformatf("no acknowledge for the %s of 0x%03x in %0d clk_cfg cycles, %0d since a reset",
+                                        write ? "write" : "read", random_addr[index], cycles, quiet));
+          outstanding = 1'b0;
+          cfg_req     = 1'b0;
+          random_stop = 1'b1;
+          return;
+        end
+      end
+      data = cfg_rdata;
+
+      in_window = 0;
+      while (resets_seen < core_reset_times.size()) begin
+        if (core_reset_times[resets_seen] < presented - 2.0 * core_period_ns) begin
+          foreach (model_value[i]) begin
+            model_value[i] = '0;
+            model_zero[i]  = 1'b0;
+          end
+        end else begin
+          in_window++;
+        end
+        resets_seen++;
+      end
+
+      writes    += write;
+      in_flight += in_window > 0;
+      zero_held  = model_zero[index] || model_value[index] === '0;
+      allowed    = data === model_value[index] || (data === '0 && (zero_held || in_window > 0));
+      checks++;
+      if (write && data === value)
+        fail("random_own_data", $sformatf("write of 0x%08x to 0x%03x acknowledged with its own data, %0d %s",
+                                          value, random_addr[index], in_window, "core resets in flight"));
+      else if (!allowed)
+        fail("random_resets", $sformatf("%s of 0x%03x acknowledged with 0x%08x, expected 0x%08x%s, %0d %s",
+                                        write ? "write" : "read", random_addr[index], data, model_value[index],
+                                        zero_held || in_window > 0 ? " or 0" : "", in_window,
+                                        "core resets in flight"));
+
+      if (!allowed) begin
+        model_value[index] = write ? value : data;
+        model_zero[index]  = 1'b1;
+      end else if (in_window == 0) begin
+        model_value[index] = write ? value : data;
+        model_zero[index]  = 1'b0;
+      end else if (write && data === '0) begin
+        model_value[index] = value;
+        model_zero[index]  = in_window > 1 || zero_held;
+      end else begin
+        model_value[index] = '0;
+        model_zero[index]  = 1'b0;
+      end
+      if (in_window > 0)
+        foreach (model_value[i])
+          if (i != index) begin
+            model_value[i] = '0;
+            model_zero[i]  = 1'b0;
+          end
+
+      // The fields change in the cycle after the acknowledge.
+      tick();
+    end
+
+    outstanding = 1'b0;
+    cfg_req     = 1'b0;
+    idle(SETTLE_CYCLES);
+    $display("cfg_reset random core resets: %0d resets, %0d accesses, %0d writes, %0d with a core reset in flight",
+             core_reset_times.size() - first_reset, serial, writes, in_flight);
+  endtask
+
+  // One core reset with the port idle clears the model's registers, then the
+  // resets and the accesses run together.
+  task automatic random_resets();
+    int unsigned seed;
+
+    seed = RANDOM_SEED;
+    void'($value$plusargs("reset_seed=%d", seed));
+    $display("cfg_reset random core resets: seed %0d, %0d resets every %0d to %0d clk_core cycles",
+             seed, RANDOM_RESETS, RANDOM_GAP_MIN, RANDOM_GAP_MAX);
+    reset_random  = seed ^ 32'h9E37_79B9;
+    access_random = seed ^ 32'h7F4A_7C15;
+    random_stop   = 1'b0;
+
+    @(negedge clk_core);
+    core_reset_pulse();
+    idle(ACCESS_LIMIT);
+    fork
+      random_core_resets();
+      random_accesses();
+    join
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
@@ -493,8 +833,17 @@ module pcl_cfg_reset_tb;
     read_check("held_read", ADDR_IMAGE, IMAGE_VALUE);
   endtask
 
+  // The port reset scenarios alone, or every scenario
+  string scenarios = "all";
+
   initial begin
     int wait_cycles;
+
+    void'($value$plusargs("scenarios=%s", scenarios));
+    if (scenarios != "all" && scenarios != "port") begin
+      $display("FAIL  cfg_reset scenarios %s unknown (+scenarios=all|port)", scenarios);
+      $fatal(1, "cfg_reset: unknown scenarios");
+    end
 
     // Core reset ended before clk_cfg starts, then the port reset
     power_up_state();
@@ -625,6 +974,18 @@ module pcl_cfg_reset_tb;
     read_check("frame", ADDR_LAST, 32'h0);
     read_check("frame", ADDR_IMAGE, IMAGE_VALUE);
     scenario_end("frame completed during a port reset");
+
+    if (scenarios == "all") begin
+      scenario_begin();
+      for (int phase = 0; phase < PHASES; phase++)
+        for (int gap = GAP_MIN; gap <= GAP_MAX; gap++)
+          held_write(phase, gap);
+      scenario_end("two core resets around a held write");
+
+      scenario_begin();
+      random_resets();
+      scenario_end("random core resets during back-to-back accesses");
+    end
 
     idle(4);
     foreach (reported[name])

@@ -16,13 +16,29 @@ module pcl_intent_tb;
   int  record_ops    = 0;
   wire core_running  = bench.started && bench.rst_core_n && bench.core_low == 2'b11 && !bench.dut.rst_core;
 
+  // Pixels taken by each lane in its last LANE_STAGES cycles
+  localparam int LANE_STAGES = 15;
+
+  logic [LANE_STAGES-1:0] lane_history [2];
+
   always @(posedge bench.clk_core) begin
 
     // Idle lanes stop their clock subtree
-    if (core_running && !bench.dut.lane_busy[0] && bench.dut.g_lane[0].u_reproject.u_cg_unit.enable)
+    // A lane is idle once no pixel has entered it for the depth of its
+    // pipeline, which the bench tracks apart from the lane's own busy flag.
+    if (core_running && !bench.dut.g_lane[0].u_reproject.in_valid && !(|lane_history[0])
+        && bench.dut.g_lane[0].u_reproject.u_cg_unit.enable)
       bench.mismatch("lane 0 unit clock enabled while the lane is idle");
-    if (core_running && !bench.dut.lane_busy[1] && bench.dut.g_lane[1].u_reproject.u_cg_unit.enable)
+    if (core_running && !bench.dut.g_lane[1].u_reproject.in_valid && !(|lane_history[1])
+        && bench.dut.g_lane[1].u_reproject.u_cg_unit.enable)
       bench.mismatch("lane 1 unit clock enabled while the lane is idle");
+    if (bench.dut.rst_core) begin
+      lane_history[0] <= '0;
+      lane_history[1] <= '0;
+    end else begin
+      lane_history[0] <= {lane_history[0][LANE_STAGES-2:0], bench.dut.g_lane[0].u_reproject.in_valid === 1'b1};
+      lane_history[1] <= {lane_history[1][LANE_STAGES-2:0], bench.dut.g_lane[1].u_reproject.in_valid === 1'b1};
+    end
 
     // Flush only after the point queues drain
     if (core_running && bench.dut.u_frame_ctrl.flush_req && !(&bench.dut.queue_empty))
