@@ -109,16 +109,16 @@ VT_LIMITS  ?= --max-slvt-pct 32 --max-idle-pct 15 --max-quarter-pct 40
 
 # Cell power at SS 0.63 V 100 C of the grade's windows, in mW for the
 # workload, idle and quarter windows, as the power check measures it on the
-# netlist of the hand-off views in runs W14 (850 MHz) and W15 (1 GHz). The
+# netlist of the hand-off views in runs W16 (850 MHz) and W17 (1 GHz). The
 # power check's record of this build replaces them when it is of the checked
 # netlist and corner. On any other netlist the ratios are estimates with
 # their error. check-vt fails while the grade has neither figures here nor a
 # record of the checked netlist at SS, because the TT windows of runs W10
 # and W11 cannot stand in for them.
-VT_SS_WINDOWS_850mhz := 3.914 0.755 1.370
-VT_SS_WINDOWS_1ghz   := 5.034 1.025 1.800
-VT_SS_RUN_850mhz     := run W14
-VT_SS_RUN_1ghz       := run W15
+VT_SS_WINDOWS_850mhz := 3.982 0.761 1.396
+VT_SS_WINDOWS_1ghz   := 4.818 0.967 1.721
+VT_SS_RUN_850mhz     := run W16
+VT_SS_RUN_1ghz       := run W17
 VT_REFERENCE_850mhz  := views/pcl.v
 VT_REFERENCE_1ghz    := views/1ghz/pcl_1ghz.v
 
