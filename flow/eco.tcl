@@ -145,7 +145,12 @@ if {[clean $before]} {
   repair_design
   count_changes $block $kept "design rules" ""
   set kept [masters $block]
+  # Hold buffers stay as they are through the setup repair, which otherwise
+  # speeds up those on setup-critical paths, to SLVT in the 1 GHz grade.
+  set hold_buffers [get_cells -quiet hold*]
+  if {[llength $hold_buffers]} { set_dont_touch $hold_buffers }
   repair_timing -setup -setup_margin $setup_aim
+  if {[llength $hold_buffers]} { unset_dont_touch $hold_buffers }
   count_changes $block $kept setup max
   set kept [masters $block]
   repair_timing -hold -hold_margin [expr {$hold_aim + 2}]
