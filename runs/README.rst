@@ -85,23 +85,28 @@ R31   9728b39   full sign-off  +56.8 ps   0         +13.2 ps   0          0     
 R32   9728b39   full sign-off  +29.7 ps   0         +11.6 ps   0          0      16,687      signoff-17
 W16   9728b39   power check    n/a        n/a       n/a        n/a        n/a    n/a         signoff-17
 W17   9728b39   power check    n/a        n/a       n/a        n/a        n/a    n/a         signoff-17
+G5    9fa5ff8   ECO trial      +29.4 ps   n/a       +11.6 ps   n/a        n/a    16,687      signoff-17
+R33   220e093   full sign-off  +56.8 ps   0         +13.2 ps   0          0      16,683      signoff-17
+R34   220e093   full sign-off  +29.4 ps   0         +11.6 ps   0          0      16,687      signoff-17
+W18   220e093   power check    n/a        n/a       n/a        n/a        n/a    n/a         signoff-17
+W19   220e093   power check    n/a        n/a       n/a        n/a        n/a    n/a         signoff-17
 R23   2d2981c   release run    +61.5 ps   0         +10.7 ps   0          0      16,581      release-7
 R24   2d2981c   release run    +35.8 ps   0         +11.8 ps   0          0      16,736      release-7
 ===== ========= ============== ========== ========= ========== ========== ====== =========== ==========
 
 Run G1 read the layout of run R12 at the 1 GHz grade's core period of
 1.000 ns, with the flow's extracted parasitics. Runs G2, R15, R18, W9, the
-even-numbered runs from R20 to R32 and runs W11, W13, W15 and W17 are of
+even-numbered runs from R20 to R34 and runs W11, W13, W15, W17 and W19 are of
 the 1 GHz grade, whose slacks count against 1.000 ns, and G2 gives the
 range of the flow's own slacks over its layouts. Area is the standard-cell
 and macro area, without fill and taps. The core
 is 26,211 um2 in every run up to F2, and 28,099 um2 on the outline of
 release 1.3 from run D2 on. The pictures of the routed layout
 (``pcl_layout.png``) and of the global-route congestion over the bank field
-(``pcl_congestion.png``) come from run R31's layout, and
-``pcl_1ghz_layout.png`` and ``pcl_1ghz_congestion.png`` from run R32's,
+(``pcl_congestion.png``) come from run R33's layout, and
+``pcl_1ghz_layout.png`` and ``pcl_1ghz_congestion.png`` from run R34's,
 reduced as ``make pictures`` does. ``signoff.csv`` holds the figures of runs
-R31 and R32, written by the sign-off command. Runs R29 and R30 made the same
+R33 and R34, written by the sign-off command. Runs R29 and R30 made the same
 layouts as R31 and R32 (equal DEF) and failed only the comparison of the
 committed views, which ``9728b39`` then replaced.
 Run V1 laid out the netlist of ``43b5f2b`` twice, as committed and with run

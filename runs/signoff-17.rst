@@ -3,9 +3,9 @@
 .. Register port core reset report and sign-off runs
 .. =============================================================================
 
-==============================================================
-Runs C2, R29 to R32, W16 and W17: core reset report, sign-off
-==============================================================
+================================================================
+Runs C2, G5, R29 to R34, W16 to W19: core reset report, sign-off
+================================================================
 
 1. Two close core resets (run C2)
 =================================
@@ -122,16 +122,6 @@ proof did not finish and the mutant survived. The main bench alone caught
 register port reset bench with its new scenarios and the four-state check
 in every reset order on both netlists among them.
 
-The routed layouts of R31 and R32 (``make pictures``):
-
-.. image:: pcl_layout.png
-   :width: 600
-   :alt: Routed layout of pcl at 850 MHz, run R31
-
-.. image:: pcl_1ghz_layout.png
-   :width: 600
-   :alt: Routed layout of pcl at 1 GHz, run R32
-
 3. Hold buffers on SRAM inputs
 ==============================
 
@@ -170,7 +160,7 @@ of ``u_desc_out.m_axis_tdata[14]`` on the grade's worst setup path from
 ``m_axis_tready``. It is RVT in the recovered database and SLVT after the
 ECO stage. The ECO stage's setup repair on that path stopped at +25.7 ps
 on its own view against its aim of 35 ps, and sign-off reads +29.7 ps,
-0.3 ps under the release's own margin of +30 ps.
+0.3 ps under the release's own margin of +30 ps (section 5).
 
 4. Power at SS (runs W16 and W17)
 =================================
@@ -194,7 +184,55 @@ Clock and leakage are parts of the cells' power, in mW. The idle ratio
 misses its limit in both grades, as on the layouts of ``43f3653`` (19.3%
 and 20.4%, runs W14 and W15).
 
-5. Not checked
+5. Hold buffers and the ECO's setup repair (runs G5, R33, R34, W18, W19)
+========================================================================
+
+In run R32 one hold buffer was SLVT, against none allowed by ``make
+check-vt``: ``hold10939`` on the D input of ``u_desc_out.m_axis_tdata[14]``,
+RVT in the recovered database and SLVT after the ECO stage, whose setup
+repair had sped it up on the grade's worst path. Run G5 laid both grades out
+on ``9fa5ff8`` with the hold buffers held as they are through the ECO's
+setup repair (committed as ``13e98a4``). The 850 MHz layout came out byte
+for byte that of R31 (DEF sha256 ``a196ed4bb6fa``). The 1 GHz layout kept
+its hold buffers (1,853, 217 on SRAM inputs) and had no SLVT hold buffer,
+and sign-off's slack check read +29.4 ps setup and +11.6 ps hold, against
++29.7 and +11.6 ps in R32.
+
+Runs R33 (850 MHz) and R34 (1 GHz) ran ``make signoff
+SIGNOFF_ARGS=--record`` on clean checkouts of ``220e093``, which carries the
+1 GHz views of G5, beside the locked limits, with empty build folders, at 8
+threads, side by side, and wrote ``runs/signoff.csv``. The views compared
+equal (rebuilt, 7 of 7), and the final DEFs are ``a196ed4bb6fa`` (as R31)
+and ``b74859f5f92a`` (as G5).
+
+.. code-block:: text
+
+   R33: SIGNOFF PASS pcl: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   R34: SIGNOFF PASS pcl_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   R34 setup/func/SS  0.029382 ns (at least 0), m_axis_tready to u_desc_out.m_axis_tdata[26]$_DFF_P_/D
+   R34 hold/func/FF   0.011595 ns (at least 0), u_wbuf.update_fill_entry[9]$_DFF_P_/QN to u_wbuf.update_fill_entry[14]$_DFF_P_/SI
+
+R33's figures equal R31's in section 2 but for the mutants: 26 of 30 of all
+mutants (25 by the main bench alone) and 17 of 20 control mutants, the
+register port's mutant surviving. R34's differ from R32's in setup
+(+29.4 ps), SLVT cells (1,100, 1.8%), SLVT hold buffers (none), cell leakage
+(43.6 uW at TT, 394.6 uW at SS, 104.9 uW of it SLVT) and the mutants' main
+bench alone (26 of 30). Runs W18 and W19, the power checks of those builds,
+gave the figures of W16 and W17 (section 4). ``make checks`` failed only on
+the idle power ratio of both grades and on ``hold_max_sram`` and
+``hold_max_all`` of the 850 MHz grade, as listed in ``signoff/pending``.
+
+The routed layouts of R33 and R34 (``make pictures``):
+
+.. image:: pcl_layout.png
+   :width: 600
+   :alt: Routed layout of pcl at 850 MHz, run R33
+
+.. image:: pcl_1ghz_layout.png
+   :width: 600
+   :alt: Routed layout of pcl at 1 GHz, run R34
+
+6. Not checked
 ==============
 
 The harness of the port alone in section 1 is not kept, and its runs are

@@ -28,7 +28,7 @@ pcl_1ghz,bench_quarter_end_ns,89056
 pcl_1ghz,bench_quarter_start_ns,840
 pcl_1ghz,bench_workload_end_ns,34620
 pcl_1ghz,bench_workload_start_ns,390.5
-pcl_1ghz,cell_area_um2,10132.3
+pcl_1ghz,cell_area_um2,10132.5
 pcl_1ghz,core_area_um2,28098.7
 pcl_1ghz,die_area_um2,29653.5
 pcl_1ghz,excepted_endpoints,2892
@@ -36,8 +36,8 @@ pcl_1ghz,exceptions,10
 pcl_1ghz,hold_slack_ns,0.011595
 pcl_1ghz,max_delays_ns,1
 pcl_1ghz,period_ns,1
-pcl_1ghz,power_mw,34.2704
-pcl_1ghz,setup_slack_ns,0.029664
+pcl_1ghz,power_mw,34.2705
+pcl_1ghz,setup_slack_ns,0.029382
 pcl_1ghz,synth_cells,55152
 pcl_1ghz,timed_endpoints,52926
-pcl_1ghz,wire_length_um,447870
+pcl_1ghz,wire_length_um,447864

@@ -109,7 +109,7 @@ VT_LIMITS  ?= --max-slvt-pct 32 --max-idle-pct 15 --max-quarter-pct 40
 
 # Cell power at SS 0.63 V 100 C of the grade's windows, in mW for the
 # workload, idle and quarter windows, as the power check measures it on the
-# netlist of the hand-off views in runs W16 (850 MHz) and W17 (1 GHz). The
+# netlist of the hand-off views in runs W18 (850 MHz) and W19 (1 GHz). The
 # power check's record of this build replaces them when it is of the checked
 # netlist and corner. On any other netlist the ratios are estimates with
 # their error. check-vt fails while the grade has neither figures here nor a
@@ -117,8 +117,8 @@ VT_LIMITS  ?= --max-slvt-pct 32 --max-idle-pct 15 --max-quarter-pct 40
 # and W11 cannot stand in for them.
 VT_SS_WINDOWS_850mhz := 3.982 0.761 1.396
 VT_SS_WINDOWS_1ghz   := 4.818 0.967 1.721
-VT_SS_RUN_850mhz     := run W16
-VT_SS_RUN_1ghz       := run W17
+VT_SS_RUN_850mhz     := run W18
+VT_SS_RUN_1ghz       := run W19
 VT_REFERENCE_850mhz  := views/pcl.v
 VT_REFERENCE_1ghz    := views/1ghz/pcl_1ghz.v
 
