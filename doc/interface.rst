@@ -365,38 +365,44 @@ dropped until the next commit. The staged and active registers and the
 status counters are cleared, and the frame number starts again from 0.
 
 The core reset is reported to the ``clk_cfg`` side by a level, the report,
-and the ``clk_cfg`` side replies with a second level, the answer. The answer
-is high while the ``clk_cfg`` side is out of reset, has waited out the quiet
-time of section 7.2 and sees no report. The ``clk_cfg`` side answers a report
-by lowering the answer and clearing its request in the same cycle, and raises
-the answer again once it sees the report low. The core performs no access
-while the report is set or the answer is seen low, and the ``clk_cfg`` side
-captures no new access while it sees the report or its answer is low.
+and the ``clk_cfg`` side returns a second level, the answer, which repeats
+the report as that side sees it. The answer rises in the cycle in which the
+``clk_cfg`` side, seeing the report, clears its request, and falls once that
+side sees the report low. A register port reset holds the answer low. The
+``clk_cfg`` side captures no access while it sees the report.
 
-A core reset sets the report only while the core sees the answer or the
-request high, and a report that is set stays set through further resets. The
-report falls when the core sees the answer and the request both low. It is
-therefore never ended by the answer to an earlier report, nor by a level that
-the ``clk_cfg`` side held before it saw the report or its own reset. A reset
-that finds both levels low comes while the ``clk_cfg`` side is answering an
-earlier report or is in its own reset. That side then holds no request and
-captures none before its answer rises, so nothing is left to abandon, and the
-core waits for the answer to rise as it does after every report. The core
-looks at both levels again in the first cycle after the reset, which covers
-a reset whose first edge still meets the power-up contents of the
-synchronizers. A register port reset lowers the answer as well, so the
-exchange completes after either reset, whatever their order and spacing and
-whatever the ``clk_cfg`` side's unreset flops held at power-up, and no access
-is performed from fields that were never captured.
+Every core reset owes the ``clk_cfg`` side a report. Once the core's
+synchronizers have been clocked twice after the reset, the core raises the
+report while it sees the answer low, lowers it when it sees the answer high
+and the request low, and the exchange is complete when it sees the answer low
+again. The report rises only while the answer is seen low, so the answer
+that the core sees rise while the report is up comes from a ``clk_cfg`` side
+that has seen the report and holds no request. The report is therefore never
+ended by the answer to an earlier report, nor by a level that the
+``clk_cfg`` side held before it saw the report. A report that is up at a core
+reset keeps its level, falls on its answer, and the report owed is raised
+after it. The two cycles after the reset let the synchronizers replace their
+power-up contents when ``clk_core`` starts with its reset. The core performs
+no access from the reset until the exchange of the report owed is complete,
+so the exchange completes after either reset, whatever their order and
+spacing and whatever the port's unreset flops held at power-up, and no
+access is performed from fields that were never captured.
 
 A register access that has not been acknowledged when the report arrives
 is abandoned without an acknowledge. The master still holds it, so it is
 captured afresh once the exchange has completed, and it is then performed
-once, on the reset registers. An access that the ``clk_cfg`` side captured
-just before a reset that finds both levels low is performed after that reset,
-on the reset registers. An access that the core performed before the reset
-can still be acknowledged after the reset starts, and a write that was
+once, on the reset registers. An access that the core performed before the
+reset can still be acknowledged after the reset starts, and a write that was
 performed before the core reset is lost to the reset.
+
+The first rising edge of ``clk_core`` after power-up comes before the
+registered reset acts, so at that edge the core side of the port runs on its
+power-up contents and can perform an access and raise its acknowledge. Where
+``clk_cfg`` is already past its reset and quiet time, that acknowledge can
+complete an access that the ``clk_cfg`` side captured just before it, with
+read data from the power-up access, and the access is not performed. This is
+not mended. A ``clk_core`` that starts before the port reset ends, or a
+master that presents no access until the core reset has ended, avoids it.
 
 7.2 Register port reset
 -----------------------
@@ -408,9 +414,7 @@ after a reset of one cycle. While
 core keeps its registers and goes on with its frames. An access that had not
 been acknowledged when ``rst_cfg_n`` went low may or may not have been
 performed. After the reset the ``clk_cfg`` side captures no request until it
-has seen the acknowledge low in seven consecutive ``clk_cfg`` cycles, and
-its answer (section 7.1) stays low until then, so the core performs no
-access either. A
+has seen the acknowledge low in seven consecutive ``clk_cfg`` cycles. A
 request cleared by a short reset can still reach the core and return an
 acknowledge after the reset ends, and the wait lets that acknowledge rise and
 fall before a new request can take it. The wait holds while ``clk_core`` is

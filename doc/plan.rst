@@ -308,8 +308,8 @@ own data.
 
 The crossing is a four-phase level handshake. On the ``clk_cfg`` side a
 request flop captures a request only while the synchronized acknowledge is
-low, no core reset is being reported and the answer below is high, and is
-cleared when the acknowledge is seen high. The request flop, not the pin, crosses into ``clk_core`` through a
+low, no core reset report is seen and the port has waited out its quiet time
+after a port reset, and is cleared when the acknowledge is seen high. The request flop, not the pin, crosses into ``clk_core`` through a
 two-flop synchronizer. The address and data cross as held data qualified by
 the synchronized request. The core performs the access once on the rising
 request, and returns the acknowledge as a level through a second two-flop
@@ -317,26 +317,27 @@ synchronizer. ``cfg_ack`` pulses when the acknowledge is first seen high, and
 the next request is captured only after the acknowledge is seen low again. One
 access takes about six ``clk_cfg`` cycles.
 
-A core reset is reported to the ``clk_cfg`` side by a level that the core
-holds until it is answered. The ``clk_cfg`` side's answer is a level that it
-holds high while it is out of reset, past its quiet time and sees no report.
-It answers the report by lowering the answer in the same cycle as it clears
-its request, and raises it again once the report has fallen. The core serves
-a request only while the report is low and the answer is seen high.
+A core reset is reported to the ``clk_cfg`` side by a level, the report,
+in a four-phase exchange of its own. The ``clk_cfg`` side's answer is a
+registered copy of the report as that side sees it: it rises in the cycle in
+which the seen report clears the request, falls once the report is seen
+low, and is held low by the port reset. The ``clk_cfg`` side captures no
+request while it sees the report.
 
-The report keeps its level through a core reset. A reset raises it only
-while the core sees the answer or the request high, and the report falls when
-the core sees both low, so a report is never ended by the answer to the one
-before it. A reset that sees both levels low finds the ``clk_cfg`` side
-answering an earlier report or held in its own reset, with no request and
-none to come before the answer rises, so it raises no report and the core
-waits for the answer as after any report. A pending mark set by the reset
-repeats that decision in the first cycle after it, when the synchronizers
-have settled from power-up. The port reset lowers the answer as well, so
-either reset restarts the exchange, and a level that the ``clk_cfg`` side's
-unreset flops held at power-up can neither end the report nor start an
-access. Resets of either domain in any order and spacing leave no access
-performed twice and no stale acknowledge.
+Each core reset sets an owed mark. Two cycles after the reset, once the
+synchronizers hold levels sampled after ``clk_core`` started, the core
+raises the report if the mark is set and the answer is seen low, clearing
+the mark, lowers it when the answer is seen high and the request low, and
+serves requests again once the answer is seen low with no mark set. The
+report only rises while the answer is seen low, so a high answer seen with
+the report up was produced after the ``clk_cfg`` side saw that report, and
+it cannot come from an earlier report, the quiet time or a port reset. The
+report holds its level through a core reset; one that is up is lowered on
+its answer and followed by the owed report. Resets of either domain in any
+order and spacing, and any power-up contents of the port's flops, leave no
+access performed twice. The one stale acknowledge left is that of the first
+``clk_core`` edge after power-up, before the registered reset acts (PCL
+Interface Specification, section 7.1).
 
 6. Labeling pass
 ================

@@ -73,7 +73,7 @@ module pcl_cfg_port (
   end
 
   // Request flop
-  assign capture = cfg_req && !request && !ack_seen && !report_seen && answer && quiet;
+  assign capture = cfg_req && !request && !ack_seen && !report_seen && quiet;
   assign accept  = request && ack_seen && !report_seen;
 
   always_ff @(posedge clk_cfg) begin
@@ -102,16 +102,15 @@ module pcl_cfg_port (
   assign cfg_ack = ack_pulse && !rst_cfg;
 
   // Answer level
-  // High while this side is out of reset, has waited out the quiet time and
-  // sees no core reset report; its fall answers a report. It falls in the
-  // same cycle as a request that the report clears, and it is low from the
-  // port reset until the quiet time has passed, so that either reset starts
-  // the exchange with the core again.
+  // The answer repeats the report as this side sees it: it rises once this
+  // side has seen the report, in the cycle in which the report clears the
+  // request, and falls once it has seen the report fall. It is low in the
+  // port reset, so that the core's report is answered afresh after it.
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin
       answer <= 1'b0;
     end else begin
-      answer <= quiet && !report_seen;
+      answer <= report_seen;
     end
   end
 
@@ -169,28 +168,40 @@ module pcl_cfg_port (
   );
 
   // Reset report
-  // A report that has just fallen may not yet have been seen low on the
-  // clk_cfg side, so the report keeps its level through a core reset and a
-  // reset raises it only while the answer or the request is seen high. Both
-  // low means the clk_cfg side is answering an earlier report or is in its
-  // own reset, and holds nothing to abandon. The pending mark repeats that
-  // decision after the reset, since a clk_core that starts with its reset
-  // meets the synchronizers' power-up contents at the reset's own edge.
-  logic pending;
+  // Every core reset owes the clk_cfg side a report: the report rises, the
+  // answer rises once that side has seen it and cleared its request, the
+  // report falls, and the answer falls once that side has seen it fall. The
+  // report rises only while the answer is seen low, so a rising answer is
+  // always the answer to the report that is up. The report keeps its level
+  // through a core reset, and the exchange restarts once the synchronizers
+  // have been clocked twice after the reset, since a clk_core that starts
+  // with its reset meets their power-up contents there. A report that is up
+  // at a reset is let fall on its answer, and the report owed is raised
+  // after it. No access is performed while a report is owed or up.
+  logic       owed;
+  logic [1:0] settle;
+  logic       settled;
+
+  assign settled = !rst && settle == 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      report  <= report || answer_seen || request_seen;
-      pending <= 1'b1;
+      settle <= 2'b11;
+      owed   <= 1'b1;
     end else begin
-      report <= report ? answer_seen || request_seen : pending && answer_seen;
-      if (report || (!answer_seen && !request_seen))
-        pending <= 1'b0;
+      settle <= {1'b0, settle[1]};
+      if (settled && !report && !answer_seen)
+        owed <= 1'b0;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (settled)
+      report <= (owed && !answer_seen) || (report && !(answer_seen && !request_seen));
+  end
+
   // Access on the rising request
-  assign acc_valid = request_seen && answer_seen && !ack && !report && !pending && !rst;
+  assign acc_valid = settled && request_seen && !answer_seen && !ack && !report && !owed;
   assign acc_write = held_we;
   assign acc_addr  = held_addr;
   assign acc_wdata = held_wdata;
