@@ -204,13 +204,7 @@ against the views. Each reset is registered once at its pin, and the top may
 drive it from any register of the same clock. After power-up both resets
 must be asserted before any output is valid, in either order, and each
 clock must run while its own reset is low; ``clk_cfg`` need not run during
-the core reset (PCL Interface Specification, section 7). The first edge of
-``clk_core`` runs the core on its power-up contents, before the registered
-reset acts, and its register port acknowledge can complete an access that
-was never performed if ``clk_core`` starts after the port reset has ended
-and the master is already presenting one. Start ``clk_core`` before the
-port reset ends, or hold the first access until the core reset has ended
-(section 7.1 of the specification). In the ``shift`` mode both
+the core reset (PCL Interface Specification, section 7). In the ``shift`` mode both
 clocks run at 10 ns, ``scan_en`` is high, and eight chains on ``clk_core``
 and one on ``clk_cfg`` shift between ``scan_in`` and ``scan_out``. Every flop
 of a chain inverts the shifted data.

@@ -218,9 +218,10 @@ is the register's value before the write. ``cfg_rdata`` then holds its value
 until the next acknowledge. ``cfg_req`` may stay high after ``cfg_ack``, which
 presents the next access, and the fields may change in the cycle after
 ``cfg_ack``. Every access gets exactly one acknowledge, with its own data.
-One access takes about six ``clk_cfg`` cycles, since the request and the
-acknowledge each cross a two-flop synchronizer as a level and the handshake
-has four phases. A new access is captured only after the acknowledge of the
+One access takes about seven ``clk_cfg`` cycles, since the request and the
+acknowledge each cross a two-flop synchronizer as a level, the handshake has
+four phases, and the acknowledge is taken once it has been seen high in two
+consecutive ``clk_cfg`` cycles. A new access is captured only after the acknowledge of the
 previous one has been seen low.
 
 4.2 Registers
@@ -368,25 +369,36 @@ The core reset is reported to the ``clk_cfg`` side by a level, the report,
 and the ``clk_cfg`` side returns a second level, the answer, which repeats
 the report as that side sees it. The answer rises in the cycle in which the
 ``clk_cfg`` side, seeing the report, clears its request, and falls once that
-side sees the report low. A register port reset holds the answer low. The
+side sees the report low. A register port reset holds the answer low until
+the end of the wait of section 7.2. The
 ``clk_cfg`` side captures no access while it sees the report.
 
-Every core reset owes the ``clk_cfg`` side a report. Once the core's
-synchronizers have been clocked twice after the reset, the core raises the
-report while it sees the answer low, lowers it when it sees the answer high
-and the request low, and the exchange is complete when it sees the answer low
-again. The report rises only while the answer is seen low, so the answer
-that the core sees rise while the report is up comes from a ``clk_cfg`` side
-that has seen the report and holds no request. The report is therefore never
-ended by the answer to an earlier report, nor by a level that the
-``clk_cfg`` side held before it saw the report. A report that is up at a core
+Every core reset owes the ``clk_cfg`` side a report. Fifteen cycles after
+the reset ends, the core raises the report while it sees the answer low,
+lowers it when it sees the answer high and the request low, and the exchange
+is complete when it sees the answer low again. The report only changes while
+the answer that the core sees agrees with it, so the answer that the core
+sees rise while the report is up comes from a ``clk_cfg`` side that has seen
+that report and holds no request. The report is therefore never ended by the
+answer to an earlier report, nor by a level that the ``clk_cfg`` side held
+before it saw the report or its own reset. A report that is up at a core
 reset keeps its level, falls on its answer, and the report owed is raised
-after it. The two cycles after the reset let the synchronizers replace their
-power-up contents when ``clk_core`` starts with its reset. The core performs
-no access from the reset until the exchange of the report owed is complete,
-so the exchange completes after either reset, whatever their order and
-spacing and whatever the port's unreset flops held at power-up, and no
-access is performed from fields that were never captured.
+after it. The core performs no access from the reset until the exchange of
+the report owed is complete.
+
+The fifteen cycles after the reset cover a ``clk_core`` that starts with its
+reset. Its first rising edge comes before the registered reset acts, so the
+core side of the port runs on its power-up contents there and may move the
+report, and its synchronizers hold power-up contents until their second
+edge. A report moved at that edge stays where it is long enough that the
+``clk_cfg`` side's wait (section 7.2) ends only on samples taken after it.
+An acknowledge raised at that edge lasts one ``clk_core`` cycle, and the
+``clk_cfg`` side, which takes an acknowledge only once it has seen it high in
+two consecutive cycles, ignores it. The exchange therefore completes after
+either reset, whatever their order and spacing and whatever the port's
+unreset flops held at power-up, and no access is performed from fields that
+were never captured, while ``clk_core`` is no slower than ``clk_cfg`` and
+its period is at least 1.0 ns.
 
 A register access that has not been acknowledged when the report arrives
 is abandoned without an acknowledge. The master still holds it, so it is
@@ -394,15 +406,6 @@ captured afresh once the exchange has completed, and it is then performed
 once, on the reset registers. An access that the core performed before the
 reset can still be acknowledged after the reset starts, and a write that was
 performed before the core reset is lost to the reset.
-
-The first rising edge of ``clk_core`` after power-up comes before the
-registered reset acts, so at that edge the core side of the port runs on its
-power-up contents and can perform an access and raise its acknowledge. Where
-``clk_cfg`` is already past its reset and quiet time, that acknowledge can
-complete an access that the ``clk_cfg`` side captured just before it, with
-read data from the power-up access, and the access is not performed. This is
-not mended. A ``clk_core`` that starts before the port reset ends, or a
-master that presents no access until the core reset has ended, avoids it.
 
 7.2 Register port reset
 -----------------------
@@ -414,7 +417,8 @@ after a reset of one cycle. While
 core keeps its registers and goes on with its frames. An access that had not
 been acknowledged when ``rst_cfg_n`` went low may or may not have been
 performed. After the reset the ``clk_cfg`` side captures no request until it
-has seen the acknowledge low in seven consecutive ``clk_cfg`` cycles. A
+has seen the acknowledge low in seven consecutive ``clk_cfg`` cycles, and
+holds the answer of section 7.1 low until then. A
 request cleared by a short reset can still reach the core and return an
 acknowledge after the reset ends, and the wait lets that acknowledge rise and
 fall before a new request can take it. The wait holds while ``clk_core`` is

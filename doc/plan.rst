@@ -309,35 +309,40 @@ own data.
 The crossing is a four-phase level handshake. On the ``clk_cfg`` side a
 request flop captures a request only while the synchronized acknowledge is
 low, no core reset report is seen and the port has waited out its quiet time
-after a port reset, and is cleared when the acknowledge is seen high. The request flop, not the pin, crosses into ``clk_core`` through a
+after a port reset, and is cleared when the acknowledge has been seen high
+in two consecutive cycles. The request flop, not the pin, crosses into ``clk_core`` through a
 two-flop synchronizer. The address and data cross as held data qualified by
 the synchronized request. The core performs the access once on the rising
 request, and returns the acknowledge as a level through a second two-flop
-synchronizer. ``cfg_ack`` pulses when the acknowledge is first seen high, and
-the next request is captured only after the acknowledge is seen low again. One
-access takes about six ``clk_cfg`` cycles.
+synchronizer. ``cfg_ack`` pulses when the acknowledge has been seen high in
+two consecutive cycles, so that an acknowledge of one ``clk_core`` cycle,
+which only the first ``clk_core`` edge after power-up can give, is ignored.
+The next request is captured only after the acknowledge is seen low again.
+One access takes about seven ``clk_cfg`` cycles.
 
 A core reset is reported to the ``clk_cfg`` side by a level, the report,
 in a four-phase exchange of its own. The ``clk_cfg`` side's answer is a
 registered copy of the report as that side sees it: it rises in the cycle in
-which the seen report clears the request, falls once the report is seen
-low, and is held low by the port reset. The ``clk_cfg`` side captures no
-request while it sees the report.
+which the seen report clears the request and falls once the report is seen
+low. The port reset holds it low until the quiet time has passed, by when
+the report's synchronizer holds only samples taken after the reset began. The
+``clk_cfg`` side captures no request while it sees the report.
 
-Each core reset sets an owed mark. Two cycles after the reset, once the
-synchronizers hold levels sampled after ``clk_core`` started, the core
+Each core reset sets an owed mark. Fifteen cycles after the reset, the core
 raises the report if the mark is set and the answer is seen low, clearing
 the mark, lowers it when the answer is seen high and the request low, and
 serves requests again once the answer is seen low with no mark set. The
-report only rises while the answer is seen low, so a high answer seen with
-the report up was produced after the ``clk_cfg`` side saw that report, and
-it cannot come from an earlier report, the quiet time or a port reset. The
-report holds its level through a core reset; one that is up is lowered on
-its answer and followed by the owed report. Resets of either domain in any
-order and spacing, and any power-up contents of the port's flops, leave no
-access performed twice. The one stale acknowledge left is that of the first
-``clk_core`` edge after power-up, before the registered reset acts (PCL
-Interface Specification, section 7.1).
+report only changes while the answer seen agrees with it, so a high answer
+seen with the report up was produced after the ``clk_cfg`` side saw that
+report. The report holds its level through a core reset; one that is up is
+lowered on its answer and followed by the owed report. The fifteen cycles
+let the synchronizers refill after a ``clk_core`` that starts with its
+reset, and hold a report that the first, unreset edge moved from power-up
+contents long enough that the quiet time cannot end on a sample from before
+the move. Resets of either domain in any order and spacing, and any
+power-up contents of the port's flops, leave no access performed twice and
+no stale acknowledge, while ``clk_core`` is no slower than ``clk_cfg`` and
+its period is at least 1.0 ns.
 
 6. Labeling pass
 ================

@@ -72,16 +72,27 @@ module pcl_cfg_port (
     end
   end
 
+  // Acknowledge seen in two cycles in a row
+  // The core's first clk_core edge after power-up comes before its registered
+  // reset acts and can raise the acknowledge from power-up contents for one
+  // clk_core cycle. A pulse that short is seen in one clk_cfg cycle at most,
+  // while a real acknowledge stays high until the request falls.
+  logic ack_held;
+
+  always_ff @(posedge clk_cfg) begin
+    ack_held <= ack_seen;
+  end
+
   // Request flop
   assign capture = cfg_req && !request && !ack_seen && !report_seen && quiet;
-  assign accept  = request && ack_seen && !report_seen;
+  assign accept  = request && ack_seen && ack_held && !report_seen;
 
   always_ff @(posedge clk_cfg) begin
     if (rst_cfg) begin
       request <= 1'b0;
     end else if (capture) begin
       request <= 1'b1;
-    end else if (ack_seen || report_seen) begin
+    end else if ((ack_seen && ack_held) || report_seen) begin
       request <= 1'b0;
     end
   end
@@ -104,10 +115,12 @@ module pcl_cfg_port (
   // Answer level
   // The answer repeats the report as this side sees it: it rises once this
   // side has seen the report, in the cycle in which the report clears the
-  // request, and falls once it has seen the report fall. It is low in the
-  // port reset, so that the core's report is answered afresh after it.
+  // request, and falls once it has seen the report fall. It is held low from
+  // the port reset to the end of the quiet time, by when the report's
+  // synchronizer holds only samples taken after the core could have seen the
+  // low answer, so no sample from before the reset answers a later report.
   always_ff @(posedge clk_cfg) begin
-    if (rst_cfg) begin
+    if (rst_cfg || !quiet) begin
       answer <= 1'b0;
     end else begin
       answer <= report_seen;
@@ -171,25 +184,28 @@ module pcl_cfg_port (
   // Every core reset owes the clk_cfg side a report: the report rises, the
   // answer rises once that side has seen it and cleared its request, the
   // report falls, and the answer falls once that side has seen it fall. The
-  // report rises only while the answer is seen low, so a rising answer is
-  // always the answer to the report that is up. The report keeps its level
-  // through a core reset, and the exchange restarts once the synchronizers
-  // have been clocked twice after the reset, since a clk_core that starts
-  // with its reset meets their power-up contents there. A report that is up
-  // at a reset is let fall on its answer, and the report owed is raised
-  // after it. No access is performed while a report is owed or up.
+  // report only moves when the answer seen agrees with it, so a rising answer
+  // is always the answer to the report that is up. The report keeps its level
+  // through a core reset, and the exchange waits for 15 cycles after the
+  // reset: the synchronizers then hold samples taken after clk_core started,
+  // and a report dropped by clk_core's first edge from power-up contents has
+  // been low long enough for the port's wait to expose no older sample of it.
+  // A report that is up after the reset falls on its answer, and the report
+  // owed is raised after it. No access is performed while a report is owed
+  // or up.
   logic       owed;
-  logic [1:0] settle;
+  logic [3:0] settle;
   logic       settled;
 
-  assign settled = !rst && settle == 2'd0;
+  assign settled = !rst && settle == 4'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      settle <= 2'b11;
+      settle <= 4'd15;
       owed   <= 1'b1;
     end else begin
-      settle <= {1'b0, settle[1]};
+      if (settle != 4'd0)
+        settle <= settle - 4'd1;
       if (settled && !report && !answer_seen)
         owed <= 1'b0;
     end
