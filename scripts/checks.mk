@@ -636,7 +636,20 @@ check-cfg-reset:
 # The previous register port performs a write twice when a second core reset
 # follows the first within the exchange, and acknowledges it once with its
 # own data. Both core reset scenarios must fail on it with that acknowledge.
+#
+# The register port whose core reset report ends on its reset wait performs
+# a write twice, and acknowledges it with its own data, when clk_core starts
+# shortly before that wait ends with a core-side synchronizer flop at 1. The
+# power-up scenario with clk_core started after the port reset must fail on
+# it with both.
+#
+# The register port that takes an acknowledge seen in one clk_cfg cycle
+# completes the held write on the acknowledge that clk_core's first edge
+# raises from power-up contents, before the registered reset acts. The same
+# scenario must fail on it with a write acknowledged and not performed.
 CFG_PORT_CORE_RESET_BAD := $(CHECK_CASES)/cfg_port_core_reset_bad.sv
+CFG_PORT_CORE_START_BAD := $(CHECK_CASES)/cfg_port_core_start_bad.sv
+CFG_PORT_FIRST_EDGE_BAD := $(CHECK_CASES)/cfg_port_first_edge_bad.sv
 
 check-cfg-reset-bad:
 	mkdir -p $(CFG_RESET_BAD)
@@ -681,6 +694,24 @@ check-cfg-reset-bad:
 	grep -E '^FAIL  cfg_reset random core resets during back-to-back accesses: [0-9]+ failures$$' $(CFG_RESET_BAD)/core_reset.log
 	grep -E '^FAIL  cfg_reset [0-9]+ of [0-9]+ checks in [0-9]+ clk_cfg cycles, clk_core period $(CORE_PERIOD_PATTERN) ns$$' \
 	  $(CFG_RESET_BAD)/core_reset.log
+	$(call file_list,$(CFG_RESET_BAD)/core_start.f,$(patsubst rtl/pcl_cfg_port.sv,$(CFG_PORT_CORE_START_BAD),$(RTL_FILES)) $(CFG_RESET_BENCH))
+	if $(call simulate,$(CFG_RESET_BAD)/core_start.f,pcl_cfg_reset_tb,$(CFG_RESET_BAD)/core_start.log,+period_ns=$(CORE_PERIOD_NS)); then \
+	  cat $(CFG_RESET_BAD)/core_start.log; echo "the power-up checks passed a write performed twice after a late clk_core"; exit 1; fi
+	grep -m1 -E '^FAIL  cfg_reset core_start_own_data: write of 0x[0-9a-f]{8} to IMAGE acknowledged with its own data, ' \
+	  $(CFG_RESET_BAD)/core_start.log
+	grep -m1 -E '^FAIL  cfg_reset core_start_twice: write of 0x[0-9a-f]{8} to IMAGE performed [2-9] times, ' \
+	  $(CFG_RESET_BAD)/core_start.log
+	grep -E '^FAIL  cfg_reset power-up with clk_core started after the port reset: [0-9]+ failures$$' \
+	  $(CFG_RESET_BAD)/core_start.log
+	grep -E '^FAIL  cfg_reset [0-9]+ of [0-9]+ checks in [0-9]+ clk_cfg cycles, clk_core period $(CORE_PERIOD_PATTERN) ns$$' \
+	  $(CFG_RESET_BAD)/core_start.log
+	$(call file_list,$(CFG_RESET_BAD)/first_edge.f,$(patsubst rtl/pcl_cfg_port.sv,$(CFG_PORT_FIRST_EDGE_BAD),$(RTL_FILES)) $(CFG_RESET_BENCH))
+	if $(call simulate,$(CFG_RESET_BAD)/first_edge.f,pcl_cfg_reset_tb,$(CFG_RESET_BAD)/first_edge.log,+period_ns=$(CORE_PERIOD_NS)); then \
+	  cat $(CFG_RESET_BAD)/first_edge.log; echo "the power-up checks passed a write acknowledged by clk_core's first edge"; exit 1; fi
+	grep -m1 -E '^FAIL  cfg_reset core_start: write of 0x[0-9a-f]{8} to IMAGE acknowledged and not performed, .*, rst_core 0, ' \
+	  $(CFG_RESET_BAD)/first_edge.log
+	grep -E '^FAIL  cfg_reset power-up with clk_core started after the port reset: [0-9]+ failures$$' \
+	  $(CFG_RESET_BAD)/first_edge.log
 
 # ------------------------------------------------------------------------------
 # Binning on dense and receding frames

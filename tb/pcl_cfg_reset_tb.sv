@@ -14,7 +14,7 @@ module pcl_cfg_reset_tb;
   localparam int  DRAIN_LIMIT      = 2600;
   localparam int  CLEAR_LIMIT      = 400;
   localparam int  REPORT_LIMIT     = 3;
-  localparam real WATCHDOG_NS      = 200_000.0;
+  localparam real WATCHDOG_NS      = 800_000.0;
 
   // Power-up timing: a core reset of two clk_core edges from CORE_RESET_NS,
   // and clk_cfg stopped until its first rising edge at CFG_START_NS
@@ -40,6 +40,20 @@ module pcl_cfg_reset_tb;
   localparam int  RANDOM_GAP_MAX   = 124;
   localparam int  RANDOM_SEED      = 5;
   localparam int  HANG_LIMIT       = 400;
+
+  // Power-up with clk_core started after a port reset of START_PORT_EDGES:
+  // the first clk_core edge from START_BEFORE_PS before to START_AFTER_PS
+  // after the end of the port's wait, with core resets of 1 to
+  // START_CORE_EDGES edges
+  localparam int  START_PORT_EDGES = 2;
+  localparam int  START_BEFORE_PS  = 15_000;
+  localparam int  START_AFTER_PS   = 15_000;
+  localparam int  START_STEP_PS    = 200;
+  localparam int  START_CORE_EDGES = 3;
+  localparam int  START_SETTLE     = 4;
+  localparam int  START_HANGS      = 10;
+
+  localparam logic [31:0] START_VALUE = 32'h00AB_0123;
 
   // Register map
   localparam logic [11:0] ADDR_ID        = 12'h000;
@@ -72,6 +86,12 @@ module pcl_cfg_reset_tb;
   logic clk_cfg  = 1'b0;
   real  core_period_ns;
 
+  // clk_core stops low at the falling edge after core_hold is set, and its
+  // next rising edge after core_hold is cleared is at core_restart.
+  bit      core_hold    = 1'b0;
+  bit      core_parked  = 1'b0;
+  realtime core_restart = 0.0;
+
   // The core period has no default, so that a run cannot fall back to the
   // other grade's clock.
   initial begin
@@ -80,7 +100,17 @@ module pcl_cfg_reset_tb;
       $fatal(1, "cfg_reset: no clk_core period");
     end
     $display("cfg_reset clk_core period %0.3f ns, clk_cfg period %0.3f ns", core_period_ns, CFG_PERIOD_NS);
-    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period_ns / 2.0) clk_core = ~clk_core;
+      if (core_hold && !clk_core) begin
+        core_parked = 1'b1;
+        wait (!core_hold);
+        core_parked = 1'b0;
+        if (core_restart > $realtime)
+          #(core_restart - $realtime);
+        clk_core = 1'b1;
+      end
+    end
   end
 
   // clk_cfg is stopped low at power-up.
@@ -775,6 +805,214 @@ module pcl_cfg_reset_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Power-up with clk_core started after the port reset
+  // ---------------------------------------------------------------------------
+
+  string start_flop [4] = '{"u_sync_request.meta", "u_sync_request.q", "u_sync_answer.meta", "u_sync_answer.q"};
+
+  // Writes performed by the port while a trial counts them
+  bit core_counting = 1'b0;
+  int core_writes   = 0;
+
+  always @(posedge clk_core) begin
+    if (core_counting) begin
+      if ($isunknown(dut.u_cfg_port.acc_valid) || $isunknown(dut.u_cfg_port.acc_write))
+        fail("core_start_unknown", $sformatf("acc_valid %b, acc_write %b at a clk_core edge",
+                                             dut.u_cfg_port.acc_valid, dut.u_cfg_port.acc_write));
+      else if (dut.u_cfg_port.acc_valid && dut.u_cfg_port.acc_write)
+        core_writes++;
+    end
+  end
+
+  // One trial: clk_core parked, the crossing's flops deposited as at
+  // power-up with one core-side synchronizer flop at 1, a port reset, then
+  // clk_core started offset_ps from the end of the port's wait with its reset
+  // low for core_edges edges. A write of IMAGE is presented in the first
+  // clk_cfg cycle after both resets and held until its acknowledge. Each
+  // trial writes its own value, so that data left from the previous trial
+  // is not taken for this write's own data.
+  task automatic core_start_trial(input int flop, input bit rst_core_start, input int core_edges,
+                                  input int offset_ps, input logic [31:0] value,
+                                  output bit failed, output bit hung, output int ack_cycles);
+    logic [31:0] data;
+    logic [31:0] readback;
+    logic        done;
+    int          acks;
+    int          cycles;
+    int          first_failure;
+    realtime     wait_end;
+    string       where;
+
+    first_failure = failures;
+    where = $sformatf("clk_core started %0d ps from the end of the port's wait, %s at 1, rst_core %b, %s %0d edges",
+                      offset_ps, start_flop[flop], rst_core_start, "core reset of", core_edges);
+
+    core_hold = 1'b1;
+    tick();
+    if (!core_parked)
+      fail("core_start", "clk_core did not stop");
+
+    // Power-up contents. Flops that only one design of the port has keep
+    // their values from the previous trial.
+    dut.rst_core                        = rst_core_start;
+    dut.u_cfg_port.request              = 1'b0;
+    dut.u_cfg_port.answer               = 1'b0;
+    dut.u_cfg_port.report               = 1'b0;
+    dut.u_cfg_port.ack                  = 1'b0;
+    dut.u_cfg_port.u_sync_ack.meta      = 1'b0;
+    dut.u_cfg_port.u_sync_ack.q         = 1'b0;
+    dut.u_cfg_port.u_sync_report.meta   = 1'b0;
+    dut.u_cfg_port.u_sync_report.q      = 1'b0;
+    dut.u_cfg_port.u_sync_request.meta  = flop == 0;
+    dut.u_cfg_port.u_sync_request.q     = flop == 1;
+    dut.u_cfg_port.u_sync_answer.meta   = flop == 2;
+    dut.u_cfg_port.u_sync_answer.q      = flop == 3;
+    rst_core_n  = 1'b0;
+    core_writes = 0;
+
+    // Port reset with clk_core stopped. Its wait ends seven clk_cfg cycles
+    // after the first edge that samples rst_cfg_n high.
+    rst_cfg_n = 1'b0;
+    while (reset_edges < START_PORT_EDGES)
+      tick();
+    rst_cfg_n = 1'b1;
+    wait_end  = $realtime + CFG_PERIOD_NS / 2.0 + QUIET_CYCLES * CFG_PERIOD_NS;
+
+    // clk_core and its reset
+    core_restart  = wait_end + offset_ps / 1000.0;
+    core_counting = 1'b1;
+    core_hold     = 1'b0;
+    fork
+      begin
+        repeat (core_edges) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+      do
+        tick();
+      while (!rst_core_n);
+    join
+
+    // Held write of IMAGE
+    cfg_req     = 1'b1;
+    cfg_we      = 1'b1;
+    cfg_addr    = ADDR_IMAGE;
+    cfg_wdata   = value;
+    outstanding = 1'b1;
+    acks        = 0;
+    data        = 'x;
+    cycles      = 0;
+    while (outstanding && cycles < ACCESS_LIMIT) begin
+      tick();
+      cycles++;
+      if (acked) begin
+        acks++;
+        data        = cfg_rdata;
+        outstanding = 1'b0;
+        cfg_req     = 1'b0;
+      end
+    end
+    ack_cycles = cycles;
+    hung       = outstanding;
+    if (outstanding) begin
+      fail("core_start_hang", $sformatf("write of 0x%08x to IMAGE not acknowledged within %0d clk_cfg cycles, %s",
+                                        value, ACCESS_LIMIT, where));
+      outstanding = 1'b0;
+      cfg_req     = 1'b0;
+    end
+    repeat (START_SETTLE) begin
+      tick();
+      acks += acked;
+    end
+
+    checks++;
+    if (acks > 0 && data === value)
+      fail("core_start_own_data", $sformatf("write of 0x%08x to IMAGE acknowledged with its own data, %s",
+                                            value, where));
+    else if (acks > 0 && data !== '0)
+      fail("core_start", $sformatf("write of 0x%08x to IMAGE acknowledged with 0x%08x, expected 0, %s",
+                                   value, data, where));
+    if (acks > 1)
+      fail("core_start", $sformatf("write of 0x%08x to IMAGE acknowledged %0d times, %s", value, acks, where));
+
+    // Read-back, then any late performance
+    access(1'b0, ADDR_IMAGE, '0, -1, 0, 1'b0, done, readback);
+    checks++;
+    if (done && readback !== value)
+      fail("core_start", $sformatf("IMAGE is 0x%08x after the write of 0x%08x, %s", readback, value, where));
+    idle(START_SETTLE);
+    core_counting = 1'b0;
+    checks++;
+    if (core_writes > 1)
+      fail("core_start_twice", $sformatf("write of 0x%08x to IMAGE performed %0d times, %s",
+                                         value, core_writes, where));
+    else if (core_writes == 0 && acks > 0)
+      fail("core_start", $sformatf("write of 0x%08x to IMAGE acknowledged and not performed, %s", value, where));
+
+    failed = failures != first_failure;
+  endtask
+
+  // Every combination of the flop at 1, the power-up level of the registered
+  // core reset, the reset's length and the start of clk_core. With rst_core
+  // at 1 the reset acts at the first clk_core edge, so that a 1 in the second
+  // flop of a synchronizer meets it as well as one in the first. A port that
+  // hangs on every trial would hold the run for milliseconds, so the sweep
+  // stops after START_HANGS trials without an acknowledge.
+  task automatic core_start_sweep();
+    bit failed;
+    bit hung;
+    int hangs;
+    int ack_cycles;
+    int trials;
+    int failed_trials;
+    int group_failed;
+    int first_failed;
+    int last_failed;
+    int ack_min;
+    int ack_max;
+
+    trials        = 0;
+    failed_trials = 0;
+    hangs         = 0;
+    ack_min       = ACCESS_LIMIT;
+    ack_max       = 0;
+    for (int flop = 0; flop < 4 && hangs < START_HANGS; flop++)
+      for (int rst_core_start = 0; rst_core_start < 2 && hangs < START_HANGS; rst_core_start++)
+        for (int core_edges = 1; core_edges <= START_CORE_EDGES && hangs < START_HANGS; core_edges++) begin
+          group_failed = 0;
+          for (int offset = -START_BEFORE_PS; offset <= START_AFTER_PS && hangs < START_HANGS;
+               offset += START_STEP_PS) begin
+            core_start_trial(flop, rst_core_start, core_edges, offset, START_VALUE + trials * 32'h0001_0001,
+                             failed, hung, ack_cycles);
+            trials++;
+            hangs += hung;
+            if (failed) begin
+              if (group_failed == 0)
+                first_failed = offset;
+              last_failed = offset;
+              group_failed++;
+            end else begin
+              ack_min = ack_cycles < ack_min ? ack_cycles : ack_min;
+              ack_max = ack_cycles > ack_max ? ack_cycles : ack_max;
+            end
+          end
+          failed_trials += group_failed;
+          if (group_failed > 0)
+            $display("cfg_reset core start: %s at 1, rst_core %0d, core reset of %0d edges: %0d %s %0d and %0d ps",
+                     start_flop[flop], rst_core_start, core_edges, group_failed, "trials failed between",
+                     first_failed, last_failed);
+        end
+    if (hangs >= START_HANGS)
+      fail("core_start_stopped", $sformatf("sweep stopped after %0d trials, %0d of them without an acknowledge",
+                                           trials, hangs));
+    if (failed_trials < trials)
+      $display("cfg_reset core start: %0d trials, %0d failed, acknowledge %0d to %0d clk_cfg cycles after the write",
+               trials, failed_trials, ack_min, ack_max);
+    else
+      $display("cfg_reset core start: %0d trials, %0d failed", trials, failed_trials);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
@@ -985,6 +1223,10 @@ module pcl_cfg_reset_tb;
       scenario_begin();
       random_resets();
       scenario_end("random core resets during back-to-back accesses");
+
+      scenario_begin();
+      core_start_sweep();
+      scenario_end("power-up with clk_core started after the port reset");
     end
 
     idle(4);
