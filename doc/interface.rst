@@ -373,32 +373,30 @@ side sees the report low. A register port reset holds the answer low until
 the end of the wait of section 7.2. The
 ``clk_cfg`` side captures no access while it sees the report.
 
-Every core reset owes the ``clk_cfg`` side a report. Fifteen cycles after
-the reset ends, the core raises the report while it sees the answer low,
-lowers it when it sees the answer high and the request low, and the exchange
-is complete when it sees the answer low again. The report only changes while
-the answer that the core sees agrees with it, so the answer that the core
-sees rise while the report is up comes from a ``clk_cfg`` side that has seen
-that report and holds no request. The report is therefore never ended by the
-answer to an earlier report, nor by a level that the ``clk_cfg`` side held
-before it saw the report or its own reset. A report that is up at a core
-reset keeps its level, falls on its answer, and the report owed is raised
-after it. The core performs no access from the reset until the exchange of
-the report owed is complete.
+Every core reset owes the ``clk_cfg`` side a report. The reset clears the
+report, and 31 cycles after the reset ends the core raises it while it sees
+the answer low, lowers it when it sees the answer high and the request low,
+and the exchange is complete when it sees the answer low again. Outside the
+reset the report only changes while the answer that the core sees agrees
+with it, so the answer that the core sees rise while the report is up comes
+from a ``clk_cfg`` side that has seen that report and holds no request. The
+report is therefore never ended by the answer to an earlier report, nor by a
+level that the ``clk_cfg`` side held before it saw the report or its own
+reset. The core performs no access from the reset until the exchange of the
+report owed is complete.
 
-The fifteen cycles after the reset cover a ``clk_core`` that starts with its
-reset. Its first rising edge comes before the registered reset acts, so the
-core side of the port runs on its power-up contents there and may move the
-report, and its synchronizers hold power-up contents until their second
-edge. A report moved at that edge stays where it is long enough that the
-``clk_cfg`` side's wait (section 7.2) ends only on samples taken after it.
-An acknowledge raised at that edge lasts one ``clk_core`` cycle, and the
-``clk_cfg`` side, which takes an acknowledge only once it has seen it high in
-two consecutive cycles, ignores it. The exchange therefore completes after
-either reset, whatever their order and spacing and whatever the port's
-unreset flops held at power-up, and no access is performed from fields that
-were never captured, while ``clk_core`` is no slower than ``clk_cfg`` and
-its period is at least 1.0 ns.
+The 31 cycles after the reset outlast the answer to a report that the reset
+cut short, and cover a ``clk_core`` that starts with its reset. Its first
+rising edge comes before the registered reset acts, so the core side of the
+port runs on its power-up contents there, and its synchronizers hold
+power-up contents until their second edge. An acknowledge raised at that
+first edge lasts one ``clk_core`` cycle, and the ``clk_cfg`` side, which
+takes an acknowledge only once it has seen it high in two consecutive
+cycles, ignores it. The exchange therefore completes after either reset,
+whatever their order and spacing and whatever the port's unreset flops held
+at power-up, and no access is performed from fields that were never
+captured, while ``clk_core`` is no slower than ``clk_cfg`` and its period is
+at least 1.0 ns.
 
 A register access that has not been acknowledged when the report arrives
 is abandoned without an acknowledge. The master still holds it, so it is

@@ -328,21 +328,19 @@ low. The port reset holds it low until the quiet time has passed, by when
 the report's synchronizer holds only samples taken after the reset began. The
 ``clk_cfg`` side captures no request while it sees the report.
 
-Each core reset sets an owed mark. Fifteen cycles after the reset, the core
-raises the report if the mark is set and the answer is seen low, clearing
-the mark, lowers it when the answer is seen high and the request low, and
-serves requests again once the answer is seen low with no mark set. The
-report only changes while the answer seen agrees with it, so a high answer
-seen with the report up was produced after the ``clk_cfg`` side saw that
-report. The report holds its level through a core reset; one that is up is
-lowered on its answer and followed by the owed report. The fifteen cycles
-let the synchronizers refill after a ``clk_core`` that starts with its
-reset, and hold a report that the first, unreset edge moved from power-up
-contents long enough that the quiet time cannot end on a sample from before
-the move. Resets of either domain in any order and spacing, and any
-power-up contents of the port's flops, leave no access performed twice and
-no stale acknowledge, while ``clk_core`` is no slower than ``clk_cfg`` and
-its period is at least 1.0 ns.
+Each core reset clears the report and sets an owed mark. Thirty-one cycles
+after the reset, the core raises the report if the mark is set and the
+answer is seen low, clearing the mark, lowers it when the answer is seen
+high and the request low, and serves requests again once the answer is seen
+low with no mark set. Outside the reset the report only changes while the
+answer seen agrees with it, so a high answer seen with the report up was
+produced after the ``clk_cfg`` side saw that report. The 31 cycles outlast
+the answer to a report that the reset cut short, and let the synchronizers
+refill after a ``clk_core`` that starts with its reset, whose first edge
+runs on power-up contents. Resets of either domain in any order and
+spacing, and any power-up contents of the port's flops, leave no access
+performed twice and no stale acknowledge, while ``clk_core`` is no slower
+than ``clk_cfg`` and its period is at least 1.0 ns.
 
 6. Labeling pass
 ================

@@ -183,36 +183,35 @@ module pcl_cfg_port (
   // Reset report
   // Every core reset owes the clk_cfg side a report: the report rises, the
   // answer rises once that side has seen it and cleared its request, the
-  // report falls, and the answer falls once that side has seen it fall. The
-  // report only moves when the answer seen agrees with it, so a rising answer
-  // is always the answer to the report that is up. The report keeps its level
-  // through a core reset, and the exchange waits for 15 cycles after the
-  // reset: the synchronizers then hold samples taken after clk_core started,
-  // and a report dropped by clk_core's first edge from power-up contents has
-  // been low long enough for the port's wait to expose no older sample of it.
-  // A report that is up after the reset falls on its answer, and the report
-  // owed is raised after it. No access is performed while a report is owed
-  // or up.
+  // report falls, and the answer falls once that side has seen it fall.
+  // After the reset the report only moves when the answer seen agrees with
+  // it, so a rising answer is always the answer to the report that is up.
+  // The reset clears the report and the exchange waits 31 cycles after it,
+  // long enough for any answer to a report that the reset cut short, and
+  // the synchronizers' power-up contents, to have passed. No access is
+  // performed while a report is owed or up.
   logic       owed;
-  logic [3:0] settle;
+  logic [4:0] settle;
   logic       settled;
 
-  assign settled = !rst && settle == 4'd0;
+  assign settled = !rst && settle == 5'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      settle <= 4'd15;
+      settle <= 5'd31;
       owed   <= 1'b1;
     end else begin
-      if (settle != 4'd0)
-        settle <= settle - 4'd1;
+      if (settle != 5'd0)
+        settle <= settle - 5'd1;
       if (settled && !report && !answer_seen)
         owed <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (settled)
+    if (rst)
+      report <= 1'b0;
+    else if (settled)
       report <= (owed && !answer_seen) || (report && !(answer_seen && !request_seen));
   end
 
