@@ -445,7 +445,7 @@ XCHECK_PASS          = grep -qE '^PASS  xcheck .*, clk_core period $(CORE_PERIOD
 
 # Each view runs once for each order of the resets, and the orders with the
 # core reset ended first make register accesses after both.
-XCHECK_RESETS := together core_first core_then_port core_before_clock
+XCHECK_RESETS := together core_first core_then_port core_before_clock port_then_core
 
 # xcheck_runs FILE_LIST,LOG_STEM,PLUSARGS: every order of the resets, each
 # held to its verdict. The RTL runs also compare the read data.

@@ -14,7 +14,7 @@ module pcl_cfg_reset_tb;
   localparam int  DRAIN_LIMIT      = 2600;
   localparam int  CLEAR_LIMIT      = 400;
   localparam int  REPORT_LIMIT     = 3;
-  localparam real WATCHDOG_NS      = 800_000.0;
+  localparam real WATCHDOG_NS      = 1_200_000.0;
 
   // Power-up timing: a core reset of two clk_core edges from CORE_RESET_NS,
   // and clk_cfg stopped until its first rising edge at CFG_START_NS

@@ -177,11 +177,12 @@ module pcl_xcheck_tb;
   // Sequence
   // ---------------------------------------------------------------------------
 
-  // The resets are released together, or the core reset ends first. In
+  // The resets are released together, or one of them ends first. In
   // core_first both are low from power-up. In core_then_port a short core
   // reset ends before the port reset is asserted, and in core_before_clock
-  // it also ends before clk_cfg starts. A read of STATUS and a write and read
-  // of IMAGE follow the last reset.
+  // it also ends before clk_cfg starts. In port_then_core the port reset and
+  // its wait end before the core reset, with clk_core running. A read of
+  // STATUS and a write and read of IMAGE follow the last reset.
   int    idle_cycles = 1000;
   string resets      = "together";
 
@@ -235,8 +236,24 @@ module pcl_xcheck_tb;
         rst_cfg_n = 1'b1;
       end
 
+      // Port reset and its wait first, with clk_core running unreset
+      "port_then_core": begin
+        cfg_clock_on = 1'b1;
+        rst_core_n   = 1'b1;
+        repeat (SETTLE_CYCLES) @(negedge clk_cfg);
+        cfg_watch = 1'b1;
+        repeat (RESET_CYCLES - SETTLE_CYCLES) @(negedge clk_cfg);
+        rst_cfg_n = 1'b1;
+        repeat (PORT_LAG_CYCLES) @(negedge clk_cfg);
+        rst_core_n = 1'b0;
+        repeat (CORE_RESET_EDGES) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        core_watch = 1'b1;
+      end
+
       default: begin
-        $display("FAIL  xcheck reset order %s unknown (+resets=together|core_first|core_then_port|core_before_clock)", resets);
+        $display("FAIL  xcheck reset order %s unknown (+resets=together|core_first|core_then_port|core_before_clock|port_then_core)", resets);
         $fatal(1, "xcheck: unknown reset order");
       end
     endcase
