@@ -116,8 +116,26 @@ proc count_changes {block kept step delay} {
   }
 }
 
+# Inputs without a buffer of their own. The repair after global route may
+# merge a port buffer into the logic behind it, which sign-off fails.
+proc unbuffered_inputs {block} {
+  set ports {}
+  foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getIoType] ne "INPUT"} continue
+    if {[$port getName] in {clk_core clk_cfg}} continue
+    set pins [$net getITerms]
+    if {[llength $pins] == 0} continue
+    set master [[[lindex $pins 0] getInst] getMaster]
+    if {[llength $pins] == 1 && [get_property [lindex [get_lib_cells [$master getName]] 0] is_buffer]} continue
+    lappend ports $port
+  }
+  return $ports
+}
+
 extract
 set block  [ord::get_db_block]
+set unbuffered [unbuffered_inputs $block]
 
 # The leaf buffers are balanced again on the extracted wires, with threshold
 # voltage swaps only, before the misses are counted.
@@ -134,13 +152,19 @@ set rerouted 0
 
 # The repair sizes and buffers on the extracted wires. Every net whose pins
 # changed or moved loses its wires, and only those are routed again.
-if {[clean $before]} {
+if {[clean $before] && [llength $unbuffered] == 0} {
   set action "nothing to fix"
 } else {
   set action "repaired"
   set old_pins [net_pins $block]
   set changes [dict create]
   global_route -start_incremental
+  foreach port $unbuffered {
+    insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx3_ASAP7_75t_L \
+      -buffer_name port_buffer_eco -net_name port_buffer_eco_net
+    dict incr changes [list ports "input port" added]
+    puts "eco: buffer added on input [$port getName]"
+  }
   set kept [masters $block]
   repair_design
   count_changes $block $kept "design rules" ""
@@ -181,6 +205,7 @@ dict for {clock result} $balance_results {
   puts $out [format "leaf balance %s: %d twin swaps, register skew %.1f to %.1f ps" $clock {*}$result]
 }
 puts $out "eco: $action, $rerouted nets routed again"
+foreach port $unbuffered { puts $out "eco: buffer added on input [$port getName]" }
 puts $out [format "%-10s %12s %12s" figure before after]
 dict for {name value} $before {
   puts $out [format "%-10s %12s %12s" $name $value [dict get $after $name]]
