@@ -157,11 +157,11 @@ The static drop inside the block, from the feed sites to any cell or macro
 pin, is at most 3% of the supply on each rail at the workload's power. The
 top level's drop up to the feed sites adds to it, so the top level must hold
 its own share within the chip's budget less these 3% (for a chip budget of
-5%, 2% or 14 mV). In run R33 the 850 MHz layout dropped 5.48 mV (0.78%)
-on VDD, at the clock tap ``macro_clock_tap_3`` (126.58, 31.59 um), and
-6.79 mV (0.97%) on VSS, at the record macro ``g_record[3]`` (225.04,
-44.16 um), for 29.1 mW of workload power, and in run R34 the 1 GHz
-layout dropped 0.86% and 1.21% for 34.3 mW. In run R12 of release 1.4 the
+5%, 2% or 14 mV). In run R37 the 850 MHz layout dropped 5.13 mV (0.73%)
+on VDD, at the record macro ``g_record[2]`` (225.04, 76.56 um), and
+7.06 mV (1.01%) on VSS, at the clock buffer ``clkbuf_leaf_17_clk_core``
+(231.82, 44.28 um), for 28.8 mW of workload power, and in run R38 the 1 GHz
+layout dropped 0.86% and 1.20% for 34.5 mW. In run R12 of release 1.4 the
 block dropped 5.13 mV (0.73%) on VDD and 6.82 mV (0.97%) on VSS, at the
 record macros ``g_record[2]`` and ``g_record[3]``. Run R10 of release 1.3 dropped
 5.12 mV and 6.82 mV at the same places, run R7 of release 1.2 dropped
@@ -430,7 +430,7 @@ Item                     850 MHz grade                   1 GHz grade
 views                    ``views/pcl*``                  ``views/1ghz/pcl_1ghz*``
 Liberty library names    ``pcl_ss``, ``pcl_ff``          ``pcl_1ghz_ss``, ``pcl_1ghz_ff``
 crossing bound           1,176 ps                        1,000 ps
-cells in the layout      LVT and RVT                     LVT, RVT and 1.8% SLVT (R34)
+cells in the layout      LVT and RVT                     LVT, RVT and 1.7% SLVT (R38)
 grid bank clock lead     80 ps                           100 ps
 sign-off configuration   ``signoff/pcl.toml``            ``signoff/pcl_1ghz.toml``
 ======================== =============================== ===============================

@@ -90,23 +90,31 @@ R33   220e093   full sign-off  +56.8 ps   0         +13.2 ps   0          0     
 R34   220e093   full sign-off  +29.4 ps   0         +11.6 ps   0          0      16,687      signoff-17
 W18   220e093   power check    n/a        n/a       n/a        n/a        n/a    n/a         signoff-17
 W19   220e093   power check    n/a        n/a       n/a        n/a        n/a    n/a         signoff-17
+C3    33589ab   port benches   n/a        n/a       n/a        n/a        n/a    n/a         signoff-18
+R35   33589ab   full sign-off  +57.2 ps   0         +13.4 ps   0          0      16,723      signoff-18
+R36   33589ab   full sign-off  +43.7 ps   0         +8.9 ps    0          0      16,740      signoff-18
+R37   d22207d   full sign-off  +57.2 ps   0         +13.4 ps   0          0      16,723      signoff-18
+R38   d22207d   full sign-off  +43.7 ps   0         +8.9 ps    0          0      16,740      signoff-18
+W20   d22207d   power check    n/a        n/a       n/a        n/a        n/a    n/a         signoff-18
+W21   d22207d   power check    n/a        n/a       n/a        n/a        n/a    n/a         signoff-18
 R23   2d2981c   release run    +61.5 ps   0         +10.7 ps   0          0      16,581      release-7
 R24   2d2981c   release run    +35.8 ps   0         +11.8 ps   0          0      16,736      release-7
 ===== ========= ============== ========== ========= ========== ========== ====== =========== ==========
 
 Run G1 read the layout of run R12 at the 1 GHz grade's core period of
 1.000 ns, with the flow's extracted parasitics. Runs G2, R15, R18, W9, the
-even-numbered runs from R20 to R34 and runs W11, W13, W15, W17 and W19 are of
+even-numbered runs from R20 to R38 and runs W11, W13, W15, W17, W19 and W21 are of
 the 1 GHz grade, whose slacks count against 1.000 ns, and G2 gives the
 range of the flow's own slacks over its layouts. Area is the standard-cell
 and macro area, without fill and taps. The core
 is 26,211 um2 in every run up to F2, and 28,099 um2 on the outline of
 release 1.3 from run D2 on. The pictures of the routed layout
 (``pcl_layout.png``) and of the global-route congestion over the bank field
-(``pcl_congestion.png``) come from run R33's layout, and
-``pcl_1ghz_layout.png`` and ``pcl_1ghz_congestion.png`` from run R34's,
+(``pcl_congestion.png``) come from run R37's layout, and
+``pcl_1ghz_layout.png`` and ``pcl_1ghz_congestion.png`` from run R38's,
 reduced as ``make pictures`` does. ``signoff.csv`` holds the figures of runs
-R33 and R34, written by the sign-off command. Runs R29 and R30 made the same
+R37 and R38, written by the sign-off command. Run R35 made the same 850 MHz
+layout as R37 (equal DEF). Runs R29 and R30 made the same
 layouts as R31 and R32 (equal DEF) and failed only the comparison of the
 committed views, which ``9728b39`` then replaced.
 Run V1 laid out the netlist of ``43b5f2b`` twice, as committed and with run
